@@ -1,0 +1,54 @@
+include = "signoff/ste.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ste/1_synth.v"
+odb = "build/ste/6_final.odb"
+gds = "build/ste/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ste_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ste_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lock-up latches are added after synthesis; the RTL ties scan_out low"
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n", "bus_rst_n"]
+reason = "each domain's reset port passes a two-flop synchronizer and is applied synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req", "cfg_ack", "stat_req", "stat_ack"]
+reason = "four-phase request and acknowledge of the configuration and status transfers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_hold", "stat_hold"]
+reason = "held data, loaded only when a request starts and sampled after the synchronized request"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[31:16]"]
+reason = "SEQ and NONSEQ are treated alike, and no register has bits above 15 that can be written"
