@@ -52,3 +52,17 @@ reason = "held data, loaded only when a request starts and sampled after the syn
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[31:16]"]
 reason = "SEQ and NONSEQ are treated alike, and no register has bits above 15 that can be written"
+
+# PORTS
+# Inputs are driven as by a mid-size buffer of the neighbouring block, and outputs see a short wire and a few gate inputs.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Shift mode has no functional budget, so scan ports and the held functional ports get 40% of the 10 ns shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0, 4.0]
+output_ns = [0, 4.0]
