@@ -437,12 +437,18 @@ The registers are 32-bit words at ``ahb_haddr[11:0]``. Unused bits read 0.
 - ``STATUS.cfg_synced`` is cleared by a fabric reset and by a write to
   ``CTRL`` or ``MATCH_LIMIT``. It is set when the core acknowledges a
   configuration transfer that started after that clear.
-- ``STATUS.core_busy`` is 1 when, at the last status transfer, the core was
-  taking in a tile or still held one whose results had not all been taken.
+- ``STATUS.core_busy`` gives the core's state at the last status transfer.
+  It is 1 from the edge that takes a header until that tile is dropped or
+  its last result beat is taken, and 0 otherwise.
 - ``TILES`` counts tiles completed (all results taken) and tiles dropped since
   the last core reset. Both counts wrap at 16 bits.
 - ``ERRORS`` bits are sticky. Writing 1 to a bit clears it, and writing 0
   leaves it.
+
+The host writes ``MATCH_LIMIT`` before the ``CTRL`` write that sets
+``enable``. A configuration transfer can start between the two writes, and a
+header that waits on ``enable`` = 0 is taken as soon as the new ``enable``
+arrives. In the other order a tile can start with the old limit.
 
 
 AHB-Lite behaviour
@@ -474,7 +480,9 @@ latest configuration it has received at each tile header, and checks
 The core sends its counts, its busy state and the error events since the last
 transfer back to the fabric in the same continuous way. The fabric updates
 ``TILES`` and ``STATUS.core_busy`` and ORs the error bits into ``ERRORS``.
-Events that occur while a transfer is under way go with the next one.
+Events that occur while a transfer is under way go with the next one. Both
+counts of a ``TILES`` read come from the same transfer, so a completion and a
+drop on the same ``core_clk`` edge appear in the same read.
 
 While neither domain is in reset, a register write reaches the core, and a
 core event reaches the registers, within 64 ``fab_clk`` cycles. A tile whose

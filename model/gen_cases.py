@@ -267,6 +267,9 @@ def case_edges(generator):
             points += random_points(generator, generator.randint(1, 2))
     # repeated position inside the contour
     points.insert(10, Point(points[9].x, points[9].y, points[9].pdx, points[9].pdy))
+    # out-of-band points keep their predictions, which close the middle segment
+    points += [Point(1, 32, 0, 0), Point(2, 32, 1, 0), Point(3, 32, 0, 0), Point(4, 32, 0, 0)]
+    points += random_points(generator, 1)
     header, records = ignored_bits(generator, len(points))
     return model.tile_beats(scene.tile(points), header, records), DEFAULT_CONFIG, {}
 
@@ -297,6 +300,12 @@ def case_malformed(generator):
     # tlast in the search band
     tile = textured_tile(generator, 20)
     body = model.tile_beats(tile)[:301]
+    body[-1] = with_tlast(body[-1], 1)
+    beats += body
+
+    # tlast in the kernel band
+    tile = textured_tile(generator, 12)
+    body = model.tile_beats(tile)[:1 + model.SEARCH_BEATS + 200]
     body[-1] = with_tlast(body[-1], 1)
     beats += body
 
@@ -494,6 +503,8 @@ def check_case(name, config, extra, results, parsed, details):
         mean = statistics.fmean(errors)
         require(mean < 0.5, "tracking error %.3f px" % mean)
         require(flags["poor_match"] == 0 and flags["out_of_band"] == 0, "workload has flagged points")
+        require(any(entry["strain"] < 0 for entry in entries) and any(entry["strain"] > 0 for entry in entries),
+                "workload strains of one sign only")
         notes.append("tracking error mean %.3f px, max %.2f px" % (mean, max(errors)))
 
     if name == "grid":
@@ -516,6 +527,7 @@ def check_case(name, config, extra, results, parsed, details):
                 require(any(measure(p) == limit for p in valid), "no valid point at %s=%d" % (label, limit))
         require(flags["out_of_band"] >= 20, "too few out-of-band points")
         require(flags["strain_saturated"] > 0, "no saturated strain")
+        require(any(entry["strain"] == -4096 for entry in entries), "no closed segment")
         require(any(entry["flags"] & model.FLAG_NO_SEGMENT for entry in entries[:-1]),
                 "no repeated position")
         neighbours = sum(1 for i in range(1, len(entries))
@@ -527,9 +539,9 @@ def check_case(name, config, extra, results, parsed, details):
         require([len(tile.points) for tile in parsed.tiles] == [40, 40, 40], "backpressure tiles")
 
     if name == "malformed":
-        require(parsed.errors == 7 and parsed.dropped == 6 and parsed.completed == 1,
+        require(parsed.errors == 7 and parsed.dropped == 7 and parsed.completed == 1,
                 "malformed errors %d dropped %d" % (parsed.errors, parsed.dropped))
-        require([error for error, _ in parsed.error_events] == [1, 1, 2, 4, 4, 1], "malformed order")
+        require([error for error, _ in parsed.error_events] == [1, 1, 1, 2, 4, 4, 1], "malformed order")
         require(len(results) == 8, "malformed results")
 
     if name.startswith("config") or name == "short":

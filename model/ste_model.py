@@ -405,33 +405,52 @@ def read_config(path):
 
 # CYCLE MODEL
 
+COARSE_FETCHES = 72
+FINE_FETCHES = 80
+KERNEL_LATENCY = 4  # kernel bank read, pixel select and register write, then the launch
+
+
+@dataclass
+class Schedule:
+    drain: int = 8         # last coarse fetch to the coarse minimum registered
+    turn: int = 1          # coarse minimum to the first fine fetch
+    kernel_load: int = 32
+    dispatch: int = 7      # last record beat to the first command taken
+    tail: int = 261        # last fine fetch to the last result beat taken
+    skip: int = 2          # out-of-band point
+
+
 def coarse_cycles(cx, lanes):
     if lanes < 16:
-        return 2 * 72
-    return 144 if (cx - 16) % 8 >= 2 else 72
+        return 2 * COARSE_FETCHES
+    return 2 * COARSE_FETCHES if (cx - 16) % 8 >= 2 else COARSE_FETCHES
 
 
-def point_cycles(cx, lanes, drain, turn):
-    return coarse_cycles(cx, lanes) + drain + turn + 80
+def point_cycles(cx, lanes, schedule):
+    # The next command is taken one cycle after a coarse pass starts, so its kernel load hides behind the search.
+    search = coarse_cycles(cx, lanes) + schedule.drain + schedule.turn + FINE_FETCHES
+    return max(search, 1 + schedule.kernel_load + KERNEL_LATENCY)
 
 
-def stream_cycles(parsed, lanes, drain, turn, fill, tail, skip):
+def stream_cycles(parsed, lanes, schedule):
     # Only the first tile load is exposed. Later tiles load while the previous one is searched.
-    total = 0
+    if not parsed.tiles:
+        return 0.0
+    first = parsed.tiles[0]
+    total = SEARCH_BEATS + KERNEL_BEATS + len(first.points)
+    total += schedule.dispatch + schedule.kernel_load + KERNEL_LATENCY
     points = 0
-    for index, tile in enumerate(parsed.tiles):
-        if index == 0:
-            total += 1 + SEARCH_BEATS + KERNEL_BEATS + len(tile.points) + fill
+    for tile in parsed.tiles:
         for point in tile.points:
             points += 1
             if in_band(point):
-                total += point_cycles(point.x + point.pdx, lanes, drain, turn)
+                total += point_cycles(point.x + point.pdx, lanes, schedule)
             else:
-                total += skip
-    return (total + tail) / points if points else 0.0
+                total += schedule.skip
+    return (total + schedule.tail) / points
 
 
-def cycles_table(drain, turn, fill, tail, skip, files):
+def cycles_table(schedule, files):
     generator = random.Random(1)
     random_set = [generator.randint(19, 110) for _ in range(16384)]
     aligned_set = [column for column in range(19, 111) if (column - 16) % 8 in (0, 1)]
@@ -444,14 +463,14 @@ def cycles_table(drain, turn, fill, tail, skip, files):
         header += " %10s" % name
     print(header)
     for lanes in range(16, 11, -1):
-        random_mean = sum(point_cycles(cx, lanes, drain, turn) for cx in random_set) / len(random_set)
-        aligned_mean = sum(point_cycles(cx, lanes, drain, turn) for cx in aligned_set) / len(aligned_set)
+        random_mean = sum(point_cycles(cx, lanes, schedule) for cx in random_set) / len(random_set)
+        aligned_mean = sum(point_cycles(cx, lanes, schedule) for cx in aligned_set) / len(aligned_set)
         limit = 244 * 16 / lanes
         line = "%-6d %9.2f %9.2f %9.2f %10.1f %10.1f" % (
             lanes, random_mean, aligned_mean, limit,
             1.125e9 / (random_mean * 16384), 1.125e9 / (limit * 16384))
         for _, parsed in parsed_files:
-            line += " %10.2f" % stream_cycles(parsed, lanes, drain, turn, fill, tail, skip)
+            line += " %10.2f" % stream_cycles(parsed, lanes, schedule)
         print(line)
 
 
@@ -485,18 +504,32 @@ def main(arguments):
     run.add_argument("--trace", action="store_true", help="per-point detail on stderr")
 
     cycles = commands.add_parser("cycles", help="cycles per point of the search schedule")
-    cycles.add_argument("streams", nargs="*", help="NAME.in.hex files to estimate as well")
-    cycles.add_argument("--drain", type=int, default=6, help="coarse drain cycles")
-    cycles.add_argument("--turn", type=int, default=7, help="coarse-to-fine turn cycles")
-    cycles.add_argument("--fill", type=int, default=32, help="first kernel load after the first tile")
-    cycles.add_argument("--tail", type=int, default=40, help="last fit, strain and result beat")
-    cycles.add_argument("--skip", type=int, default=2, help="cycles for an out-of-band point")
+    cycles.add_argument("streams", nargs="*",
+                        help="NAME.in.hex files to estimate as well (default: the workload and grid cases)")
+    defaults = Schedule()
+    cycles.add_argument("--drain", type=int, default=defaults.drain,
+                        help="last coarse fetch to the coarse minimum registered")
+    cycles.add_argument("--turn", type=int, default=defaults.turn,
+                        help="coarse minimum to the first fine fetch")
+    cycles.add_argument("--kernel-load", type=int, default=defaults.kernel_load,
+                        help="kernel buffer load")
+    cycles.add_argument("--dispatch", type=int, default=defaults.dispatch,
+                        help="last record beat of the first tile to its first command")
+    cycles.add_argument("--tail", type=int, default=defaults.tail,
+                        help="last fine fetch to the last result beat")
+    cycles.add_argument("--skip", type=int, default=defaults.skip, help="cycles for an out-of-band point")
 
     options = parser.parse_args(arguments)
 
     if options.command == "cycles":
-        cycles_table(options.drain, options.turn, options.fill, options.tail, options.skip,
-                     options.streams)
+        schedule = Schedule(options.drain, options.turn, options.kernel_load, options.dispatch,
+                            options.tail, options.skip)
+        streams = options.streams
+        if not streams:
+            cases = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+            streams = [str(cases / name) for name in ("workload.in.hex", "grid.in.hex")
+                       if (cases / name).exists()]
+        cycles_table(schedule, streams)
         return 0
 
     config = {"regularize": 1, "match_limit": 0xFFFF}

@@ -199,6 +199,9 @@ module ste_tb;
   bit measuring = 1'b0;
   longint first_beat_cycle = -1;
   longint last_result_cycle = 0;
+  bit pair_armed = 1'b0;                     // hold the last result beat until pair_release
+  bit pair_release = 1'b0;
+  bit pair_waiting = 1'b0;
 
   function automatic void queue_case();
     for (int index = 0; index < case_beats; index++)
@@ -312,6 +315,20 @@ module ste_tb;
       end
       stall_left--;
       res_tready = !stall_low && $urandom_range(0, 99) < ready_percent;
+    end
+
+    // The held last result beat and a one-beat tile with tlast are taken on the same edge.
+    pair_waiting = 1'b0;
+    if (pair_armed && core_rst_n && res_tvalid === 1'b1 && res_tlast === 1'b1 && expect_queue.size() == 1) begin
+      res_tready = pair_release;
+      pair_waiting = !pair_release;
+      if (pair_release) begin
+        if (source_queue.size() != 0 || source_holding || tile_tready !== 1'b1)
+          fail("the loader is not waiting for a header when the held result beat is released");
+        source_queue.push_back({1'b0, 1'b1, 64'd8});
+        pair_armed = 1'b0;
+        pair_release = 1'b0;
+      end
     end
 
     result_pending = 1'b0;
@@ -611,6 +628,46 @@ module ste_tb;
     wait_register(TILES_ADDR, 32'hFFFF_FFFF, {16'(dropped), 16'(done)});
   endtask
 
+  // Both counts in TILES come from one status transfer. A completion and a drop taken on the same
+  // core edge are therefore seen in the same read, which TILES read back to back must show.
+  task automatic check_tiles_together(input int done, input int dropped);
+    logic [31:0] old_counts;
+    logic [31:0] new_counts;
+    logic [31:0] value;
+    bit moved;
+
+    old_counts = {16'(dropped), 16'(done)};
+    new_counts = {16'(dropped + 1), 16'(done + 1)};
+    gap_percent = 0;
+    pair_armed = 1'b1;
+    for (int cycle = 0; !pair_waiting; cycle++) begin
+      if (cycle > 20000)
+        fail("the last result beat of the tile never waits");
+      @(posedge core_clk);
+    end
+    expect_tiles(done, dropped);
+
+    @(negedge fab_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = TILES_ADDR;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    pair_release = 1'b1;
+    moved = 1'b0;
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      @(negedge fab_clk);
+      value = ahb_hrdata;
+      if (value === new_counts)
+        moved = 1'b1;
+      else if (value !== old_counts || moved)
+        fail($sformatf("TILES reads %08h between %08h and %08h", value, old_counts, new_counts));
+    end
+    ahb_idle();
+    if (!moved)
+      fail("TILES never shows the completion and the drop");
+  endtask
+
   task automatic wait_synced();
     wait_register(STATUS_ADDR, 32'h1, 32'h1);
   endtask
@@ -814,6 +871,13 @@ module ste_tb;
     check_register(ERRORS_ADDR, 32'd0);
     core_wait(200);
     check_register(ERRORS_ADDR, 32'd0);
+
+    // COMPLETION AND DROP ON ONE EDGE
+    queue_case();
+    check_tiles_together(2 * case_tiles - 1, 2 * dropped);
+    wait_results(20000);
+    expect_tiles(2 * case_tiles, 2 * dropped + 1);
+    wait_register(ERRORS_ADDR, 32'hFFFF_FFFF, errors | 32'h1);
   endtask
 
   task automatic run_config();
@@ -917,6 +981,7 @@ module ste_tb;
     wait_results_taken(config_a_results);
     @(posedge core_clk);
     hold_tready_low = 1'b1;
+    wait_register(STATUS_ADDR, 32'h2, 32'h0);
     core_wait(400);
     hold_tready_low = 1'b0;
     if (beats_taken != config_a_beats)
