@@ -38,7 +38,7 @@ signoff_step() {
 
 # FUNCTION
 step vectors make vectors-check
-step signoff_function signoff_step "$log_dir/function.txt" run signoff/ste.toml --only lock,design,bench,mutants
+step signoff_function signoff_step "$log_dir/function.txt" run signoff/ste.toml --only lock,design,bench,coverage,mutants
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make ci-flow THREADS="$threads"

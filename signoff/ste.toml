@@ -60,6 +60,23 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# Scan ports in functional mode carry the budget of the domain whose chain they serve.
+[[timing.port]]
+name = "scan_in[16]"
+modes = ["func"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = "scan_out[16]"
+modes = ["func"]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 # Shift mode has no functional budget, so scan ports and the held functional ports get 40% of the 10 ns shift period.
 [[timing.port]]
 name = "*"

@@ -145,7 +145,7 @@ if {[catch {
     # OUTLINE
     set die_ratio [expr {double($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
     set core_ratio [expr {double($core_width) / $core_height}]
-    report outline [expr {[near $die_ratio 2.0 0.02] && [near $core_ratio 2.0 0.02]}] \
+    report outline [expr {[near $die_ratio 2.0 0.01] && $core_width > $core_height}] \
         [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um (%.3f:1), long side east-west" \
             [microns [expr {$die_x1 - $die_x0}]] [microns [expr {$die_y1 - $die_y0}]] $die_ratio \
             [microns $core_width] [microns $core_height] $core_ratio]

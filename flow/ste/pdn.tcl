@@ -1,0 +1,27 @@
+# SUPPLY NETS
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# Default via arrays on M6 and M7 break the V6 spacing rule, and those between M8 and M9 break the GDS wires.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MEMORY GRID
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_name \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.08
+
+pdngen
