@@ -35,6 +35,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# TIMING REPAIR
+# Setup only: hold is repaired once the clock trees are built.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+detailed_placement
+check_placement -verbose
+
 # REPORTS
 estimate_parasitics -placement
 write_reports place

@@ -1,4 +1,4 @@
-// Row aligner from the four search banks into the row register that feeds the lanes.
+// Row aligner from the four search banks into the row registers that feed the lanes.
 module ste_align #(
     parameter int LANES = 16
 ) (
@@ -14,16 +14,19 @@ module ste_align #(
     input  logic [2:0]              fetch_shift,
 
     input  logic [3:0][63:0]        sb_rdata,
-    output logic [LANES+14:0][7:0]  row
+    output logic [22:0][7:0]        row_low,        // bytes 0 to 22, for lanes 0 to 7
+    output logic [LANES+6:0][7:0]   row_high        // bytes 8 and up, for lanes 8 and up
 );
 
     // READ STAGE CONTROL
 
-    logic       read_valid;
-    logic       read_hold;
-    logic       read_second;
-    logic [1:0] read_rotate;
-    logic [2:0] read_shift;
+    // The bank and byte selects are decoded a cycle early into one-hot
+    // flops, so that only AND-OR levels follow the SRAM outputs.
+    logic            read_valid;
+    logic            read_hold;
+    logic            read_second;
+    logic [4:0][3:0] word_select;       // span word, then bank
+    logic [7:0]      shift_select;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -36,24 +39,34 @@ module ste_align #(
     always_ff @(posedge clk) begin
         read_hold <= fetch_hold;
         read_second <= fetch_second;
-        read_rotate <= fetch_rotate;
-        read_shift <= fetch_shift;
+        for (int position = 0; position < 5; position++) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                word_select[position][bank] <= 2'(bank) == fetch_rotate + 2'(position) && !(position == 0 && fetch_second);
+            end
+        end
+        for (int shift = 0; shift < 8; shift++) begin
+            shift_select[shift] <= fetch_shift == 3'(shift);
+        end
     end
 
     // BANK ROTATE
 
-    logic [3:0][63:0] rotated;
+    // Span word 4 comes from the same bank as word 0. A five-word row is
+    // read twice, and on the second read word 0 is the one held from the
+    // first read.
+    logic [4:0][63:0] span_word;
+    logic             held_clk;
+    logic [63:0]      held;
 
-    for (genvar position = 0; position < 4; position++) begin : g_rotate
-        assign rotated[position] = sb_rdata[read_rotate + 2'(position)];
+    always_comb begin
+        span_word = '0;
+        span_word[0] = held & {64{read_second}};
+        for (int position = 0; position < 5; position++) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                span_word[position] = span_word[position] | (sb_rdata[bank] & {64{word_select[position][bank]}});
+            end
+        end
     end
-
-    // FIFTH WORD MERGE
-
-    // A five-word row is read twice. The first read leaves its leading word
-    // here, and the second read brings the fifth word in that bank's place.
-    logic        held_clk;
-    logic [63:0] held;
 
     ste_clock_gate u_held_gate (
         .clk         (clk),
@@ -63,21 +76,23 @@ module ste_align #(
     );
 
     always_ff @(posedge held_clk) begin
-        held <= rotated[0];
+        held <= span_word[0];
     end
-
-    logic [39:0][7:0] span;
-
-    assign span = {rotated[0], rotated[3], rotated[2], rotated[1], read_second ? held : rotated[0]};
 
     // BYTE SHIFT AND ROW REGISTER
 
+    logic [39:0][7:0]       span;
     logic [LANES+14:0][7:0] shifted;
     logic                   row_clk;
 
+    assign span = span_word;
+
     always_comb begin
         for (int position = 0; position < LANES + 15; position++) begin
-            shifted[position] = span[position + 32'(read_shift)];
+            shifted[position] = '0;
+            for (int shift = 0; shift < 8; shift++) begin
+                shifted[position] = shifted[position] | (span[position + shift] & {8{shift_select[shift]}});
+            end
         end
     end
 
@@ -88,8 +103,17 @@ module ste_align #(
         .gated_clk   (row_clk)
     );
 
+    // The row is registered once beside each half of the lanes, so that no
+    // byte drives more than eight lanes. The copies carry keep, or synthesis
+    // merges the bytes they share.
+    (* keep *)
     always_ff @(posedge row_clk) begin
-        row <= shifted;
+        row_low <= shifted[22:0];
+    end
+
+    (* keep *)
+    always_ff @(posedge row_clk) begin
+        row_high <= shifted[LANES+14:8];
     end
 
 endmodule

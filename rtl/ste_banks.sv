@@ -51,7 +51,7 @@ module ste_banks (
     logic [1:0][3:0]       search_enable;
     logic [1:0][3:0][7:0]  search_address;
     logic [1:0][3:0][63:0] search_read;
-    logic                  search_read_half;
+    logic [3:0]            search_read_half;    // one copy per bank pair
 
     // The loader and the engine never share a half, so a plain select is enough here.
     always_comb begin
@@ -64,13 +64,20 @@ module ste_banks (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (sb_re) begin
-            search_read_half <= sb_half;
+    // Each bank pair gets its own copy of the half select, placed in its
+    // channel, because the pairs spread over the whole search row and the
+    // select arrives with the SRAM data. The copies carry keep, or
+    // synthesis merges them back into one flop.
+    for (genvar bank = 0; bank < 4; bank++) begin : g_search_read
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (sb_re) begin
+                search_read_half[bank] <= sb_half;
+            end
         end
-    end
 
-    assign sb_rdata = search_read_half ? search_read[1] : search_read[0];
+        assign sb_rdata[bank] = search_read_half[bank] ? search_read[1][bank] : search_read[0][bank];
+    end
 
     ste_sram u_search_h0_b0 (.clk(clk), .chip_enable(search_enable[0][0]), .write_enable(search_write[0][0]), .address(search_address[0][0]), .write_data(ld_sb_data), .read_data(search_read[0][0]));
     ste_sram u_search_h0_b1 (.clk(clk), .chip_enable(search_enable[0][1]), .write_enable(search_write[0][1]), .address(search_address[0][1]), .write_data(ld_sb_data), .read_data(search_read[0][1]));
@@ -87,7 +94,7 @@ module ste_banks (
     logic [1:0][1:0]       kernel_enable;
     logic [1:0][1:0][7:0]  kernel_address;
     logic [1:0][1:0][63:0] kernel_read;
-    logic                  kernel_read_half;
+    logic [1:0]            kernel_read_half;    // one copy per bank pair
 
     always_comb begin
         for (int half = 0; half < 2; half++) begin
@@ -99,13 +106,17 @@ module ste_banks (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (kb_re) begin
-            kernel_read_half <= kb_half;
+    // The kernel pairs sit in opposite corners, so each has its own copy of the half select.
+    for (genvar bank = 0; bank < 2; bank++) begin : g_kernel_read
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (kb_re) begin
+                kernel_read_half[bank] <= kb_half;
+            end
         end
-    end
 
-    assign kb_rdata = kernel_read_half ? kernel_read[1] : kernel_read[0];
+        assign kb_rdata[bank] = kernel_read_half[bank] ? kernel_read[1][bank] : kernel_read[0][bank];
+    end
 
     ste_sram u_kernel_h0_b0 (.clk(clk), .chip_enable(kernel_enable[0][0]), .write_enable(kernel_write[0][0]), .address(kernel_address[0][0]), .write_data(ld_kb_data), .read_data(kernel_read[0][0]));
     ste_sram u_kernel_h0_b1 (.clk(clk), .chip_enable(kernel_enable[0][1]), .write_enable(kernel_write[0][1]), .address(kernel_address[0][1]), .write_data(ld_kb_data), .read_data(kernel_read[0][1]));

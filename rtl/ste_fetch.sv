@@ -21,13 +21,16 @@ module ste_fetch #(
     output logic            sb_half,
     output logic [3:0][7:0] sb_addr,
 
+    // kernel row read, one cycle ahead of sb_re
+    output logic            kernel_read,
+    output logic            kernel_buffer,
+    output logic [3:0]      kernel_line,
+
     // row token, in step with sb_re
     output logic            token_hold,
     output logic            token_second,
     output logic [1:0]      token_rotate,
     output logic [2:0]      token_shift,
-    output logic            token_buffer,
-    output logic [3:0]      token_kernel_row,
     output logic            token_fine,
     output logic            token_subpass,
     output logic            token_first,
@@ -159,6 +162,14 @@ module ste_fetch #(
     // Row register byte 0 sits at this column, so fine lane LANES-7 starts on the span.
     assign origin = column[4:0] - (fine ? FINE_LANE : 5'd0);
 
+    // KERNEL ROW LEAD
+
+    // The kernel buffer takes its row select a cycle before the bank read,
+    // because the kernel row passes two registers on its way to the lanes.
+    assign kernel_read = busy && !(five_word && !second);
+    assign kernel_buffer = buffer;
+    assign kernel_line = fine ? row_index : {row_index[2:0], 1'b0};
+
     // ADDRESS AND TOKEN REGISTER
 
     always_ff @(posedge clk) begin
@@ -176,8 +187,6 @@ module ste_fetch #(
         token_second <= second;
         token_rotate <= origin[4:3];
         token_shift <= origin[2:0];
-        token_buffer <= buffer;
-        token_kernel_row <= fine ? row_index : {row_index[2:0], 1'b0};
         token_fine <= fine;
         token_subpass <= subpass;
         token_first <= row_index == 4'd0;

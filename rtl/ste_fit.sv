@@ -25,9 +25,10 @@ module ste_fit (
     localparam logic [2:0] PROBE_A = 3'd1;
     localparam logic [2:0] PROBE_C = 3'd2;
     localparam logic [2:0] SETUP = 3'd3;
-    localparam logic [2:0] SCALE = 3'd4;
-    localparam logic [2:0] DIVIDE = 3'd5;
-    localparam logic [2:0] FINISH = 3'd6;
+    localparam logic [2:0] SPLIT = 3'd4;
+    localparam logic [2:0] SCALE = 3'd5;
+    localparam logic [2:0] DIVIDE = 3'd6;
+    localparam logic [2:0] FINISH = 3'd7;
 
     logic [2:0] state;
     logic       axis;           // 0 for x, 1 for y
@@ -98,6 +99,9 @@ module ste_fit (
                     state <= SETUP;
                 end
                 SETUP: begin
+                    state <= SPLIT;
+                end
+                SPLIT: begin
                     state <= SCALE;
                 end
                 SCALE: begin
@@ -108,16 +112,13 @@ module ste_fit (
                         state <= FINISH;
                     end
                 end
-                FINISH: begin
+                default: begin
                     if (axis) begin
                         state <= IDLE;
                         rsp_valid <= 1'b1;
                     end else begin
                         state <= PROBE_A;
                     end
-                end
-                default: begin
-                    state <= IDLE;
                 end
             endcase
         end
@@ -126,19 +127,24 @@ module ste_fit (
     // PARABOLA TERMS
 
     // den = a + c - 2b and the dividend 2|8(a - c)| + den, so that the
-    // quotient is |num| / den rounded half away from zero.
+    // quotient is |num| / den rounded half away from zero. The terms take
+    // three steps with one carry chain each. Where a or c is below b, den
+    // wraps, but the fraction is then forced to zero.
     logic [15:0] side_a;
     logic [15:0] side_c;
     logic        below;
-    logic        negative;
     logic [16:0] outer_sum;
+    logic [16:0] difference;
+    logic        negative;
     logic [15:0] magnitude;
+    logic [16:0] denominator;
     logic [22:0] remainder;
     logic [21:0] divisor;
     logic        flat_denominator;
     logic [3:0]  quotient;
     logic [22:0] trial;
 
+    assign negative = difference[16];
     assign trial = remainder - {1'b0, divisor};
 
     always_ff @(posedge clk) begin
@@ -151,14 +157,17 @@ module ste_fit (
             end
             SETUP: begin
                 below <= side_a < centre || side_c < centre;
-                negative <= side_a < side_c;
                 outer_sum <= {1'b0, side_a} + {1'b0, side_c};
-                magnitude <= side_a < side_c ? side_c - side_a : side_a - side_c;
+                difference <= {1'b0, side_a} - {1'b0, side_c};
+            end
+            SPLIT: begin
+                magnitude <= negative ? 16'(-difference) : difference[15:0];
+                denominator <= outer_sum - {centre, 1'b0};
             end
             SCALE: begin
-                remainder <= {3'd0, magnitude, 4'd0} + {6'd0, outer_sum} - {6'd0, centre, 1'b0};
-                divisor <= ({5'd0, outer_sum} - {5'd0, centre, 1'b0}) << 4;
-                flat_denominator <= outer_sum == {centre, 1'b0};
+                remainder <= {3'd0, magnitude, 4'd0} + {6'd0, denominator};
+                divisor <= {1'b0, denominator, 4'd0};
+                flat_denominator <= denominator == 17'd0;
                 quotient <= 4'd0;
                 iteration <= 2'd3;
             end

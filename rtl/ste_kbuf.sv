@@ -18,7 +18,7 @@ module ste_kbuf (
     output logic [1:0][7:0]  kb_addr,
     input  logic [1:0][63:0] kb_rdata,
 
-    // row read, in step with sb_re
+    // row read, one cycle ahead of sb_re
     input  logic             read_valid,
     input  logic             read_buffer,
     input  logic [3:0]       read_row,
@@ -87,25 +87,23 @@ module ste_kbuf (
         pending_last <= load_step == 5'd31;
     end
 
-    // WRITE STAGE
+    // BANK DATA STAGE
 
     logic       fill_valid;
     logic       fill_buffer;
     logic [3:0] fill_row;
     logic       fill_part;
-    logic       fill_swap;
-    logic [2:0] fill_offset;
+    logic [1:0] fill_order;         // one-hot, bank 0 word first or bank 1 word first
+    logic [7:0] fill_shift;         // one-hot pixel offset
     logic       fill_last;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             kb_re <= 1'b0;
             fill_valid <= 1'b0;
-            load_done <= 1'b0;
         end else begin
             kb_re <= loading;
             fill_valid <= kb_re;
-            load_done <= fill_valid && fill_last;
         end
     end
 
@@ -113,22 +111,69 @@ module ste_kbuf (
         fill_buffer <= pending_buffer;
         fill_row <= pending_row;
         fill_part <= pending_part;
-        fill_swap <= pending_swap;
-        fill_offset <= pending_offset;
+        fill_order <= {pending_swap, !pending_swap};
+        for (int offset = 0; offset < 8; offset++) begin
+            fill_shift[offset] <= pending_offset == 3'(offset);
+        end
         fill_last <= pending_last;
     end
 
     // PIXEL SELECT
 
+    // One-hot selects keep the path from the bank outputs to two AND-OR levels.
     logic [15:0][7:0] pair;
     logic [7:0][7:0]  pixels;
 
-    assign pair = fill_swap ? {kb_rdata[0], kb_rdata[1]} : {kb_rdata[1], kb_rdata[0]};
+    assign pair = ({kb_rdata[1], kb_rdata[0]} & {128{fill_order[0]}}) | ({kb_rdata[0], kb_rdata[1]} & {128{fill_order[1]}});
 
     always_comb begin
         for (int column = 0; column < 8; column++) begin
-            pixels[column] = pair[column + 32'(fill_offset)];
+            pixels[column] = '0;
+            for (int offset = 0; offset < 8; offset++) begin
+                pixels[column] = pixels[column] | (pair[column + offset] & {8{fill_shift[offset]}});
+            end
         end
+    end
+
+    // PIXEL REGISTER
+
+    // The selected pixels are registered before they fan out to all 32
+    // slices, so that the bank read and the spread over the register files
+    // each get a cycle.
+    logic            write_valid;
+    logic            write_buffer;
+    logic [3:0]      write_row;
+    logic            write_part;
+    logic            write_last;
+    logic [7:0][7:0] write_pixels;
+    logic            pixel_clk;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            write_valid <= 1'b0;
+            load_done <= 1'b0;
+        end else begin
+            write_valid <= fill_valid;
+            load_done <= write_valid && write_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        write_buffer <= fill_buffer;
+        write_row <= fill_row;
+        write_part <= fill_part;
+        write_last <= fill_last;
+    end
+
+    ste_clock_gate u_pixel_gate (
+        .clk         (clk),
+        .enable      (fill_valid),
+        .test_enable (scan_en),
+        .gated_clk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+        write_pixels <= pixels;
     end
 
     // REGISTER FILES
@@ -143,13 +188,13 @@ module ste_kbuf (
 
                 ste_clock_gate u_gate (
                     .clk         (clk),
-                    .enable      (fill_valid && fill_buffer == buffer[0] && fill_row == kernel_line[3:0] && fill_part == part[0]),
+                    .enable      (write_valid && write_buffer == buffer[0] && write_row == kernel_line[3:0] && write_part == part[0]),
                     .test_enable (scan_en),
                     .gated_clk   (slice_clk)
                 );
 
                 always_ff @(posedge slice_clk) begin
-                    slice <= pixels;
+                    slice <= write_pixels;
                 end
 
                 assign store[16*buffer+kernel_line][64*part +: 64] = slice;
@@ -157,12 +202,12 @@ module ste_kbuf (
         end
     end
 
-    // ROW READ
+    // ROW SELECT
 
-    logic       select_valid;
-    logic       select_buffer;
-    logic [3:0] select_row;
-    logic       kernel_clk;
+    // One flop per register-file row, so that no select net reaches more
+    // than the 128 bits of its own row.
+    logic        select_valid;
+    logic [31:0] select_line;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -173,12 +218,27 @@ module ste_kbuf (
     end
 
     always_ff @(posedge clk) begin
-        select_buffer <= read_buffer;
-        select_row <= read_row;
+        for (int line = 0; line < 32; line++) begin
+            select_line[line] <= {read_buffer, read_row} == 5'(line);
+        end
     end
 
+    logic [127:0] selected;
+
+    always_comb begin
+        selected = '0;
+        for (int line = 0; line < 32; line++) begin
+            selected = selected | (store[line] & {128{select_line[line]}});
+        end
+    end
+
+    // KERNEL ROW REGISTER
+
     // This register is placed beside the register files. The kernel row then
-    // has a whole cycle to reach the lanes at the far side of the search banks.
+    // has a whole cycle to reach the copies beside the lanes at the far side
+    // of the search banks.
+    logic kernel_clk;
+
     ste_clock_gate u_kernel_gate (
         .clk         (clk),
         .enable      (select_valid),
@@ -187,7 +247,7 @@ module ste_kbuf (
     );
 
     always_ff @(posedge kernel_clk) begin
-        kernel_row <= store[{select_buffer, select_row}];
+        kernel_row <= selected;
     end
 
 endmodule

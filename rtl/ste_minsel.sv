@@ -216,19 +216,35 @@ module ste_minsel #(
     // RUNNING MINIMUM
 
     // Key order is SAD, distance, dy, dx. Offsets compare as offset binary.
-    logic [4:0]  min_distance;
+    logic [15:0] loop_sad;
+    logic [4:0]  loop_distance;
+    logic [4:0]  loop_dy;
+    logic [4:0]  loop_dx;
     logic [30:0] best_key;
-    logic [30:0] min_key;
+    logic [30:0] loop_key;
     logic        take;
 
     assign best_key = {best_sad, best_distance, ~best_dy[4], best_dy[3:0], ~best_dx[4], best_dx[3:0]};
-    assign min_key = {min_sad, min_distance, ~min_dy[4], min_dy[3:0], ~min_dx[4], min_dx[3:0]};
-    assign take = best_pass_first || best_key < min_key;
+    assign loop_key = {loop_sad, loop_distance, ~loop_dy[4], loop_dy[3:0], ~loop_dx[4], loop_dx[3:0]};
+    assign take = best_pass_first || best_key < loop_key;
 
+    // The loop registers drive only the compare. The outputs are copies
+    // loaded with them, so that the long wires to the fetcher and the fit
+    // stay out of the loop. Both carry keep, or synthesis merges them.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (best_valid && take) begin
+            loop_sad <= best_sad;
+            loop_distance <= best_distance;
+            loop_dy <= best_dy;
+            loop_dx <= best_dx;
+        end
+    end
+
+    (* keep *)
     always_ff @(posedge clk) begin
         if (best_valid && take) begin
             min_sad <= best_sad;
-            min_distance <= best_distance;
             min_dy <= best_dy;
             min_dx <= best_dx;
         end

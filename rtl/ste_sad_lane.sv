@@ -3,6 +3,7 @@ module ste_sad_lane (
     input  logic             clk,
     input  logic             scan_en,
     input  logic             diff_en,
+    input  logic             quad_en,
     input  logic             sum_en,
     input  logic             acc_en,
     input  logic             acc_first,
@@ -11,34 +12,22 @@ module ste_sad_lane (
     output logic [15:0]      sad
 );
 
-    // ABSOLUTE DIFFERENCES AND FIRST TWO TREE LEVELS
+    // ABSOLUTE DIFFERENCES
 
     // A negative difference d is taken as (d XOR sign) + sign. The sign bits
     // go into the adder tree as carry inputs, which saves a negation per pixel.
-    // Signs 0, 2 ... 14 enter the pair adders, 1, 5, 9, 13 the quad adders,
-    // and 3, 11, 7, 15 the later adders.
+    logic [15:0][7:0] folded_next;
+    logic [15:0]      negative_next;
     logic [15:0][7:0] folded;
     logic [15:0]      negative;
-    logic [7:0][8:0]  pair_sum;
-    logic [3:0][9:0]  quad_next;
-    logic [3:0][9:0]  quad_sum;
-    logic [3:0]       late_sign;
     logic             diff_clk;
 
     for (genvar pixel = 0; pixel < 16; pixel++) begin : g_pixel
         logic [8:0] difference;
 
         assign difference = {1'b0, window[pixel]} - {1'b0, kernel[pixel]};
-        assign negative[pixel] = difference[8];
-        assign folded[pixel] = difference[7:0] ^ {8{difference[8]}};
-    end
-
-    for (genvar pair = 0; pair < 8; pair++) begin : g_pair
-        assign pair_sum[pair] = {1'b0, folded[2*pair]} + {1'b0, folded[2*pair+1]} + {8'd0, negative[2*pair]};
-    end
-
-    for (genvar quad = 0; quad < 4; quad++) begin : g_quad
-        assign quad_next[quad] = {1'b0, pair_sum[2*quad]} + {1'b0, pair_sum[2*quad+1]} + {9'd0, negative[4*quad+1]};
+        assign negative_next[pixel] = difference[8];
+        assign folded_next[pixel] = difference[7:0] ^ {8{difference[8]}};
     end
 
     ste_clock_gate u_diff_gate (
@@ -49,6 +38,36 @@ module ste_sad_lane (
     );
 
     always_ff @(posedge diff_clk) begin
+        folded <= folded_next;
+        negative <= negative_next;
+    end
+
+    // PAIR AND QUAD LEVELS
+
+    // Signs 0, 2 ... 14 enter the pair adders, 1, 5, 9, 13 the quad adders,
+    // and 3, 11, 7, 15 the later adders.
+    logic [7:0][8:0] pair_sum;
+    logic [3:0][9:0] quad_next;
+    logic [3:0][9:0] quad_sum;
+    logic [3:0]      late_sign;
+    logic            quad_clk;
+
+    for (genvar pair = 0; pair < 8; pair++) begin : g_pair
+        assign pair_sum[pair] = {1'b0, folded[2*pair]} + {1'b0, folded[2*pair+1]} + {8'd0, negative[2*pair]};
+    end
+
+    for (genvar quad = 0; quad < 4; quad++) begin : g_quad
+        assign quad_next[quad] = {1'b0, pair_sum[2*quad]} + {1'b0, pair_sum[2*quad+1]} + {9'd0, negative[4*quad+1]};
+    end
+
+    ste_clock_gate u_quad_gate (
+        .clk         (clk),
+        .enable      (quad_en),
+        .test_enable (scan_en),
+        .gated_clk   (quad_clk)
+    );
+
+    always_ff @(posedge quad_clk) begin
         quad_sum <= quad_next;
         late_sign <= {negative[15], negative[7], negative[11], negative[3]};
     end

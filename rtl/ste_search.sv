@@ -178,12 +178,13 @@ module ste_search #(
 
     // KERNEL BUFFER
 
+    logic             kernel_read;
+    logic             kernel_buffer;
+    logic [3:0]       kernel_line;
     logic             token_hold;
     logic             token_second;
     logic [1:0]       token_rotate;
     logic [2:0]       token_shift;
-    logic             token_buffer;
-    logic [3:0]       token_kernel_row;
     logic             token_fine;
     logic             token_subpass;
     logic             token_first;
@@ -207,9 +208,9 @@ module ste_search #(
         .kb_half     (kb_half),
         .kb_addr     (kb_addr),
         .kb_rdata    (kb_rdata),
-        .read_valid  (sb_re && !token_hold),
-        .read_buffer (token_buffer),
-        .read_row    (token_kernel_row),
+        .read_valid  (kernel_read),
+        .read_buffer (kernel_buffer),
+        .read_row    (kernel_line),
         .kernel_row  (kernel_row)
     );
 
@@ -232,12 +233,13 @@ module ste_search #(
         .sb_re            (sb_re),
         .sb_half          (sb_half),
         .sb_addr          (sb_addr),
+        .kernel_read      (kernel_read),
+        .kernel_buffer    (kernel_buffer),
+        .kernel_line      (kernel_line),
         .token_hold       (token_hold),
         .token_second     (token_second),
         .token_rotate     (token_rotate),
         .token_shift      (token_shift),
-        .token_buffer     (token_buffer),
-        .token_kernel_row (token_kernel_row),
         .token_fine       (token_fine),
         .token_subpass    (token_subpass),
         .token_first      (token_first),
@@ -249,7 +251,8 @@ module ste_search #(
 
     // ROW ALIGNER
 
-    logic [LANES+14:0][7:0] row;
+    logic [22:0][7:0]      row_low;
+    logic [LANES+6:0][7:0] row_high;
 
     ste_align #(
         .LANES (LANES)
@@ -263,7 +266,8 @@ module ste_search #(
         .fetch_rotate (token_rotate),
         .fetch_shift  (token_shift),
         .sb_rdata     (sb_rdata),
-        .row          (row)
+        .row_low      (row_low),
+        .row_high     (row_high)
     );
 
     // ROW TOKEN PIPELINE
@@ -272,9 +276,10 @@ module ste_search #(
     // read of a five-word row carries no row and stops at the bank read.
     localparam int READ = 0;
     localparam int DIFF = 1;
-    localparam int SUM = 2;
-    localparam int ACC = 3;
-    localparam int DONE = 4;
+    localparam int QUAD = 2;
+    localparam int SUM = 3;
+    localparam int ACC = 4;
+    localparam int DONE = 5;
 
     logic [DONE:READ]      stage_valid;
     logic [DONE:READ]      stage_fine;
@@ -312,10 +317,15 @@ module ste_search #(
     ) u_array (
         .clk        (clk),
         .scan_en    (scan_en),
-        .row        (row),
+        .row_low    (row_low),
+        .row_high   (row_high),
         .kernel_row (kernel_row),
+        .copy_valid (stage_valid[READ]),
+        .copy_fine  (stage_fine[READ]),
         .diff_valid (stage_valid[DIFF]),
         .diff_fine  (stage_fine[DIFF]),
+        .quad_valid (stage_valid[QUAD]),
+        .quad_fine  (stage_fine[QUAD]),
         .sum_valid  (stage_valid[SUM]),
         .sum_fine   (stage_fine[SUM]),
         .acc_valid  (stage_valid[ACC]),
