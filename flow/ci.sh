@@ -33,7 +33,7 @@ signoff_step() {
     signoff "$@" | tee "$log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
-    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)$'
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)( |$)'
 }
 
 # FUNCTION
