@@ -148,16 +148,19 @@ row covers at most ceil((7 + 23) / 8) = 4 words.
                                 best         average      worst
    ===========================  ===========  ===========  ===========  ========
    Coarse row fetches           72           126          144          144
-   Coarse drain (estimate)      6            6            6            6
-   Turn to the fine pass        7            7            7            7
+   Coarse drain                 9            9            9            9
+   Turn to first fine fetch     1            1            1            1
    Fine row fetches             80           80           80           80
-   Cycles per point             165          219          237          237
-   Frames/s, 16,384 points      416          314          290          290
+   Cycles per point             162          216          234          234
+   Frames/s, 16,384 points      424          318          293          293
    ===========================  ===========  ===========  ===========  ========
 
 The fine drain, the fits, the regularization and the strain overlap the next
-point's coarse pass and add no cycles. The drain and turn figures stand until
-the RTL gives measured values.
+point's coarse pass and add no cycles. Drain and turn are the RTL's, as the
+cycle model (``make model-cycles``) now uses them. With them the model gives
+217.70 cycles per point on the bench's workload case and 191.75 on its
+grid-aligned case, where the bench measures 217.71 and 191.81 (commit
+4d825a3).
 
 The target of 280 frames/s for 16,384 points at 1.125 GHz allows
 1.125e9 / (16,384 x 280) = 245.2 cycles per point. We hold the sustained
@@ -167,7 +170,7 @@ the 237 cycles of the sub-pass schedule leave a wide margin.
 
 A tile takes 1,537 + N beats to load at one beat per cycle. The ping-pong
 halves hide the load behind the previous tile's searches as long as
-1,537 + N <= 219 N, that is for tiles of 8 points or more.
+1,537 + N <= 216 N, that is for tiles of 8 points or more.
 
 
 Memories

@@ -412,7 +412,7 @@ KERNEL_LATENCY = 4  # kernel bank read, pixel select and register write, then th
 
 @dataclass
 class Schedule:
-    drain: int = 8         # last coarse fetch to the coarse minimum registered
+    drain: int = 9         # last coarse fetch to the coarse minimum registered
     turn: int = 1          # coarse minimum to the first fine fetch
     kernel_load: int = 32
     dispatch: int = 7      # last record beat to the first command taken
