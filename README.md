@@ -83,7 +83,7 @@ kept between checkouts.
 | `model/` | the integer-exact reference model and the case generator |
 | `tests/` | generated cases, the scan, reset and floorplan checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | synthesis, scan, floorplan, power grid, placement and routing scripts |
+| `flow/` | synthesis, scan, floorplan, power grid, placement and global-route check scripts |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table, run records and pictures |
