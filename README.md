@@ -46,6 +46,9 @@ Figures below come from the runs named, at commit 4d825a3 unless stated.
 | bench coverage 90% of lines and branches | 99.8% lines, 99.4% branches | signoff, commit a3c9582 |
 | mutants 85% of 30 and 70% of 20 in control | 27 of 30, 17 of 20 | signoff, commit a3c9582 |
 
+`make ci` passed on a clean clone of commit a13a56d with an empty HOME:
+6 passed, 0 failed, in 18 minutes on 8 threads.
+
 The run records are in `runs/` (`runs/index.rst` lists them). Open items
 stand in `signoff/pending`.
 
