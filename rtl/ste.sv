@@ -148,8 +148,8 @@ module ste #(
 
     // TILE LOADER
 
-    logic             ld_sb_we;
-    logic             ld_sb_half;
+    logic [3:0]       ld_sb_we;
+    logic [3:0]       ld_sb_half;
     logic [1:0]       ld_sb_bank;
     logic [7:0]       ld_sb_addr;
     logic [63:0]      ld_sb_data;

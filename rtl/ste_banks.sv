@@ -3,8 +3,8 @@ module ste_banks (
     input  logic             clk,
 
     // loader writes
-    input  logic             ld_sb_we,
-    input  logic             ld_sb_half,
+    input  logic [3:0]       ld_sb_we,      // one copy for each bank pair
+    input  logic [3:0]       ld_sb_half,    // one copy for each bank pair
     input  logic [1:0]       ld_sb_bank,
     input  logic [7:0]       ld_sb_addr,
     input  logic [63:0]      ld_sb_data,
@@ -57,9 +57,9 @@ module ste_banks (
     always_comb begin
         for (int half = 0; half < 2; half++) begin
             for (int bank = 0; bank < 4; bank++) begin
-                search_write[half][bank] = ld_sb_we && ld_sb_half == half[0] && ld_sb_bank == bank[1:0];
+                search_write[half][bank] = ld_sb_we[bank] && ld_sb_half[bank] == half[0] && ld_sb_bank == bank[1:0];
                 search_enable[half][bank] = search_write[half][bank] || (sb_re && sb_half == half[0]);
-                search_address[half][bank] = (ld_sb_we && ld_sb_half == half[0]) ? ld_sb_addr : sb_addr[bank];
+                search_address[half][bank] = (ld_sb_we[bank] && ld_sb_half[bank] == half[0]) ? ld_sb_addr : sb_addr[bank];
             end
         end
     end

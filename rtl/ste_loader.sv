@@ -16,8 +16,8 @@ module ste_loader (
     input  logic [15:0]      cfg_match_limit,
 
     // memory writes
-    output logic             ld_sb_we,
-    output logic             ld_sb_half,
+    output logic [3:0]       ld_sb_we,      // one identical copy for each search bank pair
+    output logic [3:0]       ld_sb_half,    // one identical copy for each search bank pair
     output logic [1:0]       ld_sb_bank,
     output logic [7:0]       ld_sb_addr,
     output logic [63:0]      ld_sb_data,
@@ -226,13 +226,32 @@ module ste_loader (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            ld_sb_we <= 1'b0;
             ld_kb_we <= 1'b0;
             ld_pt_we <= 1'b0;
         end else begin
-            ld_sb_we <= accept && phase == PHASE_SEARCH;
             ld_kb_we <= accept && phase == PHASE_KERNEL;
             ld_pt_we <= accept && phase == PHASE_RECORD;
+        end
+    end
+
+    // The search banks spread over the whole search row, and each write enable and half select steers the
+    // address multiplexers of its pair. Each bank pair therefore gets its own copy of both, placed beside it.
+    // The copies carry keep, or synthesis merges them back into one flop.
+    for (genvar pair = 0; pair < 4; pair++) begin : g_search_write
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                ld_sb_we[pair] <= 1'b0;
+            end else begin
+                ld_sb_we[pair] <= accept && phase == PHASE_SEARCH;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (tile_tready) begin
+                ld_sb_half[pair] <= load_half;
+            end
         end
     end
 
@@ -252,7 +271,6 @@ module ste_loader (
         end
     end
 
-    assign ld_sb_half = write_half;
     assign ld_sb_bank = write_bank;
     assign ld_sb_addr = write_address;
     assign ld_sb_data = write_data;
