@@ -284,6 +284,23 @@ def case_backpressure(generator):
     return beats, DEFAULT_CONFIG, {}
 
 
+def case_outside(generator):
+    # Points in the rows above the kernel band are not searched, and the sequencer finishes
+    # each of them in about one strain computation. Every 32nd point is searched.
+    beats = []
+    for _ in range(2):
+        scene = Scene(generator, smooth_field(generator, 2.0, 0.02))
+        points = []
+        for x, y in contour(generator, 256, (8, 120), (2, 21)):
+            u, v = scene.truth(x, y)
+            points.append(Point(x, y, round(u), round(v)))
+        for index in range(16, 256, 32):
+            points[index] = random_points(generator, 1)[0]
+        header, records = ignored_bits(generator, len(points))
+        beats += model.tile_beats(scene.tile(points), header, records)
+    return beats, DEFAULT_CONFIG, {}
+
+
 def textured_tile(generator, count, noise=1.5):
     scene = Scene(generator, smooth_field(generator, 2.0, 0.02), noise=noise)
     points = predict(generator, scene, contour(generator, count, (24, 104), (25, 39)))
@@ -538,6 +555,10 @@ def check_case(name, config, extra, results, parsed, details):
     if name == "backpressure":
         require([len(tile.points) for tile in parsed.tiles] == [40, 40, 40], "backpressure tiles")
 
+    if name == "outside":
+        require([len(tile.points) for tile in parsed.tiles] == [256, 256], "outside tiles")
+        require(len(searched) == 16 and flags["out_of_band"] == 496, "outside needs 16 searched points")
+
     if name == "malformed":
         require(parsed.errors == 7 and parsed.dropped == 7 and parsed.completed == 1,
                 "malformed errors %d dropped %d" % (parsed.errors, parsed.dropped))
@@ -579,7 +600,7 @@ def case_files(name, beats, config, parsed, results, error_file):
 
 
 BUILDERS = [("workload", case_workload), ("grid", case_grid), ("flat", case_flat),
-            ("edges", case_edges), ("backpressure", case_backpressure),
+            ("edges", case_edges), ("backpressure", case_backpressure), ("outside", case_outside),
             ("malformed", case_malformed), ("config", case_config), ("short", case_short),
             ("xfit", case_xfit)]
 

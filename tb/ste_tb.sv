@@ -824,6 +824,8 @@ module ste_tb;
   endtask
 
   task automatic run_backpressure();
+    int done;
+
     read_case("backpressure");
     program_config(case_regularize, case_limit);
     gap_percent = 30;
@@ -843,6 +845,23 @@ module ste_tb;
     wait_results(20000);
     $display("record phases held for unsent results: %0d cycles", blocked_records);
     expect_tiles(case_tiles, 0);
+    done = case_tiles;
+
+    // SLOW DRAIN
+    // Unsearched points finish about as fast as a trickle of result beats leaves. The streamer
+    // then reads a point-table half in random cycles while the sequencer still reads records
+    // from it and writes results to it.
+    read_case("outside");
+    program_config(case_regularize, case_limit);
+    gap_percent = 0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 0;
+    queue_case();
+    wait_beats(beats_taken + case_beats / case_tiles);
+    core_wait(3000);
+    ready_percent = 1;
+    wait_results(20000);
+    expect_tiles(done + case_tiles, 0);
   endtask
 
   task automatic run_malformed();
