@@ -216,7 +216,7 @@ proc ste_scan_swap {} {
     # SCAN ENABLE AND SERIAL INPUT
     set enable_net [scan_input_net $block scan_en]
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] scan_tie_lo]
-    set tie_net [odb::dbNet_create $block scan_tie_lo]
+    set tie_net [odb::dbNet_create $block scan_tie_lo_net]
     [$tie findITerm L] connect $tie_net
 
     # FLOP SWAP
@@ -328,7 +328,7 @@ proc ste_scan_stitch {report_file} {
             if {$previous ne "" && [dict get $domain_of [$previous getName]] ne [dict get $domain_of $name]} {
                 set vt [scan_vt [[$previous getMaster] getName]]
                 set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$vt] scan_lockup_$lockups]
-                set latch_net [odb::dbNet_create $block scan_lockup_$lockups]
+                set latch_net [odb::dbNet_create $block scan_lockup_q_$lockups]
                 [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
                 [$latch findITerm D] connect $previous_net
                 [$latch findITerm Q] connect $latch_net
