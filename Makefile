@@ -75,5 +75,6 @@ bench:
 ci:
 	THREADS=$(THREADS) flow/ci.sh
 
+include flow/backend.mk
 include tests/scan/scan.mk
 include tests/reset_x/reset_x.mk

@@ -50,8 +50,15 @@ reason = "held data, loaded only when a request starts and sampled after the syn
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[31:16]"]
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+         "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+         "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "SEQ and NONSEQ are treated alike, and no register has bits above 15 that can be written"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chains, transparent while the launching clock is low, one at each change of clock domain along a chain"
 
 # PORTS
 # Inputs are driven as by a mid-size buffer of the neighbouring block, and outputs see a short wire and a few gate inputs.

@@ -1,0 +1,42 @@
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VIEW_CORNERS := SS FF
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_VERSION := $(shell klayout -v)
+
+.PHONY: cts route finish views signoff
+
+# BACK END
+cts: place
+	$(STAGE) $(BUILD)/4_cts.odb $(LOGS)/4_cts.log "$(TOOLS)" \
+		$(BUILD)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(OPENROAD) flow/cts.tcl
+
+# Global route with repair, antennas and fill, then detailed route, each with its own database.
+route: cts
+	$(STAGE) $(BUILD)/5_1_grt.odb $(LOGS)/5_1_grt.log "$(TOOLS)" \
+		$(BUILD)/4_cts.odb flow/route.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(OPENROAD) flow/route.tcl
+	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_route.log "$(TOOLS)" \
+		$(BUILD)/5_1_grt.odb flow/droute.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(OPENROAD) flow/droute.tcl
+
+# The SRAM has no layout in the platform, so it stays an empty cell in the GDS.
+finish: route
+	$(STAGE) $(BUILD)/6_final.odb $(LOGS)/6_final.log "$(TOOLS)" \
+		$(BUILD)/5_route.odb flow/finish.tcl $(SETUP) -- \
+		$(OPENROAD) flow/finish.tcl
+	$(STAGE) $(BUILD)/6_final.gds $(LOGS)/6_final_gds.log "$(KLAYOUT_VERSION)" \
+		$(BUILD)/6_final.def flow/stream.py $(STREAM_LEFS) $(STREAM_GDS) -- \
+		klayout -zz -r flow/stream.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$(BUILD)/6_final.gds \
+		-rd top=$(BLOCK) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" \
+		-rd cell_gds="$(STREAM_GDS)" -rd black_boxes=fakeram_256x64
+
+views: finish
+	for corner in $(VIEW_CORNERS); do \
+		$(STAGE) $(BUILD)/views/$(BLOCK)_$$corner.lib $(LOGS)/views_$$corner.log "$(TOOLS)" \
+			$(BUILD)/6_final.odb flow/views.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+			env VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done

@@ -1,0 +1,58 @@
+set block_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "ste"}]
+source flow/$block_name/setup.tcl
+source flow/lib/design.tcl
+source flow/lib/corners.tcl
+source flow/lib/routing.tcl
+source flow/lib/reports.tcl
+
+load_stage $build_dir/3_place.odb
+set_routing_rules
+file mkdir $report_dir
+
+# CLOCK TREES
+source flow/$block_name/clock.tcl
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port delays now count from the mean register arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+# scan_en is held at 0 by the functional constraints; it is freed while its net is repaired, as in placement.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# TIMING REPAIR
+# SLVT cells were kept out of placement and are offered to repair from here on.
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+
+# Hold is repaired with scan_en free as well, so that the shift paths into the scan inputs get their buffers.
+set hold_margin 6                    ;# ps, which flat timing of the chip can lose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+write_reports cts
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -digits 1 > $report_dir/cts.setup.$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -digits 1 > $report_dir/cts.hold.$corner.rpt
+    report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end
+    report_clock_skew -setup -scenes $corner -digits 1
+}
+foreach clock {core_clk bus_clk fab_clk} {
+    lassign [register_spread $clock] mean earliest latest count
+    puts [format "after repair %s: %d registers, mean %.1f ps at SS, earliest %+.1f, latest %+.1f" $clock $count \
+        $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+}
+
+write_db $build_dir/4_cts.odb
