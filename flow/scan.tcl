@@ -123,6 +123,48 @@ proc scan_serpentine {units} {
     return $ordered
 }
 
+# The clock gate above a flop, or an empty name for a flop on the free tree
+proc scan_gate {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [scan_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Units in serpentine order within each clock gate's branch, and the branches in serpentine order of their first
+# units. A scan input fed from another branch can see the full skew between the two, so a chain changes branch
+# as seldom as it can.
+proc scan_by_branch {units} {
+    set branches [dict create]
+    foreach unit $units {
+        dict lappend branches [scan_gate [lindex $unit 0]] $unit
+    }
+    set heads {}
+    dict for {gate members} $branches {
+        set members [scan_serpentine $members]
+        dict set branches $gate $members
+        lappend heads [list [lindex $members 0 0] $gate]
+    }
+    set ordered {}
+    foreach head [scan_serpentine $heads] {
+        lappend ordered {*}[dict get $branches [lindex $head 1]]
+    }
+    return $ordered
+}
+
 # The flop that a first synchronizer stage feeds, through buffers or inverters at most
 proc scan_second_stage {first} {
     set nets [list [[$first findITerm QN] getNet]]
@@ -291,7 +333,7 @@ proc ste_scan_stitch {report_file} {
 
     # CHAIN ORDER
     # The fabric flops are ordered on their own and enter the core order as one run, so chains change domain only twice.
-    set core_units [scan_serpentine [scan_units [dict get $domain_flops core_clk]]]
+    set core_units [scan_by_branch [scan_units [dict get $domain_flops core_clk]]]
     set fabric_units [scan_serpentine [scan_units [dict get $domain_flops fab_clk]]]
     if {[llength $fabric_units] > 0} {
         lassign [scan_center [lindex $fabric_units 0 0]] fabric_x fabric_y

@@ -2,10 +2,14 @@ include = "signoff/ste.limits.toml"
 design = "design.json"
 patience = 4
 
+# A run of the flow in another folder is judged with -D build=FOLDER.
+[vars]
+build = "build/ste"
+
 [files]
-synth = "build/ste/1_synth.v"
-odb = "build/ste/6_final.odb"
-gds = "build/ste/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -66,6 +66,82 @@ foreach clock {core_clk bus_clk fab_clk} {
         [expr {$earliest - $mean}] [expr {$latest - $mean}]]
 }
 
+# BRANCH BALANCING
+# The tree builder balances the branches below clock gates against the free registers by its own estimate,
+# which left whole gated branches up to 60 ps ahead of the core register mean and some free leaves 55 ps after
+# it. A late branch can't be made earlier, so the target is a high quantile of the first arrivals. Each branch
+# (the registers below one clock gate, or a leaf net of free registers) whose mean arrives more than the
+# tolerance ahead of it gets a delay buffer in front of its gate or leaf driver, one a round.
+set balance_quantile 0.92
+set balance_tolerance 8.0            ;# ps at SS
+set balance_master BUFx2_ASAP7_75t_L
+
+# The clock input that starts a register's branch: its nearest clock gate, or the driver of its own net
+proc branch_input {clock_pin} {
+    set net [get_nets -of_objects $clock_pin]
+    set leaf ""
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+            return [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        }
+        if {![string match BUF* $master]} break
+        set input [get_pins -of_objects $cell -filter "lib_pin_name == A"]
+        if {$leaf eq ""} {
+            set leaf $input
+        }
+        set net [get_nets -of_objects $input]
+    }
+    return $leaf
+}
+
+proc branch_arrivals {clock} {
+    global branch_pins
+    sta::find_timing
+    set branches [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [late_arrival $pin]
+        set input [branch_input $pin]
+        if {$arrival eq "" || $input eq ""} continue
+        set name [get_full_name $input]
+        dict set branch_pins $name $input
+        dict lappend branches $name $arrival
+    }
+    return $branches
+}
+
+set arrivals [lsort -real [concat {*}[dict values [branch_arrivals core_clk]]]]
+set balance_target [lindex $arrivals [expr {int($balance_quantile * [llength $arrivals])}]]
+set balance_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+    set early {}
+    dict for {input branch} [branch_arrivals core_clk] {
+        set mean [expr {[tcl::mathop::+ {*}$branch] / [llength $branch]}]
+        if {$mean < $balance_target - $balance_tolerance} {
+            lappend early $input
+        }
+    }
+    if {[llength $early] == 0} break
+    foreach input $early {
+        insert_buffer -buffer_cell $balance_master -load_pins [dict get $branch_pins $input] \
+            -buffer_name clock_balance_$balance_buffers \
+            -net_name clock_balance_$balance_buffers
+        incr balance_buffers
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts [format "branch balancing: %d delay buffers in %d rounds, target %.1f ps at SS" $balance_buffers $round \
+    $balance_target]
+foreach clock {core_clk} {
+    lassign [register_spread $clock] mean earliest latest count
+    puts [format "%s after balancing: %d registers, mean %.1f ps at SS, earliest %+.1f, latest %+.1f" $clock $count \
+        $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+}
+
 # Input pins on the ungated core tree, buffers only, as {net x y arrival}: each is a place to tap the tree
 proc tap_points {} {
     sta::find_timing
