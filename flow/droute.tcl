@@ -32,14 +32,7 @@ if {[file exists $report_dir/route.drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
 }
-set wire_length 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set wire_length [expr {$wire_length + [[$net getWire] getLength]}]
-    }
-}
-puts [format "detailed route: %d violations, %d nets breaking antenna rules, %.0f um of signal and clock wire" \
-    $violations $antenna_nets [ord::dbu_to_microns $wire_length]]
+puts [format "detailed route: %d violations, %d nets breaking antenna rules" $violations $antenna_nets]
 
 # The extraction runs after the database is written, because it drops the router's patches.
 define_process_corner -ext_model_index 0 X

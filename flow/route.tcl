@@ -36,6 +36,8 @@ repair_timing -setup -repair_tns 100 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 6
 set_case_analysis 0 [get_ports scan_en]
+# Hold buffers can lengthen setup paths, so setup is repaired once more.
+repair_timing -setup -repair_tns 100 -skip_last_gasp
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin

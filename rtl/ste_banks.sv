@@ -51,7 +51,7 @@ module ste_banks (
     logic [1:0][3:0]       search_enable;
     logic [1:0][3:0][7:0]  search_address;
     logic [1:0][3:0][63:0] search_read;
-    logic [3:0]            search_read_half;    // one copy per bank pair
+    logic [3:0][3:0]       search_read_half;    // one copy per bank pair and 16-bit slice
 
     // The loader and the engine never share a half, so a plain select is enough here.
     always_comb begin
@@ -64,19 +64,23 @@ module ste_banks (
         end
     end
 
-    // Each bank pair gets its own copy of the half select, placed in its
-    // channel, because the pairs spread over the whole search row and the
-    // select arrives with the SRAM data. The copies carry keep, or
+    // Each bank pair gets four copies of the half select, one for each
+    // 16-bit slice of its read data, because the pairs spread over the whole
+    // search row and the select arrives with the SRAM data. One copy for all
+    // 64 bits needed a chain of six buffers. The copies carry keep, or
     // synthesis merges them back into one flop.
     for (genvar bank = 0; bank < 4; bank++) begin : g_search_read
-        (* keep *)
-        always_ff @(posedge clk) begin
-            if (sb_re) begin
-                search_read_half[bank] <= sb_half;
+        for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+            (* keep *)
+            always_ff @(posedge clk) begin
+                if (sb_re) begin
+                    search_read_half[bank][slice] <= sb_half;
+                end
             end
-        end
 
-        assign sb_rdata[bank] = search_read_half[bank] ? search_read[1][bank] : search_read[0][bank];
+            assign sb_rdata[bank][slice*16 +: 16] = search_read_half[bank][slice] ? search_read[1][bank][slice*16 +: 16]
+                                                                                  : search_read[0][bank][slice*16 +: 16];
+        end
     end
 
     ste_sram u_search_h0_b0 (.clk(clk), .chip_enable(search_enable[0][0]), .write_enable(search_write[0][0]), .address(search_address[0][0]), .write_data(ld_sb_data), .read_data(search_read[0][0]));
@@ -94,7 +98,7 @@ module ste_banks (
     logic [1:0][1:0]       kernel_enable;
     logic [1:0][1:0][7:0]  kernel_address;
     logic [1:0][1:0][63:0] kernel_read;
-    logic [1:0]            kernel_read_half;    // one copy per bank pair
+    logic [1:0][3:0]       kernel_read_half;    // one copy per bank pair and 16-bit slice
 
     always_comb begin
         for (int half = 0; half < 2; half++) begin
@@ -106,16 +110,20 @@ module ste_banks (
         end
     end
 
-    // The kernel pairs sit in opposite corners, so each has its own copy of the half select.
+    // The kernel pairs sit in opposite corners, so each has its own copies of the half select, one for each
+    // 16-bit slice as in the search banks.
     for (genvar bank = 0; bank < 2; bank++) begin : g_kernel_read
-        (* keep *)
-        always_ff @(posedge clk) begin
-            if (kb_re) begin
-                kernel_read_half[bank] <= kb_half;
+        for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+            (* keep *)
+            always_ff @(posedge clk) begin
+                if (kb_re) begin
+                    kernel_read_half[bank][slice] <= kb_half;
+                end
             end
-        end
 
-        assign kb_rdata[bank] = kernel_read_half[bank] ? kernel_read[1][bank] : kernel_read[0][bank];
+            assign kb_rdata[bank][slice*16 +: 16] = kernel_read_half[bank][slice] ? kernel_read[1][bank][slice*16 +: 16]
+                                                                                  : kernel_read[0][bank][slice*16 +: 16];
+        end
     end
 
     ste_sram u_kernel_h0_b0 (.clk(clk), .chip_enable(kernel_enable[0][0]), .write_enable(kernel_write[0][0]), .address(kernel_address[0][0]), .write_data(ld_kb_data), .read_data(kernel_read[0][0]));

@@ -60,8 +60,6 @@ set tap_distance 25
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
-set bus_layer M6
-set bus_layer_adjustment 0.5         ;# over the search row, where the beamformer bus crosses
 
 # PLACEMENT
 set place_density 0.60
