@@ -42,7 +42,10 @@ synth -flatten -top $top -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # REGISTER NAMES
+# A flop that drives an output port would take the port's name, and the SPEF of the port net then names
+# the flop's pins where it means nodes of the net. Those flops get a suffix instead.
 splitnets
+yosys rename -wire -suffix _reg o:* %ci1 t:*DFF* %i
 yosys rename -wire -move-to-cell t:*DFF*
 
 # FLOPS

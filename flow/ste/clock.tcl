@@ -142,6 +142,32 @@ foreach clock {core_clk} {
         $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
 }
 
+# DOMAIN LATENCY
+# While shifting, the tester drives one clock into all three ports, and paths between the domains are timed
+# as synchronous. The fabric and bus trees are far shorter than the core tree, which would make every such
+# path miss hold by the difference. Each gets a chain of buffers at its port until its register mean is
+# within the tolerance below the core mean. In functional mode the domains are asynchronous, and their port
+# budgets count from their own mean.
+set domain_tolerance 15.0            ;# ps at SS
+set domain_master BUFx4_ASAP7_75t_L
+set core_mean [register_mean core_clk]
+foreach clock {bus_clk fab_clk} {
+    set stages 0
+    while {[register_mean $clock] < $core_mean - $domain_tolerance} {
+        if {$stages == 40} {
+            utl::error FLW 43 "$clock is still [format %.1f [expr {$core_mean - [register_mean $clock]}]] ps short of core_clk after $stages stages"
+        }
+        insert_buffer -buffer_cell $domain_master -net [get_nets $clock] -buffer_name ${clock}_delay_$stages \
+            -net_name ${clock}_delay_$stages
+        incr stages
+        estimate_parasitics -placement
+    }
+    puts [format "%s: %d delay stages at the port, register mean %.1f ps against %.1f for core_clk" $clock $stages \
+        [register_mean $clock] $core_mean]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Input pins on the ungated core tree, buffers only, as {net x y arrival}: each is a place to tap the tree
 proc tap_points {} {
     sta::find_timing
