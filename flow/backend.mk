@@ -40,3 +40,18 @@ views: finish
 			$(BUILD)/6_final.odb flow/views.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 			env VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
+
+# OWN CHECKS
+include tests/skew/skew.mk tests/slvt/slvt.mk tests/layers/layers.mk
+
+# SIGN-OFF
+# Every check runs even after one has failed, and the target fails if any did.
+signoff: views
+	status=0; \
+	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) || status=1; \
+	$(MAKE) skew SKEW_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) slvt SLVT_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) layers LAYERS_DB=$(BUILD)/6_final.odb LAYERS_FLOORPLAN=$(BUILD)/2_floorplan.odb || status=1; \
+	$(MAKE) scan SCAN_DB=$(BUILD)/6_final.odb SCAN_NETLIST=$(BUILD)/scan/ste.v || status=1; \
+	$(MAKE) reset-x || status=1; \
+	exit $$status

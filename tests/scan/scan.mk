@@ -9,10 +9,10 @@ SCAN_ARGS = --top $(SCAN_TOP) --cells $(CELL_MODELS) --macros $(MACRO_MODELS)
 
 .PHONY: scan scan-bad
 
-build/scan/ste.v: $(SCAN_DB)
-	mkdir -p build/scan
-	printf 'read_db %s\nwrite_verilog %s\n' $(SCAN_DB) $@ > build/scan/write_netlist.tcl
-	openroad -no_init -exit build/scan/write_netlist.tcl
+$(SCAN_NETLIST): $(SCAN_DB)
+	mkdir -p $(dir $@)
+	printf 'read_db %s\nwrite_verilog %s\n' $(SCAN_DB) $@ > $(dir $@)write_netlist.tcl
+	openroad -no_init -exit $(dir $@)write_netlist.tcl
 
 scan: $(SCAN_NETLIST)
 	python3 tests/scan/scan_shift.py $(SCAN_NETLIST) $(SCAN_ARGS) --work build/scan
