@@ -66,6 +66,63 @@ foreach clock {core_clk bus_clk fab_clk} {
         [expr {$earliest - $mean}] [expr {$latest - $mean}]]
 }
 
+# CLOCK PIN SLEW
+# The clock gates are instantiated at their smallest size, and the tree builder sizes its leaves by its own
+# estimate. That left gated registers with clock-pin slews of 100 ps at SS before routing and 200 ps at TT after
+# it, where 60 ps at TT is allowed. Each driver of a register or SRAM clock pin over the limit here is upsized
+# one step a round. The limit leaves room for the routed wires.
+set clock_slew_limit 50.0            ;# ps at SS with placement parasitics
+set clock_sizes(ICG) {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set clock_sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc larger_master {master} {
+    global clock_sizes
+    if {![regexp {^(ICG|BUF)(x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind size flavour]} {
+        return ""
+    }
+    set sizes $clock_sizes($kind)
+    set index [lsearch -exact $sizes $kind$size]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+        return ""
+    }
+    return [lindex $sizes [expr {$index + 1}]]_$flavour
+}
+
+set upsized 0
+for {set round 0} {$round < 8} {incr round} {
+    sta::find_timing
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1} {
+            set cell [get_cells -of_objects $driver]
+            dict set drivers [get_full_name $cell] $cell
+        }
+    }
+    set changed 0
+    dict for {name cell} $drivers {
+        set larger [larger_master [get_property $cell ref_name]]
+        if {$larger ne ""} {
+            [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $larger]
+            incr changed
+        }
+    }
+    if {$changed == 0} break
+    incr upsized $changed
+    detailed_placement
+    estimate_parasitics -placement
+}
+set over 0
+sta::find_timing
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+        incr over
+    }
+}
+puts [format "clock pin slew: %d drivers upsized in %d rounds, %d clock pins still over %.0f ps at SS" $upsized $round \
+    $over $clock_slew_limit]
+
 # BRANCH BALANCING
 # The tree builder balances the branches below clock gates against the free registers by its own estimate,
 # which left whole gated branches up to 60 ps ahead of the core register mean and some free leaves 55 ps after
@@ -113,31 +170,30 @@ proc branch_arrivals {clock} {
     return $branches
 }
 
-set arrivals [lsort -real [concat {*}[dict values [branch_arrivals core_clk]]]]
-set balance_target [lindex $arrivals [expr {int($balance_quantile * [llength $arrivals])}]]
-set balance_buffers 0
-for {set round 0} {$round < 8} {incr round} {
-    set early {}
-    dict for {input branch} [branch_arrivals core_clk] {
-        set mean [expr {[tcl::mathop::+ {*}$branch] / [llength $branch]}]
-        if {$mean < $balance_target - $balance_tolerance} {
-            lappend early $input
+foreach clock {core_clk bus_clk} {
+    set arrivals [lsort -real [concat {*}[dict values [branch_arrivals $clock]]]]
+    set balance_target [lindex $arrivals [expr {int($balance_quantile * [llength $arrivals])}]]
+    set balance_buffers 0
+    for {set round 0} {$round < 8} {incr round} {
+        set early {}
+        dict for {input branch} [branch_arrivals $clock] {
+            set mean [expr {[tcl::mathop::+ {*}$branch] / [llength $branch]}]
+            if {$mean < $balance_target - $balance_tolerance} {
+                lappend early $input
+            }
         }
+        if {[llength $early] == 0} break
+        foreach input $early {
+            insert_buffer -buffer_cell $balance_master -load_pins [dict get $branch_pins $input] \
+                -buffer_name ${clock}_balance_$balance_buffers -net_name ${clock}_balance_$balance_buffers
+            incr balance_buffers
+        }
+        detailed_placement
+        estimate_parasitics -placement
     }
-    if {[llength $early] == 0} break
-    foreach input $early {
-        insert_buffer -buffer_cell $balance_master -load_pins [dict get $branch_pins $input] \
-            -buffer_name clock_balance_$balance_buffers \
-            -net_name clock_balance_$balance_buffers
-        incr balance_buffers
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
-puts [format "branch balancing: %d delay buffers in %d rounds, target %.1f ps at SS" $balance_buffers $round \
-    $balance_target]
-foreach clock {core_clk} {
     lassign [register_spread $clock] mean earliest latest count
+    puts [format "%s balancing: %d delay buffers in %d rounds, target %.1f ps at SS" $clock $balance_buffers $round \
+        $balance_target]
     puts [format "%s after balancing: %d registers, mean %.1f ps at SS, earliest %+.1f, latest %+.1f" $clock $count \
         $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
 }

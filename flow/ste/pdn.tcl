@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Default via arrays on M6 and M7 break the V6 spacing rule, and those between M8 and M9 break the GDS wires.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# A stack the height of an M8 strap leaves M6 pads 1.57 um tall, over the deck's 0.64 um (M6.W.2), so each
+# stack has six rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MEMORY GRID
@@ -22,6 +24,6 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_name \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
 
 pdngen
