@@ -41,8 +41,12 @@ groute: place
 		$(BUILD)/3_place.odb flow/groute.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/groute.tcl
 
+# Pictures of the placed layout, and of the final one where it exists
 images: place
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/images.tcl
+	if [ -e $(BUILD)/6_final.odb ]; then \
+		IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/images.tcl; \
+	fi
 
 # CI
 ci-flow: place check-floorplan
