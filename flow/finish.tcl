@@ -15,6 +15,19 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+# NET NAMES
+# A net that has the name of an instance reads as a pin of that instance in the netlist and in SPEF, which
+# stopped sign-off's netlist reader on the clock-tree buffers of R6. Such nets get a suffix; port nets keep
+# their names.
+set renamed 0
+foreach net [$block getNets] {
+    if {[llength [$net getBTerms]] == 0 && [$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "net names: $renamed nets renamed apart from instances"
+
 # EVERY ROW FILLED
 set site_width_dbu [ord::microns_to_dbu $site_width]
 set row_sites 0
