@@ -514,8 +514,8 @@ delivered.
 Figures to be measured
 ----------------------
 
-No run has been made yet. Each figure above is a plan figure until the run
-in this table measures it.
+Each figure above is a plan figure until the run in this table measures it.
+The runs and their figures are listed in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -541,3 +541,12 @@ in this table measures it.
      - sign-off power and drop on the ``+test=workload`` activity
    * - ECO disturbance
      - our ECO comparison script
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a9e55ea, the last change that the first full
+layout runs called for (copies of the search and kernel read half selects
+per 16-bit slice). From there on an RTL change needs a reason from a report,
+a review or a failing test, given in its commit message.

@@ -1,10 +1,13 @@
 Runs
 ====
 
-One line per run that decided something. Slack is at SS with ideal clocks
-(no tree yet), 5% OCV and the specification's uncertainty. Hold is the FF
-corner before any hold repair. Area is standard cells and macros over the
-core, as OpenROAD's report_design_area gives it.
+One line per run that decided something. Slack is at SS, hold at FF, both
+with 5% OCV and the specification's uncertainty. Up to P5 the clocks are
+ideal and hold is read before any hold repair. From R1 on, flow figures are
+the worst after the last stage the run reached, with propagated clocks, and
+"sign-off" names figures of ``signoff run``. Area is standard cells and
+macros over the core, as OpenROAD's report_design_area gives it, or
+sign-off's utilization where the run was signed.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +72,72 @@ core, as OpenROAD's report_design_area gives it.
      - n/a
      - 18,145 (54%)
      - `first_synthesis_and_lanes.rst`
+   * - R1 first full pass
+     - 6fbc459 (placement 0d69842)
+     - sign-off
+     - -132.9 (sign-off)
+     - -9.687 (sign-off)
+     - -90.6 func SS, -61.1 func FF, -299.9 shift SS
+     - 0
+     - 0 router, 119 deck (M6.W.2)
+     - 10,838 cells (59.5%)
+     - `first_full_pass.rst`
+   * - R2 branch balancing
+     - 0227935 without the stitch order
+     - global route, stopped in hold repair
+     - -0.2 (tree)
+     - n/a
+     - -158.8 before repair (GR)
+     - 0
+     - n/a
+     - 58% (tree)
+     - `clock_tree_and_scan_order.rst`
+   * - R3 chains ordered by branch
+     - 0227935
+     - global route, stopped in detailed route
+     - -193.6 (GR)
+     - -27.4 (GR)
+     - -47.8 (GR)
+     - 0
+     - n/a
+     - 20,151 (58%)
+     - `clock_tree_and_scan_order.rst`
+   * - R4 M6 freed, read half selects copied
+     - a9e55ea
+     - global route, stopped in detailed route
+     - -195.1 (GR)
+     - -24.5 (GR)
+     - -56.6 (GR)
+     - 0
+     - n/a
+     - 20,158 (58%)
+     - `global_route_and_signoff_fixes.rst`
+   * - R5 output flop names, domain latency
+     - b227b2a
+     - global route, stopped in hold repair
+     - -2.3 (tree)
+     - n/a
+     - -141.9 before repair (GR)
+     - 0
+     - n/a
+     - 20,105 (57%, tree)
+     - `global_route_and_signoff_fixes.rst`
+   * - R6 clock slew, bus tree, grid via stacks
+     - 241ed6d, finished with 8f00a33
+     - sign-off
+     - -194.2 (sign-off)
+     - -35.2 (sign-off)
+     - -93.2 func FF, -101.1 shift FF
+     - 0
+     - 0 router, 0 deck
+     - 10,265 cells (57.9%)
+     - `global_route_and_signoff_fixes.rst`, `first_full_pass.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a
 plain grid, and is kept because it located the first long paths.
+
+R1 and R6 ran the committed flow to the end (``make route``, ``make
+finish``) and the whole ``signoff run``. R2 to R5 were stopped once a later
+run carried what they tested. ``signoff.csv`` holds the main figures of R6's
+sign-off and is written by ``signoff run --record``.
