@@ -142,8 +142,7 @@ from a clean checkout.
        budgets of the revision.
      - SS and FF
 
-Power and IR drop figures will be taken at the typical corner (0.7 V,
-25 C).
+Power and IR drop figures are taken at the typical corner (0.7 V, 25 C).
 
 
 Scan
@@ -151,11 +150,15 @@ Scan
 
 - There are 17 chains, from ``scan_in[k]`` to ``scan_out[k]``.
 - Chains 0 to 15 hold the core and fabric flops, balanced within one flop,
-  about 600 flops each (estimate). Chain 16 holds the pass-through flops and
-  the bus reset synchronizer, about 260 flops (estimate).
+  725 or 726 flops each in run R6. Chain 16 holds the pass-through flops and
+  the bus reset synchronizer, 259 flops.
 - Shift runs at 100 MHz on all three clock ports with ``scan_en`` high. A
   lock-up latch is placed where a chain passes between core and fabric flops,
   so ``core_clk`` and ``fab_clk`` must come from one test clock during shift.
+  The bus and fabric trees are delayed at their ports to the core tree's
+  insertion delay, so that the one test clock reaches all three domains
+  together. At SS in run R6 the mean register arrivals of the port paths
+  were 421 ps (``core_clk``), 451 ps (``bus_clk``) and 388 ps (``fab_clk``).
   Chain 16 stays within the bus domain.
 - ``scan_en`` drives the test enable of each clock gate, so all flops
   shift. It must be held low in functional operation, which the functional
@@ -171,8 +174,10 @@ Power
 -----
 
 The block has one supply pair and no power domains or power gating. Each of
-the fourteen SRAMs is taken at 5 mW, 70 mW in all. The standard-cell power
-will be measured on the activity of the ``+test=workload`` bench run.
+the fourteen SRAMs is taken at 5 mW, 70 mW in all. On the activity of the
+``+test=workload`` bench run, sign-off of run R6 gave 147.7 mW for the block
+at the typical corner, SRAMs included. Its static drop was 4.30% on VDD and
+4.24% on VSS, over the 2.5% below, and stays open.
 
 The block grid must hold the static drop within 2.5% of the supply on each rail,
 counted from its M9 supply pins. That is 15.75 mV at 0.63 V and 17.5 mV at
