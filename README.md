@@ -27,7 +27,9 @@ GDS and judged by the whole sign-off, so every class of violation is known
 Setup, hold, clock-pin slew, skew, port skew, IR drop, the slew limit on long
 nets, buffers at 30 ports and the domain of one scan output are still
 missed. Every failing item stands in `signoff/pending` with its figure and
-cause, and nothing is waived. The pin ECO has not been started.
+cause, and nothing is waived. With those rows, a run of the five failing
+checks alone on R6 reads each of them `OPEN`. The pin ECO has not been
+started.
 
 **RTL freeze** is declared at commit a9e55ea. From there on an RTL change
 needs a reason from a report, a review or a failing test, given in its
@@ -57,8 +59,8 @@ configuration of 8f00a33) unless another run is named.
 | mutants 85% of 30 and 70% of 20 in control | 27 of 30, 17 of 20 | R6 sign-off |
 | ECO revision (pins, budgets, disturbance at most 3%) | not started |  |
 
-`make ci` passed on a clean clone of commit 654948d with an empty HOME:
-6 passed, 0 failed, in 21 minutes on 8 threads. CI runs the bench,
+`make ci` passed on a clean clone of commit 192559d with an empty HOME:
+6 passed, 0 failed, in 24 minutes on 8 threads. CI runs the bench,
 coverage and mutant checks, the flow to placement, the floorplan checks and
 the early sign-off. It does not route.
 
