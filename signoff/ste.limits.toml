@@ -63,3 +63,9 @@ output_pct = [0, 50]
 figure = "frames_per_s_at_16_lanes"
 value = "1.125e9 / (16384 * bench_cycles_per_point) * 16 / bench_lanes"
 min = 280
+
+# Outline from the 53% starting utilization at 2:1 (271.08 x 135.54 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+min = 36000
+max = 36800

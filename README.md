@@ -66,6 +66,13 @@ the early sign-off. It does not route.
 
 The run records are in `runs/` (`runs/index.rst` lists them).
 
+## Known weaknesses
+
+- Six mutants survive the bench (13, 14, 25, 92, 95 and 109 of sign-off's
+  draw in R6). Mutant 14 takes a written configuration one core cycle later,
+  which the interface specification does not yet bound. The others are
+  argued equivalent, and the arguments are still to be written here.
+
 ## Sign-off
 
 `make signoff` rebuilds everything to the final views and runs
