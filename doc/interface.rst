@@ -263,7 +263,8 @@ d. The next beat is the first record beat and the point-table half to be
 The loader alternates the halves with each accepted tile, so tile k+2 reuses
 the halves of tile k. A dropped tile does not advance the halves. These rules
 set conditions, not cycle counts. ``tile_tready`` rises some cycles after its
-condition is met.
+condition is met, except that the edges on which a configuration applies
+are given under Configuration timing.
 
 
 Search
@@ -489,6 +490,61 @@ core event reaches the registers, within 64 ``fab_clk`` cycles. A tile whose
 header is taken after ``STATUS.cfg_synced`` has been read as 1 uses the
 values written before that read.
 
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+A configuration transfer is a four-phase handshake between a request flop on
+``fab_clk`` and an acknowledge flop on ``core_clk``. Each side reads the
+other's flop through a two-flop synchronizer. An edge samples a change when
+it is the edge of the receiving clock on which the first synchronizer flop
+takes the new level. In silicon that is the first or the second rising edge
+after the change, because the flop may resolve late. In a zero-delay
+simulation it is the first rising edge after the change, and an edge at the
+same instant does not sample it. Below, X + n is the nth rising edge of the
+same clock after edge X.
+
+.. table:: Configuration transfer
+
+   ====  ============  ==========================================================
+   Step  Clock         Edge and action
+   ====  ============  ==========================================================
+   1     ``fab_clk``   On the start edge S the transfer takes ``CTRL[1:0]`` and
+                       ``MATCH_LIMIT`` as they are written on S, and the request
+                       rises.
+   2     ``core_clk``  Edge E samples the raised request. The acknowledge rises
+                       on E + 2.
+   3     ``fab_clk``   Edge A samples the raised acknowledge. The request falls
+                       on A + 2.
+   4     ``core_clk``  Edge D samples the fallen request. The acknowledge falls
+                       on D + 2.
+   5     ``fab_clk``   Edge B samples the fallen acknowledge. B + 2 is the start
+                       edge of the next transfer.
+   ====  ============  ==========================================================
+
+A write whose data phase ends on ``fab_clk`` edge W goes with the first
+transfer that starts on W or later. After a fabric reset the first transfer
+starts on the first edge on which the fabric logic runs normally, the third
+after ``fab_rst_n`` rises.
+
+The values of a transfer apply in the core from E + 3:
+
+- A header taken on E + 3 or later latches the new ``CTRL.regularize`` and
+  ``MATCH_LIMIT``, and a header taken earlier latches the previous ones. A
+  tile keeps what it latched up to its last point. All fields of a transfer
+  apply on the same edge, so no tile mixes the values of two transfers.
+- While the loader waits for a header, ``tile_tready`` takes the new
+  ``CTRL.enable`` on E + 3. Because ``tile_tready`` is a register, a header
+  can still be taken on E + 3 when ``enable`` has just been cleared, and a
+  header that waits on ``enable`` = 0 is taken on E + 4 at the earliest.
+- If the core logic is in reset on E + 2, the acknowledge rises on the first
+  edge on which the core runs normally (the third after ``core_rst_n``
+  rises), and the values apply from the edge after it.
+
+In silicon E can come one edge later than in simulation, and the host
+cannot see S. A host therefore cannot place a header on a chosen side of
+E + 3, and for the host the order of a header and a write still crossing is
+free.
+
 
 Pass-through
 ------------
@@ -631,7 +687,8 @@ Where requests meet
      - The core may apply an intermediate value to a tile whose header it
        takes in that time. The last value always arrives.
    * - Tile header taken while a written value is still crossing
-     - Order is free. The tile uses the old or the new value.
+     - Order is free for the host. The tile uses the values that apply on
+       the edge that takes its header (Configuration timing), old or new.
    * - Configuration change in the middle of a tile
      - The tile keeps the values latched at its header. ``enable`` = 0 stops
        the loader only before the next header.

@@ -364,6 +364,8 @@ def process_tile(tile, regularize=1, match_limit=0xFFFF):
     return words, details
 
 
+# The model has no clocks, so one configuration holds for the whole stream, as if it had applied
+# before the first header. When a written value applies in the core is checked by the testbench alone.
 def run_stream(beats, regularize=1, match_limit=0xFFFF):
     parsed = parse_stream(beats)
     results = []

@@ -526,6 +526,73 @@ module ste_tb;
     end
   end
 
+  // CONFIGURATION TRANSFER MODEL
+  // The steps of a configuration transfer, with each synchronizer sampling on the first edge after
+  // a change as a zero-delay simulation does. Only CTRL.enable is followed, through tile_tready
+  // while the loader waits for a header with tile_tvalid low.
+  bit transfer_model_on = 1'b0;
+  bit ctrl_write_phase = 1'b0;              // a CTRL write is in its data phase
+  logic written_enable = 1'b1;
+  logic model_request = 1'b0;
+  logic [1:0] request_samples = '0;
+  logic model_acknowledge = 1'b0;
+  logic [1:0] acknowledge_samples = '0;
+  logic carried_enable = 1'b1;
+  logic core_config_valid = 1'b1;
+  logic core_enable = 1'b1;
+  logic expected_tready = 1'b1;
+  logic checked_tready = 1'b1;
+  int transfers_started = 0;
+  int tready_changes = 0;
+
+  always @(posedge fab_clk) begin
+    if (transfer_model_on) begin
+      if (ctrl_write_phase)
+        written_enable = ahb_hwdata[0];
+      ctrl_write_phase = ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_hsize == 3'b010 && ahb_haddr == CTRL_ADDR;
+
+      if (!model_request && !acknowledge_samples[1]) begin
+        model_request <= 1'b1;
+        carried_enable <= written_enable;
+        transfers_started++;
+      end
+      else if (acknowledge_samples[1])
+        model_request <= 1'b0;
+      acknowledge_samples <= {acknowledge_samples[0], model_acknowledge};
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (transfer_model_on) begin
+      request_samples <= {request_samples[0], model_request};
+      if (core_low_age >= 3 || (core_high_age >= 1 && core_high_age <= 2)) begin
+        model_acknowledge <= 1'b0;
+        core_config_valid <= 1'b0;
+        core_enable <= 1'b1;
+        expected_tready <= 1'b0;
+      end
+      else begin
+        model_acknowledge <= request_samples[1];
+        if (request_samples[1] && !model_acknowledge) begin
+          core_config_valid <= 1'b1;
+          core_enable <= carried_enable;
+        end
+        expected_tready <= core_config_valid && core_enable;
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (transfer_model_on) begin
+      if (tile_tready !== expected_tready)
+        fail($sformatf("tile_tready is %b, the configuration transfers give %b (%0d started)",
+                       tile_tready, expected_tready, transfers_started));
+      if (expected_tready != checked_tready)
+        tready_changes++;
+      checked_tready = expected_tready;
+    end
+  end
+
   // AHB MASTER
   // Idle cycles carry garbage, with the CTRL and MATCH_LIMIT bits that matter set to harmless values.
   task automatic ahb_idle();
@@ -899,6 +966,49 @@ module ste_tb;
     wait_register(ERRORS_ADDR, 32'hFFFF_FFFF, errors | 32'h1);
   endtask
 
+  // CTRL.enable is toggled at random fabric edges, and tile_tready must follow each transfer on the
+  // exact core edge. Two core resets fall among the writes, so some transfers wait in reset.
+  task automatic check_transfer_timing();
+    logic enable;
+
+    // The first transfer after a fabric reset starts on the first fabric edge out of reset.
+    fab_reset(1'b0, -1);
+    repeat (2) @(negedge fab_clk);
+    ctrl_write_phase = 1'b0;
+    written_enable = 1'b1;
+    model_request = 1'b0;
+    request_samples = '0;
+    model_acknowledge = 1'b0;
+    acknowledge_samples = '0;
+    carried_enable = 1'b1;
+    core_config_valid = 1'b1;
+    core_enable = 1'b1;
+    expected_tready = 1'b1;
+    checked_tready = 1'b1;
+    transfers_started = 0;
+    tready_changes = 0;
+    transfer_model_on = 1'b1;
+
+    enable = 1'b1;
+    for (int write = 0; write < 64; write++) begin
+      if (write == 20 || write == 40) begin
+        @(posedge core_clk);
+        core_reset_left = RESET_CYCLES;
+      end
+      repeat ($urandom_range(0, 16)) @(negedge fab_clk);
+      enable = !enable;
+      ahb_write(CTRL_ADDR, {30'd0, 1'($urandom_range(0, 1)), enable});
+    end
+    ahb_write(CTRL_ADDR, 32'h3);
+    wait_synced();
+    core_wait(20);
+    transfer_model_on = 1'b0;
+
+    $display("transfer timing: %0d transfers, %0d tile_tready changes checked", transfers_started, tready_changes);
+    if (tready_changes < 20)
+      fail($sformatf("only %0d tile_tready changes while CTRL.enable was toggled", tready_changes));
+  endtask
+
   task automatic run_config();
     logic [31:0] value;
     bit error;
@@ -1023,6 +1133,8 @@ module ste_tb;
     expect_tiles(2, 0);
     wait_register(STATUS_ADDR, 32'h2, 32'h0);
     check_register(ERRORS_ADDR, 32'd0);
+
+    check_transfer_timing();
   endtask
 
   task automatic run_reset_core();

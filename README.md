@@ -68,10 +68,21 @@ The run records are in `runs/` (`runs/index.rst` lists them).
 
 ## Known weaknesses
 
-- Six mutants survive the bench (13, 14, 25, 92, 95 and 109 of sign-off's
-  draw in R6). Mutant 14 takes a written configuration one core cycle later,
-  which the interface specification does not yet bound. The others are
-  argued equivalent, and the arguments are still to be written here.
+Five mutants of sign-off's draw survive the bench, and no port sequence
+within the specified clocks and reset lengths can tell them from the design
+(bench of commit 1d5c00a with the configuration-timing phase, run
+`build/cfg_signoff`: 28 of 30 and 17 of 20 caught).
+
+| Mutant | Change | Why no test can see it |
+|---|---|---|
+| 13 | `stat_busy` loses `!search_idle` | The search engine only works on a tile that the loader has handed over, and the point table is released only after the tile's last result beat, so `loader_busy` is high whenever `search_idle` is low. |
+| 25, 95 | `negative` in the strain unit is loaded outside `STRAIN_CHECK`, or in every state | `negative` is read only in `STRAIN_SIGN`, and the lengths it is computed from are written only in `STRAIN_ROOT`, so the extra loads store the same bit. |
+| 92 | the loader's `count` resets to 8 instead of 0 | After reset the loader waits for a header, where `count` is never compared, and taking the header clears it. The macros see the address only with a write enable, which is low until then. |
+| 109 | configuration capture without `!cfg_ack` | The core reloads the same held word on every edge of a synchronized request instead of the first. The hold word changes only when a new transfer starts, which needs the acknowledge to have fallen first. |
+
+Mutant 14 (capture one core cycle late) is caught by the configuration
+test since the interface specification gives the edge on which a written
+configuration applies.
 
 ## Sign-off
 
