@@ -8,160 +8,211 @@ northern third of the same edges and takes tighter budgets on them. Both
 revisions come from the same RTL, the ECO netlist is equivalent to the base,
 and the SRAMs, the clock tree and all other pins stay where they are.
 
-
-Clocks and resets
------------------
-
-.. table:: Clocks
-
-   ============  =========  ===========  ================================
-   Port          Frequency  Period (ps)  Domain
-   ============  =========  ===========  ================================
-   ``core_clk``  1.125 GHz  888          tile and result streams, engine
-   ``bus_clk``   1.0 GHz    1000         beamformer pass-through
-   ``fab_clk``   500 MHz    2000         AHB-Lite slave and registers
-   ============  =========  ===========  ================================
-
-- The three clocks are asynchronous to each other, and in functional
-  operation they need no phase relation.
-- Each domain has an active-low reset (``core_rst_n``, ``bus_rst_n``,
-  ``fab_rst_n``). The reset ports are asynchronous and are synchronized
-  inside. ``fab_rst_n`` is the HRESETn of the AHB-Lite port.
-- Each reset must be held low for at least 16 cycles of its clock while
-  that clock runs. Resets may come in any order, alone or together, and all
-  three must be applied at power-up.
-- A core reset loses the tiles and results in flight. The tile source must
-  restart at a tile header afterwards, and the result sink must discard the
-  cut packet, whose point indices restart at 0 without a ``res_tlast``.
-
-What each reset does alone is given in the Kiwiberry-STE interface
-specification, section Resets. The clock insertion delay of each domain will
-be measured after the clock tree, and the Liberty model carries it.
-
-
-Port budgets
-------------
-
-The budgets are external input and output delays. They count from the mean
-clock arrival at the block's port registers, and the minimum delay is 0 on
-all ports. The drive and load assumed at each port are in the delivered SDC.
-
-.. list-table:: Port budget sheet
-   :header-rows: 1
-   :widths: 14 38 14 17 17
-
-   * - Interface
-     - Ports
-     - Clock
-     - Base
-     - ECO
-   * - tile
-     - ``tile_tdata``, ``tile_tvalid``, ``tile_tlast``, ``tile_tready``
-     - ``core_clk``
-     - 355 ps (40%)
-     - 444 ps (50%)
-   * - result
-     - ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tready``
-     - ``core_clk``
-     - 355 ps (40%)
-     - 444 ps (50%)
-   * - beamformer
-     - ``bf_in_data``, ``bf_in_valid``, ``bf_out_data``, ``bf_out_valid``
-     - ``bus_clk``
-     - 450 ps (45%)
-     - 550 ps (55%)
-   * - AHB-Lite
-     - ``ahb_*``
-     - ``fab_clk``
-     - 1000 ps (50%)
-     - 1000 ps (50%)
-
-Stream and bus inputs are registered close to their pins and outputs come
-from flops, so the base layout is planned to meet the ECO budgets as well.
-The scan ports have budgets in the shift-mode SDC.
-
-
-Pins
-----
-
-.. table:: Pin placement
-
-   ==========================================  ========================  ========================
-   Pins                                        Base                      ECO
-   ==========================================  ========================  ========================
-   ``tile_*``, ``core_clk``, ``core_rst_n``    north edge, centre        unchanged
-   ``res_*``                                   south edge, centre-east   unchanged
-   ``ahb_*``, ``fab_clk``, ``fab_rst_n``       south edge, centre-west   unchanged
-   ``bf_in_data``, ``bf_in_valid``             west edge, middle third   west edge, northern third
-   ``bf_out_data``, ``bf_out_valid``           east edge, middle third   east edge, northern third
-   ``bus_clk``, ``bus_rst_n``                  west edge, middle third   unchanged
-   ``scan_*``                                  south edge                unchanged
-   ==========================================  ========================  ========================
-
-- The 514 ``bf_`` pins keep their bit order when they move.
-- West and east pins are on M4 and M6. North and south pins are on M5, with
-  M7 where more room is needed.
-- In the base revision the two north corners carry no pins and no logic, so
-  the moved pins land on a free stretch of edge.
-- Signals inside the block use M1 to M7. M8 and M9 carry only the power grid,
-  and the M9 straps are the supply pins.
+Figures measured on a layout are collected in the table of run figures near
+the end and name their run. The base figures are from run R6. No ECO run has
+been made yet, so every ECO figure is pending.
 
 
 Hand-off views
 --------------
 
-Both revisions are handed over with the views below, built by the Makefile
-from a clean checkout.
+``make views`` writes the views of the base revision into ``views/`` of its
+build folder. The ECO revision gets the same set from its own build folder
+and constraints (``make eco-views``). A read-back check then reads the
+abstract and the timing models into a fresh OpenROAD session, and the SPEF
+against the netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 20 50 30
 
-   * - View
+   * - File
      - Contents
      - Corners
-   * - GDS
-     - Routed layout.
+   * - ``ste.gds``
+     - Routed layout. The SRAMs are empty cells, since the PDK has no
+       layout for them.
      -
-   * - LEF
-     - Abstract with the outline, pins, routing obstructions on M1 to M7 and
-       the supply pins on M9.
+   * - ``ste.lef``
+     - Abstract with the outline, the signal pins, the supply pins on M9
+       and obstructions over the whole outline on M1 to M9.
      -
-   * - Liberty
-     - Timing model of the block at its ports.
+   * - ``ste_SS.lib``, ``ste_FF.lib``
+     - Timing model at the ports, written in one session a corner from the
+       functional constraints without ``set_driving_cell``.
      - SS (0.63 V, 100 C) for setup and hold, FF (0.77 V, 0 C) for hold
-   * - Netlist
-     - Verilog after scan insertion and routing, with the chains on
-       ``scan_out``.
+   * - ``ste.v``
+     - Netlist after scan insertion and routing.
      -
-   * - SPEF
-     - Extracted parasitics of the routed layout.
-     - One set, since ASAP7 has one RC corner
-   * - SDC
-     - Constraints for the ``func`` and ``shift`` modes, with the port
+   * - ``ste_SS.spef``, ``ste_FF.spef``
+     - Extracted parasitics of the routed layout. The PDK has one set of
+       extraction rules, so both files hold the same extraction.
+     - SS and FF
+   * - ``ste_func.sdc``, ``ste_shift.sdc``
+     - Constraints of the functional and scan shift modes, with the port
        budgets of the revision.
      - SS and FF
 
-Power and IR drop figures are taken at the typical corner (0.7 V, 25 C).
+Each SDC stands alone except for the file ``sdc.tcl`` of the installed
+sign-off command, which it sources for the mean clock arrival that the port
+budgets count from. Set ``clock_tree_built`` to 1 before reading an SDC on
+the routed block, so that the clocks are propagated.
+
+The Liberty model is meant for budgeting and early chip timing. Chip
+sign-off should time the block flat from ``ste.v`` and its SPEF, because the
+model carries one clock-to-output table per arc and reads below flat timing
+on long port nets (see Estimates and known limits).
+
+
+Pins
+----
+
+All signal pins are on M5 (north and south edges) or M6 (west and east
+edges). Each group keeps its bit order along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - Base
+     - ECO
+   * - ``core_clk``, ``core_rst_n``, ``tile_*``
+     - North edge, centre, M5
+     - Unchanged
+   * - ``bus_clk``, ``bus_rst_n``
+     - West edge, middle third, M6
+     - Unchanged
+   * - ``bf_in_valid``, ``bf_in_data``
+     - West edge, middle third, M6, above ``bus_rst_n``
+     - West edge, northern third, M6
+   * - ``bf_out_valid``, ``bf_out_data``
+     - East edge, middle third, M6
+     - East edge, northern third, M6
+   * - ``fab_clk``, ``fab_rst_n``, ``ahb_*``
+     - South edge, centre-west, M5
+     - Unchanged
+   * - ``res_*``
+     - South edge, centre-east, M5
+     - Unchanged
+   * - ``scan_en``, ``scan_in``
+     - South edge, west part, M5
+     - Unchanged
+   * - ``scan_out``
+     - South edge, east part, M5
+     - Unchanged
+
+- The 257 ``bf_in`` pins and the 257 ``bf_out`` pins sit at the same
+  heights, every second M6 track (0.128 um), starting with the valid bit at
+  the south end. Each ``bf_out`` bit leaves at the height where its
+  ``bf_in`` bit enters, in both revisions.
+- North and south pins are on every fourth M5 track (0.192 um).
+- In the base revision the two north corners carry no pins and no logic, so
+  the moved pins land on a free stretch of edge.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Port
+     - Frequency
+     - Period (ps)
+     - Domain
+   * - ``core_clk``
+     - 1.125 GHz
+     - 888
+     - Tile and result streams, engine
+   * - ``bus_clk``
+     - 1.0 GHz
+     - 1000
+     - Beamformer pass-through
+   * - ``fab_clk``
+     - 500 MHz
+     - 2000
+     - AHB-Lite slave and registers
+
+- The three clocks are asynchronous to each other in functional operation.
+- The insertion delay of each clock is given as the mean arrival at its
+  registers, which is also the reference of the port budgets. The figures
+  are in the table of run figures, at SS, TT and FF.
+- The bus and fabric trees start with delay buffers at their ports, which
+  bring their insertion delay close to that of the core tree for scan shift.
+- Hold is repaired inside the block with a margin of 6 ps at every stage,
+  because flat timing of the chip can read block-internal hold a few ps
+  worse than the block alone. The chip must not count on more.
+
+
+Resets
+------
+
+Each domain has an active-low reset (``core_rst_n``, ``bus_rst_n``,
+``fab_rst_n``). The ports are asynchronous and are synchronized inside.
+``fab_rst_n`` is the HRESETn of the AHB-Lite port.
+
+- Each reset must be held low for at least 16 cycles of its own clock while
+  that clock runs. The length does not depend on the other clocks.
+- Resets may be asserted and released in any order, alone or together, and
+  all three must be applied at power-up.
+- The wire from each reset pin to its synchronizer is bounded to one period
+  of its domain. The chip's reset network has no other timing requirement at
+  the block's pins.
+- A core reset loses the tiles and results in flight. The tile source must
+  restart at a tile header afterwards, and the result sink must discard the
+  cut packet, whose point indices restart at 0 without a ``res_tlast``.
+
+What each reset does alone is given in the Kiwiberry-STE interface
+specification, section Resets.
+
+
+Port budgets
+------------
+
+The budgets are external input and output delays against the rising edge of
+the port's clock. They count from the mean clock arrival at the block's
+registers, and the minimum external delay is 0 on every port. In the
+constraints each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output
+drives 4 fF.
+
+The budgets of both revisions, with what the block itself needs at each pin
+group and the slack left, are in the Kiwiberry-STE port budget sheet. It is
+generated from the final database, its SPEF and its functional SDC at SS.
+
+
+Supply and IR drop
+------------------
+
+The block has one supply pair and no power domains or power gating. The
+supply pins are the M9 straps of the block grid, 13 for ``VDD`` and 13 for
+``VSS``, 1.6 um wide, running north to south over the whole core height at
+a pitch of 21.6 um per net (R6 abstract). The chip grid must connect to
+every strap, as the drop figure assumes.
+
+The static drop within the block must stay within 2.5% of the supply on each
+rail, counted from its M9 pins, with each SRAM at 5 mW. That is 15.75 mV at
+0.63 V and 17.5 mV at 0.7 V. The drop of the chip grid up to those pins adds
+to it and must come out of the chip's share. The measured drop and power are
+in the table of run figures.
 
 
 Scan
 ----
 
-- There are 17 chains, from ``scan_in[k]`` to ``scan_out[k]``.
-- Chains 0 to 15 hold the core and fabric flops, balanced within one flop,
-  725 or 726 flops each in run R6. Chain 16 holds the pass-through flops and
-  the bus reset synchronizer, 259 flops.
-- Shift runs at 100 MHz on all three clock ports with ``scan_en`` high. A
-  lock-up latch is placed where a chain passes between core and fabric flops,
-  so ``core_clk`` and ``fab_clk`` must come from one test clock during shift.
-  The bus and fabric trees are delayed at their ports to the core tree's
-  insertion delay, so that the one test clock reaches all three domains
-  together. At SS in run R6 the mean register arrivals of the port paths
-  were 421 ps (``core_clk``), 451 ps (``bus_clk``) and 388 ps (``fab_clk``).
-  Chain 16 stays within the bus domain.
-- ``scan_en`` drives the test enable of each clock gate, so all flops
-  shift. It must be held low in functional operation, which the functional
+- There are 17 chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
+  15 hold the core and fabric flops and are balanced within one flop.
+  Chain 16 holds the pass-through flops and the bus reset synchronizer and
+  stays within the bus domain.
+- Shift runs at 100 MHz on all three clock ports, driven from one test
+  clock, with ``scan_en`` high. A lock-up latch is placed where a chain
+  passes between core and fabric flops.
+- The shift constraints give ``scan_in`` and every functional input 40% of
+  the 10 ns shift period, and sample ``scan_out`` and every functional
+  output at 40% as well.
+- ``scan_en`` drives the test enable of each clock gate, so all flops shift.
+  It must be held low in functional operation, which the functional
   constraints assume.
 - No chain ends on the first stage of a synchronizer.
 - Capture is not a separate mode in the constraints. We time functional
@@ -170,30 +221,84 @@ Scan
   flop of each chain.
 
 
-Power
------
+Run figures
+-----------
 
-The block has one supply pair and no power domains or power gating. Each of
-the fourteen SRAMs is taken at 5 mW, 70 mW in all. On the activity of the
-``+test=workload`` bench run, sign-off of run R6 gave 147.7 mW for the block
-at the typical corner, SRAMs included. Its static drop was 4.30% on VDD and
-4.24% on VSS, over the 2.5% below, and stays open.
+Each layout figure in these notes is given here once. The base column is
+run R6 (commit 241ed6d, finished with 8f00a33) and its sign-off, unless a
+row names its own source.
 
-The block grid must hold the static drop within 2.5% of the supply on each rail,
-counted from its M9 supply pins. That is 15.75 mV at 0.63 V and 17.5 mV at
-0.7 V. The drop of the chip grid up to those pins adds to it and must come
-out of the chip's share.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Base
+     - ECO
+   * - Die outline (um)
+     - 271.08 by 135.54
+     - pending
+   * - ``bf_in`` and ``bf_out`` pin span from the south edge (um, abstract)
+     - 52.24 to 85.01
+     - pending
+   * - Mean register clock arrival, ``core_clk`` at SS, TT, FF (ps)
+     - 420.8, 318.5, 261.7
+     - pending
+   * - Mean register clock arrival, ``bus_clk`` at SS, TT, FF (ps)
+     - 451.1, 346.0, 287.1
+     - pending
+   * - Mean register clock arrival, ``fab_clk`` at SS, TT, FF (ps)
+     - 388.1, 286.8, 226.9
+     - pending
+   * - Worst setup slack, functional at SS (ps)
+     - -194.2
+     - pending
+   * - Worst setup slack of a path from an SRAM, functional at SS (ps)
+     - -77.7 (estimate)
+     - pending
+   * - Worst hold slack at FF, functional and shift (ps)
+     - -93.2, -101.1
+     - pending
+   * - Power at TT on the ``+test=workload`` activity (mW)
+     - 147.7 (estimate)
+     - pending
+   * - Static drop on ``VDD`` and ``VSS``
+     - 4.30% and 4.24%, worst 30.1 mV (estimate)
+     - pending
+   * - Scan chain lengths, chains 0 to 15 and chain 16 (flops, chain report)
+     - 725 or 726, 259
+     - pending
+   * - Liberty clock-to-output at 4 fF against flat timing at SS, seven
+       outputs compared on the R6 views (ps)
+     - 7 to 163 below
+     - pending
+
+R6 does not sign off. Setup, hold, clock slew and port skew, slew on long
+nets, the drop and the skew within the core domain stay open, and chain 0
+ends on a fabric flop while ``scan_out[0]`` is timed against ``core_clk``.
+The run records give the causes.
 
 
-Known limits
-------------
+Estimates and known limits
+--------------------------
 
 - The ``fakeram_256x64`` has a typical Liberty view only (0.7 V, 25 C). SS
-  and FF timing of the paths through the SRAMs uses that view with a 10%
-  derate, so those figures in the Liberty model are estimates.
-- No layout run has been made yet. The cell count, die size, chain lengths,
-  insertion delay, power and IR drop are plan estimates until the runs listed
-  in the Kiwiberry-STE design plan, section Figures to be measured, give them.
+  and FF timing of paths through the SRAMs uses that view with a 10% derate,
+  so every slack on such a path and every model arc that rests on one is an
+  estimate. In R6 the worst setup path runs between flops, and 34 of the 491
+  failing setup endpoints at SS start at an SRAM. The port budget sheet
+  marks a port figure whose worst path passes an SRAM, and R6 has none.
+- Sign-off takes each SRAM at 8.2 mW for power and drop, 3.2 mW from its
+  typical view on the workload activity and the specified 5 mW on top, so
+  both figures are estimates.
+- Chip timing on the abstract and the Liberty model is an estimate.
+- ``write_timing_model`` gives one clock-to-output table per arc. On the R6
+  views at SS it read below flat timing of the same layout, most on
+  ``bf_out_data``, whose port nets are long and slow (808.5 ps flat against
+  645.8 ps from the model on ``bf_out_data[152]``). The gap follows the wire
+  delay from the last driver to the pin. At FF the single table gives the
+  chip no early clock-to-output for hold. Flat timing is the reference for
+  the chip.
 - The delivered netlist has 16 lanes. The interface allows 12 to 16 lanes,
   but another value needs a rebuild, and only the reference model covers its
   cycle count.
