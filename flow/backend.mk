@@ -14,14 +14,18 @@ cts: place
 		$(BUILD)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/cts.tcl
 
-# Global route with repair, antennas and fill, then detailed route, each with its own database.
+# Global route with repair rounds, antennas and fill, then detailed route, then repair on extracted parasitics
+# with an incremental route, each with its own database.
 route: cts
 	$(STAGE) $(BUILD)/5_1_grt.odb $(LOGS)/5_1_grt.log "$(TOOLS)" \
 		$(BUILD)/4_cts.odb flow/route.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/route.tcl
-	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_route.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_2_droute.odb $(LOGS)/5_2_droute.log "$(TOOLS)" \
 		$(BUILD)/5_1_grt.odb flow/droute.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/droute.tcl
+	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_3_route_repair.log "$(TOOLS)" \
+		$(BUILD)/5_2_droute.odb flow/route_repair.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(OPENROAD) flow/route_repair.tcl
 
 # The SRAM has no layout in the platform, so it stays an empty cell in the GDS.
 finish: route
@@ -37,9 +41,27 @@ finish: route
 views: finish
 	for corner in $(VIEW_CORNERS); do \
 		$(STAGE) $(BUILD)/views/$(BLOCK)_$$corner.lib $(LOGS)/views_$$corner.log "$(TOOLS)" \
-			$(BUILD)/6_final.odb flow/views.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+			$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/views.tcl $(SETUP) $(SDC) constraints/ste_shift.sdc \
+			/opt/signoff/sdc.tcl -- \
 			env VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
+	VIEW_CHECK=abstract $(OPENROAD) flow/views_check.tcl
+	VIEW_CHECK=parasitics $(OPENROAD) flow/views_check.tcl
+
+# The check must reject a views folder with a cut SS model and without the FF SPEF.
+VIEWS_BAD := $(BUILD)/views_bad
+.PHONY: views-check-bad
+views-check-bad: views
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	for view in $(BLOCK).lef $(BLOCK).v $(BLOCK)_FF.lib $(BLOCK)_SS.spef; do \
+		ln -s $(abspath $(BUILD)/views)/$$view $(VIEWS_BAD)/$$view || exit 1; \
+	done
+	head -c 100000 $(BUILD)/views/$(BLOCK)_SS.lib > $(VIEWS_BAD)/$(BLOCK)_SS.lib
+	! VIEW_DIR=$(VIEWS_BAD) VIEW_CHECK=abstract $(OPENROAD) flow/views_check.tcl > $(VIEWS_BAD)/abstract.log 2>&1
+	grep "^FAIL model $(BLOCK)_SS.lib: 1 errors" $(VIEWS_BAD)/abstract.log
+	! VIEW_DIR=$(VIEWS_BAD) VIEW_CHECK=parasitics $(OPENROAD) flow/views_check.tcl > $(VIEWS_BAD)/parasitics.log 2>&1
+	grep "^FAIL parasitics $(BLOCK)_FF.spef: .* cannot be read" $(VIEWS_BAD)/parasitics.log
 
 # OWN CHECKS
 include tests/skew/skew.mk tests/slvt/slvt.mk tests/layers/layers.mk

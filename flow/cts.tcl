@@ -4,6 +4,7 @@ source flow/lib/design.tcl
 source flow/lib/corners.tcl
 source flow/lib/routing.tcl
 source flow/lib/reports.tcl
+source flow/lib/clocks.tcl
 
 load_stage $build_dir/3_place.odb
 set_routing_rules

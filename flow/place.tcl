@@ -22,10 +22,12 @@ file mkdir $report_dir
 ste_scan_stitch $report_dir/scan_chains.rpt
 global_connect
 
-# REPAIR
-# scan_en is constant in both modes, so repair would leave every flop on one unbuffered net. Its case analysis is lifted while it is buffered.
+# PORT BUFFERS AND REPAIR
+# scan_en is constant in both modes, so repair would leave every flop on one unbuffered net, and buffer_ports would
+# skip it. Its case analysis is lifted while it is buffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_connect

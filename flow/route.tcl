@@ -4,6 +4,7 @@ source flow/lib/design.tcl
 source flow/lib/corners.tcl
 source flow/lib/routing.tcl
 source flow/lib/reports.tcl
+source flow/lib/clocks.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb
@@ -20,35 +21,102 @@ proc overflow_of {log} {
 }
 
 # GLOBAL ROUTE
-utl::teeStringBegin
-global_route -congestion_report_file $report_dir/route.congestion.rpt -verbose
-set overflow [overflow_of [utl::teeStringEnd]]
+proc route_all {report} {
+    utl::teeStringBegin
+    global_route -congestion_report_file $report -verbose
+    set overflow [overflow_of [utl::teeStringEnd]]
+    estimate_parasitics -global_routing
+    return $overflow
+}
 
-# REPAIR ON GLOBAL ROUTES
-# The resizer keeps the global routes of the nets it changes up to date; only the legalisation after it needs
-# the incremental mode.
+proc worst_slacks {} {
+    sta::find_timing
+    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+set overflow [route_all $report_dir/route.congestion.rpt]
+lassign [worst_slacks] setup hold
+puts [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
+
+# CLOCK BALANCE ON GLOBAL ROUTES
+# The tree stage balances on placement parasitics, and the first global route of such a tree put the core
+# register mean 50 ps later and kernel-buffer branches and far leaves up to 65 ps after it. The branches are
+# balanced again on these routes with the tree stage's settings, early ones by delay buffers and late ones by
+# hanging them on earlier taps, and then the SRAM clock pins.
+proc update_on_routes {} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+foreach clock {core_clk bus_clk fab_clk} {
+    lassign [register_spread $clock] mean earliest latest count
+    puts [format "%s on global routes: %d registers, mean %.1f ps at SS, earliest %+.1f, latest %+.1f" $clock \
+        $count $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+}
+# The legaliser that insert_buffer calls needs a detailed placement in the session first.
+detailed_placement
+global_route -start_incremental
+balance_branches core_clk 0.92 8.0 BUFx2_ASAP7_75t_L core_clk_route_balance update_on_routes
+retap_late_branches core_clk $balance_target 8.0 60.0 update_on_routes
+balance_memories 30.0 8.0 BUFx2_ASAP7_75t_L memory_clock_delay update_on_routes
+global_route -end_incremental
 estimate_parasitics -global_routing
+lassign [worst_slacks] setup hold
+
+# REPAIR ROUNDS
+# The resizer keeps the routes of the nets that it changes up to date, but those routes are laid around the rest,
+# and a full global route afterwards read up to 200 ps worse than the repair's last figure. Each round therefore
+# ends with a full global route, and its figures decide whether another round is needed. Hold is repaired with
+# scan_en free, so that the shift paths into the scan inputs get their buffers.
+set setup_target -10.0               ;# ps at SS on a full global route
+set hold_margin 16                   ;# ps, 6 that flat timing of the chip can lose and 10 for detailed routing
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {$overflow == 0 && $setup >= $setup_target && $hold >= 0} {
+        break
+    }
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -repair_tns 100 -skip_last_gasp
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -repair_tns 100 -skip_last_gasp
+    detailed_placement
+    check_placement -verbose
+    set overflow [route_all $report_dir/route.congestion_$round.rpt]
+    lassign [worst_slacks] setup hold
+    puts [format "global route after repair round %d: overflow %d, setup %.1f ps, hold %.1f ps" $round $overflow \
+        $setup $hold]
+}
+# LAST REPAIR
+# Slew, setup and hold are repaired once more on the last full global route, and only the changed nets are
+# routed again, so that detailed routing follows the routes that were timed.
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -skip_last_gasp
-# Hold is repaired with scan_en free, so that the shift paths into the scan inputs get their buffers.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
-# Hold buffers can lengthen setup paths, so setup is repaired once more.
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $report_dir/route.congestion_repair.rpt -verbose
+global_route -end_incremental -congestion_report_file $report_dir/route.congestion_last.rpt -verbose
 set overflow [overflow_of [utl::teeStringEnd]]
+estimate_parasitics -global_routing
+lassign [worst_slacks] setup hold
+puts [format "global route after the last repair: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
 check_placement -verbose
 
-estimate_parasitics -global_routing
 write_reports groute_repair
 if {$overflow > 0} {
     utl::error FLW 51 "global route overflow of $overflow after repair"
+}
+if {$setup < $setup_target || $hold < 0} {
+    utl::warn FLW 54 [format "setup %.1f ps and hold %.1f ps on the last global route" $setup $hold]
 }
 
 # ANTENNAS

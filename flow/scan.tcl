@@ -241,13 +241,41 @@ proc scan_cut {units count} {
                 set units [linsert [lreplace $units $index $index] $cursor [lindex $units $index]]
                 continue
             }
-            lappend flops {*}$unit
+            lappend flops $unit
             incr need -[llength $unit]
             incr cursor
         }
         lappend chains $flops
     }
     return $chains
+}
+
+# A chain's ends take the domain of its ports, so a chain that starts or ends in another domain takes its
+# first or last unit of the port's domain to that end.
+proc scan_anchor {chain domain_of domain} {
+    foreach end {last first} {
+        set own {}
+        set index 0
+        foreach unit $chain {
+            if {[dict get $domain_of [[lindex $unit 0] getName]] eq $domain} {
+                lappend own $index
+            }
+            incr index
+        }
+        if {[llength $own] < 2} {
+            error "scan: a chain of $domain holds fewer than two units of $domain"
+        }
+        if {$end eq "last"} {
+            set from [lindex $own end]
+            set to end
+        } else {
+            set from [lindex $own 0]
+            set to 0
+        }
+        set unit [lindex $chain $from]
+        set chain [linsert [lreplace $chain $from $from] $to $unit]
+    }
+    return $chain
 }
 
 # SWAP AFTER FLOORPLAN
@@ -351,7 +379,10 @@ proc ste_scan_stitch {report_file} {
         }
         set core_units [linsert $core_units [expr {$nearest + 1}] {*}$fabric_units]
     }
-    set chains [scan_cut $core_units 16]
+    set chains {}
+    foreach chain [scan_cut $core_units 16] {
+        lappend chains [concat {*}[scan_anchor $chain $domain_of core_clk]]
+    }
     set bus_units [scan_units [dict get $domain_flops bus_clk]]
     lappend chains [concat {*}[scan_serpentine $bus_units]]
 

@@ -13,53 +13,93 @@ if {[llength $memory_pins] != 14} {
     utl::error FLW 40 "[llength $memory_pins] of the 14 SRAM clock pins are on core_clk"
 }
 
+# CLOCK GATE PLACEMENT
+# The placer does not weigh a clock gate's output net, so it pulls each gate towards its enable logic alone. That
+# left the kernel buffer's slice gates in the south-west corner, up to 150 um from their registers, and their
+# branches up to 97 ps after the register mean on global routes. Each gate is moved to the median of its registers.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    incr gates
+}
+detailed_placement
+puts "clock gate placement: $gates gates at the median of their registers"
+
 # TREES
-# Leaves of about 30 registers within 60 um, and a buffer at least every 60 um of trunk. Of the settings tried
-# on the placed block, these gave the narrowest spread of core register arrivals (47.6 ps at SS, against 62 to
-# 104 with shorter or longer buffer distances and other cluster sizes). The tree builder gives its nets double
-# spacing by default, which global routing had to drop again on the congested nets of the kernel buffer, so the
-# tree gets no non-default rule.
+# Leaves of about 12 registers within 25 um, and a buffer at least every 60 um of trunk. Leaves of 30 within
+# 60 um gave routed leaf nets of up to 200 um and clock-pin slews of 290 ps at TT in R6. The tree builder gives
+# its nets double spacing by default, which global routing had to drop again on the congested nets of the
+# kernel buffer, so the tree gets no non-default rule.
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -sink_clustering_size 30 \
-    -sink_clustering_max_diameter 60 \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 25 \
     -distance_between_buffers 60 \
     -apply_ndr none \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# LEAF PLACEMENT
+# The tree builder puts a leaf buffer on its branch point, and where that falls on an SRAM or a full region the
+# buffer is legalised up to 70 um from its registers. Each buffer that drives registers only, and the dummy load
+# on its net, is moved to the median of its registers.
+set block [ord::get_db_block]
+set leaves 0
+set far 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match clkload* [$load getName]]} {
+            lappend dummies $load
+            continue
+        }
+        if {[regexp {^(BUF|ICG|INV)} [[$load getMaster] getName]]} {
+            set leaf 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {!$leaf || [llength $xs] == 0} continue
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($old_x - $x) + abs($old_y - $y) > [ord::microns_to_dbu 10]} {
+        incr far
+    }
+    foreach cell [list $inst {*}$dummies] {
+        $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+    }
+    incr leaves
+}
+detailed_placement
 estimate_parasitics -placement
+puts "leaf placement: $leaves leaf buffers at the median of their registers, $far of them moved over 10 um"
 
 # ARRIVALS AT SS
-proc late_arrival {pin} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} {
-        return ""
-    }
-    return [sta::time_sta_ui [$path arrival]]
-}
-
-proc register_spread {clock} {
-    sta::find_timing
-    set arrivals {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set arrival [late_arrival $pin]
-        if {$arrival ne ""} {
-            lappend arrivals $arrival
-        }
-    }
-    if {[llength $arrivals] == 0} {
-        utl::error FLW 42 "no register of $clock has a clock arrival"
-    }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    return [list $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
-}
-
-proc register_mean {clock} {
-    return [lindex [register_spread $clock] 0]
-}
-
 foreach clock {core_clk bus_clk fab_clk} {
     lassign [register_spread $clock] mean earliest latest count
     puts [format "%s: %d registers, mean %.1f ps at SS, earliest %+.1f, latest %+.1f" $clock $count $mean \
@@ -73,7 +113,7 @@ foreach clock {core_clk bus_clk fab_clk} {
 # one step a round. The limit leaves room for the routed wires.
 set clock_slew_limit 50.0            ;# ps at SS with placement parasitics
 set clock_sizes(ICG) {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set clock_sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set clock_sizes(BUF) {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12}
 
 proc larger_master {master} {
     global clock_sizes
@@ -126,76 +166,19 @@ puts [format "clock pin slew: %d drivers upsized in %d rounds, %d clock pins sti
 # BRANCH BALANCING
 # The tree builder balances the branches below clock gates against the free registers by its own estimate,
 # which left whole gated branches up to 60 ps ahead of the core register mean and some free leaves 55 ps after
-# it. A late branch can't be made earlier, so the target is a high quantile of the first arrivals. Each branch
-# (the registers below one clock gate, or a leaf net of free registers) whose mean arrives more than the
-# tolerance ahead of it gets a delay buffer in front of its gate or leaf driver, one a round.
+# it. A branch is the registers below one clock gate, or a leaf net of free registers. The balance is read
+# again on global routes in the routing stage.
 set balance_quantile 0.92
 set balance_tolerance 8.0            ;# ps at SS
 set balance_master BUFx2_ASAP7_75t_L
 
-# The clock input that starts a register's branch: its nearest clock gate, or the driver of its own net
-proc branch_input {clock_pin} {
-    set net [get_nets -of_objects $clock_pin]
-    set leaf ""
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} break
-        set cell [get_cells -of_objects $driver]
-        set master [get_property $cell ref_name]
-        if {[string match ICG* $master]} {
-            return [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-        }
-        if {![string match BUF* $master]} break
-        set input [get_pins -of_objects $cell -filter "lib_pin_name == A"]
-        if {$leaf eq ""} {
-            set leaf $input
-        }
-        set net [get_nets -of_objects $input]
-    }
-    return $leaf
-}
-
-proc branch_arrivals {clock} {
-    global branch_pins
-    sta::find_timing
-    set branches [dict create]
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set arrival [late_arrival $pin]
-        set input [branch_input $pin]
-        if {$arrival eq "" || $input eq ""} continue
-        set name [get_full_name $input]
-        dict set branch_pins $name $input
-        dict lappend branches $name $arrival
-    }
-    return $branches
+proc update_on_placement {} {
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 foreach clock {core_clk bus_clk} {
-    set arrivals [lsort -real [concat {*}[dict values [branch_arrivals $clock]]]]
-    set balance_target [lindex $arrivals [expr {int($balance_quantile * [llength $arrivals])}]]
-    set balance_buffers 0
-    for {set round 0} {$round < 8} {incr round} {
-        set early {}
-        dict for {input branch} [branch_arrivals $clock] {
-            set mean [expr {[tcl::mathop::+ {*}$branch] / [llength $branch]}]
-            if {$mean < $balance_target - $balance_tolerance} {
-                lappend early $input
-            }
-        }
-        if {[llength $early] == 0} break
-        foreach input $early {
-            insert_buffer -buffer_cell $balance_master -load_pins [dict get $branch_pins $input] \
-                -buffer_name ${clock}_balance_$balance_buffers -net_name ${clock}_balance_$balance_buffers
-            incr balance_buffers
-        }
-        detailed_placement
-        estimate_parasitics -placement
-    }
-    lassign [register_spread $clock] mean earliest latest count
-    puts [format "%s balancing: %d delay buffers in %d rounds, target %.1f ps at SS" $clock $balance_buffers $round \
-        $balance_target]
-    puts [format "%s after balancing: %d registers, mean %.1f ps at SS, earliest %+.1f, latest %+.1f" $clock $count \
-        $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+    balance_branches $clock $balance_quantile $balance_tolerance $balance_master ${clock}_balance update_on_placement
 }
 
 # DOMAIN LATENCY
@@ -224,30 +207,6 @@ foreach clock {bus_clk fab_clk} {
 detailed_placement
 estimate_parasitics -placement
 
-# Input pins on the ungated core tree, buffers only, as {net x y arrival}: each is a place to tap the tree
-proc tap_points {} {
-    sta::find_timing
-    set points {}
-    set queue [list [get_nets core_clk]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        set db_net [sta::sta_to_db_net $net]
-        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set cell [get_cells -of_objects $load]
-            if {[string match memory_clock_buffer_* [get_full_name $cell]]} continue
-            set box [[sta::sta_to_db_inst $cell] getBBox]
-            lappend points [list $db_net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-                [late_arrival $load]]
-            if {![string match BUF* [get_property $cell ref_name]]} continue
-            # A dummy load of the tree builder drives nothing.
-            set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            if {[llength $output] && $output ne "NULL"} {
-                lappend queue $output
-            }
-        }
-    }
-    return $points
-}
 
 # SRAM CLOCK BUFFERS
 # Each SRAM gets its own buffer beside its clock pin, fed from the tree net whose arrival puts the pin about
@@ -277,59 +236,69 @@ foreach pin $memory_pins {
 }
 detailed_placement
 
-for {set pass 0} {$pass < 3} {incr pass} {
-    set points [tap_points]
-    foreach pin $memory_pins {
-        set buffer [dict get $memory_buffers $pin]
-        lassign [$buffer getLocation] x y
-        set best ""
-        foreach point $points {
-            lassign $point net tap_x tap_y arrival
-            set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-            if {$distance > $tap_reach || $arrival eq ""} continue
-            set error [expr {abs($arrival + [dict get $buffer_delay $pin] - $target) + 0.2 * $distance}]
-            if {$best eq "" || $error < [lindex $best 0]} {
-                set best [list $error $net $arrival]
+# Each buffer is hung on the tap whose arrival, with the buffer's delay from the last pass, lands its pin
+# nearest the target.
+proc hang_memory_buffers {passes} {
+    global memory_pins memory_buffers buffer_delay tap_arrival tap_reach target
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        set points [tap_points]
+        foreach pin $memory_pins {
+            set buffer [dict get $memory_buffers $pin]
+            lassign [$buffer getLocation] x y
+            set best ""
+            foreach point $points {
+                lassign $point net tap_x tap_y arrival
+                set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+                if {$distance > $tap_reach || $arrival eq ""} continue
+                set error [expr {abs($arrival + [dict get $buffer_delay $pin] - $target) + 0.2 * $distance}]
+                if {$best eq "" || $error < [lindex $best 0]} {
+                    set best [list $error $net $arrival]
+                }
             }
+            if {$best eq ""} {
+                utl::error FLW 41 "no clock tree pin within $tap_reach um of [get_full_name $pin]"
+            }
+            set input [$buffer findITerm A]
+            if {[$input getNet] ne [lindex $best 1]} {
+                $input disconnect
+                $input connect [lindex $best 1]
+            }
+            dict set tap_arrival $pin [lindex $best 2]
         }
-        if {$best eq ""} {
-            utl::error FLW 41 "no clock tree pin within $tap_reach um of [get_full_name $pin]"
+        estimate_parasitics -placement
+        sta::find_timing
+        foreach pin $memory_pins {
+            dict set buffer_delay $pin [expr {[late_arrival $pin] - [dict get $tap_arrival $pin]}]
         }
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne [lindex $best 1]} {
-            $input disconnect
-            $input connect [lindex $best 1]
-        }
-        dict set tap_arrival $pin [lindex $best 2]
-    }
-    estimate_parasitics -placement
-    sta::find_timing
-    foreach pin $memory_pins {
-        dict set buffer_delay $pin [expr {[late_arrival $pin] - [dict get $tap_arrival $pin]}]
     }
 }
+hang_memory_buffers 3
 
-# Each buffer then takes the size that lands its pin closest to the target.
-set best_size [dict create]
-set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# The SRAM clock pin loads its buffer with 25 fF, so each buffer then takes the smallest size that keeps the
+# pin's slew within the limit, and the taps are chosen again for that size.
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set chosen [dict create]
 foreach size $sizes {
     foreach pin $memory_pins {
-        [dict get $memory_buffers $pin] swapMaster [[ord::get_db] findMaster $size]
+        if {![dict exists $chosen $pin]} {
+            [dict get $memory_buffers $pin] swapMaster [[ord::get_db] findMaster $size]
+        }
     }
     estimate_parasitics -placement
     sta::find_timing
     foreach pin $memory_pins {
-        set error [expr {abs([late_arrival $pin] - $target)}]
-        if {![dict exists $best_size $pin] || $error < [lindex [dict get $best_size $pin] 0]} {
-            dict set best_size $pin [list $error $size]
+        if {![dict exists $chosen $pin] && [get_property $pin slew_max] <= $clock_slew_limit} {
+            dict set chosen $pin $size
         }
     }
 }
 foreach pin $memory_pins {
-    [dict get $memory_buffers $pin] swapMaster [[ord::get_db] findMaster [lindex [dict get $best_size $pin] 1]]
+    if {![dict exists $chosen $pin]} {
+        utl::warn FLW 44 "[get_full_name $pin] is over $clock_slew_limit ps of slew with the largest buffer"
+    }
 }
-estimate_parasitics -placement
-sta::find_timing
+detailed_placement
+hang_memory_buffers 3
 
 foreach pin $memory_pins {
     set arrival [late_arrival $pin]

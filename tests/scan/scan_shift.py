@@ -51,7 +51,7 @@ for direction, name in ports:
     if name in args.clocks:
         connections.append(f".{name}(clk)")
     elif direction == "input" and name not in ("scan_en", "scan_in"):
-        connections.append(f".{name}('0)")
+        connections.append(f".{name}(noise)")
 
 bench = f"""`timescale 1ns/1ps
 module scan_tb;
@@ -59,6 +59,7 @@ module scan_tb;
     localparam LIMIT = {scan_flops + 8};
     reg clk = 0;
     reg [CHAINS-1:0] scan_in = 0;
+    reg [255:0] noise = 0;
     wire [CHAINS-1:0] scan_out;
     integer length [0:CHAINS-1];
     integer mismatches [0:CHAINS-1];
@@ -68,6 +69,10 @@ module scan_tb;
     {args.top} dut ({", ".join(connections)});
 
     always #5 clk = ~clk;
+
+    // Functional inputs, resets among them, change every cycle, so the D pins toggle while SI is shifted.
+    always @(negedge clk)
+        noise = {{8{{$random}}}};
 
     // a start bit, the chain number, then 0011 repeated
     function stimulus(input integer index, input integer t);

@@ -1,0 +1,126 @@
+set block_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "ste"}]
+source flow/$block_name/setup.tcl
+source flow/lib/design.tcl
+source flow/lib/corners.tcl
+source flow/lib/routing.tcl
+source flow/lib/reports.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir/5_2_droute.odb
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
+set_routing_rules
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# EXTRACTION
+# The same parasitics are read for each corner, since the platform has one set of extraction rules.
+define_process_corner -ext_model_index 0 X
+
+proc extract_for_corners {spef} {
+    global platform_dir corners
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc report_stage {stage} {
+    global report_dir corners
+    write_reports $stage
+    foreach corner $corners {
+        report_checks -path_delay max -scenes $corner -group_path_count 1 -digits 1 > $report_dir/$stage.setup.$corner.rpt
+        report_checks -path_delay min -scenes $corner -group_path_count 1 -digits 1 > $report_dir/$stage.hold.$corner.rpt
+    }
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+extract_for_corners $build_dir/5_2_droute.spef
+report_stage droute
+
+# SETUP REPAIR ON EXTRACTED PARASITICS
+# Threshold swaps come first. Every flavour of a cell has the same outline and pins, so the routed wires stay as
+# they are and the extracted parasitics stay true.
+# The resizer's changes reach the global router through callbacks, which stop the run unless the router has
+# been started, so the incremental global route begins here and lasts through every repair.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        incr swapped
+    }
+}
+puts "route repair: $swapped cells swapped to a faster threshold"
+
+# SLEW, SETUP AND HOLD REPAIR WITH NEW CELLS
+# The remaining misses get buffers and sizes. Only the nets that change get new guides; the router then lays
+# every net again along its guides, which kept slack within a few ps of the extracted figures.
+set hold_margin 6                    ;# ps, which flat timing of the chip can lose
+remove_fillers
+detailed_placement
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        incr changed
+    }
+}
+puts "route repair: $changed cells new, resized or moved"
+global_route -end_incremental -congestion_report_file $report_dir/route_repair.congestion.rpt
+
+# DECAP AND FILL
+set fill_masters {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/route_repair.drc.rpt -drc_report_iter_step 10 -verbose 1
+utl::teeStringBegin
+check_antennas -report_file $report_dir/route_repair.antenna.rpt
+if {![regexp -line {Found (\d+) net violations} [utl::teeStringEnd] -> antenna_nets]} {
+    utl::error FLW 53 "no net count in the antenna check"
+}
+write_db $build_dir/5_route.odb
+
+# REPORTS
+set violations 0
+if {[file exists $report_dir/route_repair.drc.rpt]} {
+    set channel [open $report_dir/route_repair.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+extract_for_corners $build_dir/5_route.spef
+report_stage route
+puts [format "route repair: %d routing violations, %d nets breaking antenna rules" $violations $antenna_nets]
+if {$violations > 0 || $antenna_nets > 0} {
+    utl::warn FLW 55 "$violations routing violations and $antenna_nets antenna violations remain after the repair"
+}
