@@ -80,5 +80,6 @@ ci:
 	THREADS=$(THREADS) flow/ci.sh
 
 include flow/backend.mk
+include eco/eco.mk tests/disturb/disturb.mk
 include tests/scan/scan.mk
 include tests/reset_x/reset_x.mk

@@ -511,6 +511,77 @@ delivered.
   sign-off configuration with the same limits and the ECO port budgets.
 
 
+ECO revision
+------------
+
+The ECO starts from the base's final routed database (R6) and changes only
+the pass-through bus. The 514 ``bf_`` pins move to every second M6 track of
+the northern third of the west and east edges, from 96.5 to 129.3 um, in the
+base order, and each ``bf_out`` bit leaves at the height where its ``bf_in``
+bit enters. The register stage stays in the centre gap, and the ECO budgets
+are set in the ECO's own constraints. The figures below are from the first
+ECO run on R6 and its sign-off run.
+
+- Each ``bf_out`` bit gets a BUFx4 (LVT) in the middle of the free east end
+  of the search row, at the height of its old pin. The output inverter beside
+  the register drives the run east (134 um on average, 68% of it on M6, and
+  two thirds of that M6 over the search row), and the buffer drives the climb
+  to the pin (65 um, mostly on M5).
+- ``bf_in_valid`` fans out to the data clock gate and the valid register. It
+  had no buffer in the base and reached the clock gate with 325 ps of slew at
+  SS. A BUFx6f at the west end of the row now splits it into 65 um from the
+  pin and 143 um to the register stage.
+- The ``bf_in`` data bits keep their hold buffers in the channel of bank 0.
+  Their wires run east from the pins on M6 through the free north-west
+  corner and drop on M5 and M7 to the buffers. The wire from the pin grows
+  from 89 to 111 um on average (48% on M6, 25% on M5, 15% on M7), and the
+  longer wire adds hold margin.
+- Three hold buffers were sized from BUFx2 to BUFx4 on the estimate before
+  routing. After routing, every cell of a ``bf_`` path with less than 40 ps
+  of setup slack, or driving more than 300 ps of slew, took the LVT cell of
+  the same size (19 output inverters and 14 hold buffers). The footprints are
+  equal, so no wire changed.
+
+At 55% the bus keeps 1000 - 550 - 30 = 420 ps inside the block, less the
+register's setup time.
+
+.. table:: Pass-through timing at the ECO budgets (ps)
+
+   ============================  ============  ============  ============  ============
+   Path                          Base pins,    ECO,          Base pins,    ECO,
+                                 setup at SS   setup at SS   hold at FF    hold at FF
+   ============================  ============  ============  ============  ============
+   ``bf_in_data`` to register    40.9          52.9          0.5           4.3
+   ``bf_in_valid`` to gate       46.4          110.2         130.0         93.4
+   register to ``bf_out``        88.3          85.1          43.7          95.5
+   ============================  ============  ============  ============  ============
+
+The base columns are the R6 sign-off figures, with setup 100 ps lower for the
+ECO budget. The stream budgets of 50% are missed on paths that the ECO leaves
+unchanged, by 44.5 ps at ``tile_tready`` and by up to 17.0 ps from
+``tile_tdata`` and ``tile_tlast`` (SS), which need a fix in the base.
+
+.. table:: ECO disturbance
+
+   ================================================  ==========
+   Figure                                            ECO
+   ================================================  ==========
+   Base standard cells (no fill, taps or decap)      58,229
+   Added                                             258
+   Resized (3 sized up, 33 threshold swaps)          36
+   Moved                                             2
+   Touched                                           294 (0.50%)
+   Clock cells added, moved or resized               0
+   Moved registers                                   0
+   ================================================  ==========
+
+Every net is routed again in detail. A first attempt kept the base wires and
+ended its first pass with 214,282 violations, mostly shorts on M6 and M7. The
+ECO now removes all signal wires and routes each net along its base guide, or
+along a fresh global route for the 775 nets that it changed. That route was
+clean after seven passes, with no antenna violation.
+
+
 Figures to be measured
 ----------------------
 

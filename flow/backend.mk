@@ -63,6 +63,20 @@ views-check-bad: views
 	! VIEW_DIR=$(VIEWS_BAD) VIEW_CHECK=parasitics $(OPENROAD) flow/views_check.tcl > $(VIEWS_BAD)/parasitics.log 2>&1
 	grep "^FAIL parasitics $(BLOCK)_FF.spef: .* cannot be read" $(VIEWS_BAD)/parasitics.log
 
+# ECO VIEWS
+ECO_VIEW_SDC := constraints/ste_eco_func.sdc constraints/ste_eco_shift.sdc
+.PHONY: eco-views
+eco-views: eco
+	for corner in $(VIEW_CORNERS); do \
+		$(STAGE) $(ECO_BUILD)/views/$(BLOCK)_$$corner.lib $(ECO_LOGS)/views_$$corner.log "$(TOOLS)" \
+			$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds flow/views.tcl $(SETUP) $(ECO_VIEW_SDC) $(SDC) \
+			constraints/ste_shift.sdc /opt/signoff/sdc.tcl -- \
+			env BUILD_DIR=$(ECO_BUILD) VIEW_CORNER=$$corner VIEW_SDC_FUNC=constraints/ste_eco_func.sdc \
+			VIEW_SDC_SHIFT=constraints/ste_eco_shift.sdc $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	BUILD_DIR=$(ECO_BUILD) VIEW_CHECK=abstract $(OPENROAD) flow/views_check.tcl
+	BUILD_DIR=$(ECO_BUILD) VIEW_CHECK=parasitics $(OPENROAD) flow/views_check.tcl
+
 # OWN CHECKS
 include tests/skew/skew.mk tests/slvt/slvt.mk tests/layers/layers.mk
 
@@ -76,4 +90,7 @@ signoff: views
 	$(MAKE) layers LAYERS_DB=$(BUILD)/6_final.odb LAYERS_FLOORPLAN=$(BUILD)/2_floorplan.odb || status=1; \
 	$(MAKE) scan SCAN_DB=$(BUILD)/6_final.odb SCAN_NETLIST=$(BUILD)/scan/ste.v || status=1; \
 	$(MAKE) reset-x || status=1; \
+	$(MAKE) eco-views BASE=$(BUILD) || status=1; \
+	signoff run signoff/ste_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) || status=1; \
+	$(MAKE) disturb DISTURB_BASE=$(BUILD)/6_final.odb DISTURB_ECO=$(ECO_BUILD)/6_final.odb || status=1; \
 	exit $$status

@@ -1,0 +1,250 @@
+source flow/ste/setup.tcl
+source flow/lib/design.tcl
+source flow/lib/corners.tcl
+source flow/lib/routing.tcl
+source flow/lib/reports.tcl
+source eco/beam.tcl
+
+set base_dir $::env(BASE_DIR)
+set eco_dir $::env(ECO_DIR)
+set report_dir $eco_dir/reports
+set sdc_file constraints/ste_eco_func.sdc
+file mkdir $report_dir
+
+# BASE DATABASE
+set ::clock_tree_built 1
+load_stage $base_dir/6_final.odb
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
+set_routing_rules
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+proc bterm_y {name} {
+    global block
+    set box [[$block findBTerm $name] getBBox]
+    micron [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set beam_inputs [port_names {bf_in_valid bf_in_data[*]}]
+set beam_outputs [port_names {bf_out_valid bf_out_data[*]}]
+set beam_ports [concat $beam_inputs $beam_outputs]
+set beam_pattern {bf_(in|out)_(valid|data\[\d+\])}
+
+# Every unchanged net keeps the base's extracted parasitics, and the nets that the ECO changes are estimated.
+# The bf_ port nets are left out of the SPEF, because read_spef drops every estimate made before it.
+proc read_base_parasitics {source nets} {
+    global corners base_dir eco_dir beam_pattern
+    foreach corner $corners {
+        set spef $eco_dir/base_$corner.spef
+        exec python3 eco/drop_nets.py $beam_pattern $base_dir/views/ste_$corner.spef $spef
+        read_spef -corner $corner $spef
+    }
+    est::set_parasitics_src $source
+    foreach name $nets {
+        set net [get_nets -quiet $name]
+        if {[llength $net] != 1} {
+            utl::error ECO 3 "no single net $name to estimate"
+        }
+        est::estimate_parasitic_net $net
+    }
+}
+
+# insert_buffer appends a number to the names it is given, so the buffer and its new net, the one without a
+# port, are renamed after it.
+proc add_buffer {net cell x y name} {
+    set inst [sta::sta_to_db_inst [insert_buffer -net $net -buffer_cell $cell -location [list $x $y] \
+        -buffer_name ${name}_buffer -net_name ${name}_inner]]
+    $inst rename ${name}_buffer
+    foreach pin {A Y} {
+        set side [[$inst findITerm $pin] getNet]
+        if {[llength [$side getBTerms]] == 0} {
+            $side rename ${name}_inner
+        }
+    }
+    return ${name}_buffer
+}
+
+# OLD PIN HEIGHTS
+# The bus still runs over the search row at these heights, so the new buffers stand on them.
+foreach name $beam_ports {
+    set old_y($name) [bterm_y $name]
+}
+
+# FILL
+# Fill and decap come out so that new and resized cells find room. They are placed again before routing.
+remove_fillers
+
+# PINS
+# Each bf_out bit leaves at the height where its bf_in bit enters, as in the base, on every second M6 track
+# of the northern third and centred in it.
+set die [$block getDieArea]
+set die_top [micron [$die yMax]]
+set die_right [micron [$die xMax]]
+set third [expr {$die_top / 3}]
+set bus_pitch 0.128
+set bus_span [expr {[llength $beam_inputs] * $bus_pitch}]
+set bus_bottom [expr {2 * $third + ($third - $bus_span) / 2}]
+
+set grid [$block findTrackGrid [$tech findLayer $bus_pin_layer]]
+lassign [$grid getGridPatternY 0] origin count pitch
+set first_track [expr {int(ceil(([ord::microns_to_dbu $bus_bottom] - $origin) / double($pitch)))}]
+
+suppress_message PPL 70
+set track $first_track
+foreach input $beam_inputs output $beam_outputs {
+    set y [micron [expr {$origin + $track * $pitch}]]
+    place_pin -pin_name $input -layer $bus_pin_layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name $output -layer $bus_pin_layer -location [list $die_right $y] -force_to_die_boundary
+    incr track 2
+}
+puts [format "bf_ pins: %.3f to %.3f um on both edges" [bterm_y [lindex $beam_inputs 0]] [bterm_y [lindex $beam_inputs end]]]
+
+# FREE ENDS OF THE SEARCH ROW
+set row_left 1e9
+set row_right 0
+foreach inst [$block getInsts] {
+    if {![string match u_banks.u_search_* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set row_left [expr {min($row_left, [micron [$box xMin]])}]
+    set row_right [expr {max($row_right, [micron [$box xMax]])}]
+}
+set core [$block getCoreArea]
+set core_left [micron [$core xMin]]
+set core_right [micron [$core xMax]]
+
+# BF_OUT BUFFERS
+# The output inverter beside the register drives the run east over the search row, and a buffer in the
+# middle of the free east end drives the climb to the moved pin.
+set east_x [expr {($row_right + $macro_halo + $core_right) / 2}]
+set inserted {}
+foreach name $beam_outputs {
+    lappend inserted [add_buffer $name BUFx4_ASAP7_75t_L $east_x $old_y($name) eco_[string map {[ _ ] {}} $name]]
+}
+
+# BF_IN_VALID BUFFER
+# bf_in_valid fans out to the data clock gate and the valid register with no buffer, and the jog adds about
+# 45 um to a net that already had 325 ps of slew at SS. A buffer at the west end of the search row splits it.
+set west_x [expr {($core_left + $row_left - $macro_halo) / 2}]
+lappend inserted [add_buffer bf_in_valid BUFx6f_ASAP7_75t_L $west_x $old_y(bf_in_valid) eco_bf_in_valid]
+
+# ESTIMATES
+set changed_nets $beam_ports
+foreach name $inserted {
+    lappend changed_nets [string map {_buffer _inner} $name]
+}
+read_base_parasitics placement $changed_nets
+report_beam eco_placed
+
+# HOLD BUFFER SIZES
+# The first hold buffer of each bf_in data bit is a BUFx2 in the pair channel of bank 0. Where the bit has
+# under 40 ps of setup slack on the estimate, that buffer becomes a BUFx4. The longer pin wire keeps hold.
+set setup_margin 40                   ;# ps
+set resized {}
+foreach name $beam_inputs {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^BUFx2_ASAP7_75t_(.+)$} $master -> vt]} continue
+        if {[pin_slack [$inst getName]/Y max] < $setup_margin} {
+            replace_cell [$inst getName] BUFx4_ASAP7_75t_$vt
+            lappend resized [$inst getName]
+        }
+    }
+}
+puts "hold buffers sized up: [llength $resized]"
+report_beam eco_sized
+
+# LEGALISATION
+# Only new and resized cells may move, so every other instance is locked for the placer.
+set movable [concat $inserted $resized]
+set status {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] in $movable} continue
+    dict set status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+}
+check_placement -verbose
+
+# STALE WIRES
+# The port nets lost their pins' old places, and every net of a new or moved cell is routed again. The global
+# router routes only nets without wires, and takes the other guides from the base.
+foreach name $movable {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend changed_nets [$net getName]
+        }
+    }
+}
+set changed_nets [lsort -unique $changed_nets]
+foreach name $changed_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "nets to route again: [llength $changed_nets]"
+
+# GLOBAL ROUTE
+utl::teeStringBegin
+global_route -congestion_report_file $report_dir/eco.congestion.rpt -verbose
+set log [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow]} {
+    utl::error ECO 4 "no overflow total in the global route report"
+}
+if {$overflow > 0} {
+    utl::error ECO 5 "global route overflow of $overflow"
+}
+read_base_parasitics global_routing $changed_nets
+report_beam eco_groute
+
+# A detailed route over the base wires ended its first pass with 214,282 violations, mostly shorts on M6 and M7.
+# Every signal wire is therefore removed, and each net is routed again along its guide, as in the base flow.
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "wires removed from $destroyed nets"
+
+# DECAP AND FILL
+set fill_masters {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/eco.drc.rpt -drc_report_iter_step 10 -verbose 1
+
+utl::teeStringBegin
+check_antennas -report_file $report_dir/eco.antenna.rpt
+set log [utl::teeStringEnd]
+if {![regexp -line {Found (\d+) net violations} $log -> antenna_nets]} {
+    utl::error ECO 1 "no net count in the antenna check"
+}
+set violations 0
+if {[file exists $report_dir/eco.drc.rpt]} {
+    set channel [open $report_dir/eco.drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+}
+puts [format "detailed route: %d violations, %d nets breaking antenna rules" $violations $antenna_nets]
+
+write_db $eco_dir/5_route.odb
+
+if {$violations > 0 || $antenna_nets > 0} {
+    utl::warn ECO 2 "$violations routing violations and $antenna_nets antenna violations remain"
+}
