@@ -54,14 +54,20 @@ foreach clock {core_clk bus_clk fab_clk} {
     puts [format "%s on global routes: %d registers, mean %.1f ps at SS, earliest %+.1f, latest %+.1f" $clock \
         $count $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
 }
-# The legaliser that insert_buffer calls needs a detailed placement in the session first.
+# The legaliser that insert_buffer calls needs a detailed placement in the session first. Hanging a branch on
+# another net bypasses the resizer, and an incremental route begun after it stopped on inconsistent parasitics
+# (EST-0104), so the late branches come last and each of their rounds routes every net again.
+proc update_on_full_routes {} {
+    global_route
+    estimate_parasitics -global_routing
+}
 detailed_placement
 global_route -start_incremental
 balance_branches core_clk 0.92 8.0 BUFx2_ASAP7_75t_L core_clk_route_balance update_on_routes
-retap_late_branches core_clk $balance_target 8.0 60.0 update_on_routes
 balance_memories 30.0 8.0 BUFx2_ASAP7_75t_L memory_clock_delay update_on_routes
 global_route -end_incremental
 estimate_parasitics -global_routing
+retap_late_branches core_clk $balance_target 8.0 60.0 update_on_full_routes
 lassign [worst_slacks] setup hold
 
 # REPAIR ROUNDS
@@ -92,9 +98,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
         $setup $hold]
 }
 # LAST REPAIR
-# Slew, setup and hold are repaired once more on the last full global route, and only the changed nets are
-# routed again, so that detailed routing follows the routes that were timed.
-global_route -start_incremental
+# Slew, setup and hold are repaired once more on the last full global route, which is then laid again for the
+# detailed router.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -103,13 +108,10 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $report_dir/route.congestion_last.rpt -verbose
-set overflow [overflow_of [utl::teeStringEnd]]
-estimate_parasitics -global_routing
+check_placement -verbose
+set overflow [route_all $report_dir/route.congestion_last.rpt]
 lassign [worst_slacks] setup hold
 puts [format "global route after the last repair: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
-check_placement -verbose
 
 write_reports groute_repair
 if {$overflow > 0} {

@@ -61,21 +61,20 @@ foreach inst [$block getInsts] {
     }
 }
 puts "route repair: $swapped cells swapped to a faster threshold"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
 
-# SLEW, SETUP AND HOLD REPAIR WITH NEW CELLS
-# The remaining misses get buffers and sizes. Only the nets that change get new guides; the router then lays
-# every net again along its guides, which kept slack within a few ps of the extracted figures.
-set hold_margin 6                    ;# ps, which flat timing of the chip can lose
+# HOLD REPAIR WITH NEW CELLS
+# Hold buffers are the only new cells, and only their nets get new guides. Slew and the general setup repair stay in the routing stage: here the resizer rebuilds a
+# changed net from its global route, which stopped R7's repair on a net whose stored guides reached one pin of
+# five (RSZ-0074).
+set hold_margin 12                   ;# ps, 6 that flat timing of the chip can lose and 6 for the new routes
 remove_fillers
 detailed_placement
 set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
@@ -90,6 +89,17 @@ foreach inst [$block getInsts] {
 }
 puts "route repair: $changed cells new, resized or moved"
 global_route -end_incremental -congestion_report_file $report_dir/route_repair.congestion.rpt
+
+# A detailed route over the old wires of R7 met a million shorts in its first pass, since the router lays every
+# net that has a guide. Every signal and clock wire is removed, and each net is laid again along its guide.
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+puts "route repair: wires removed from $unrouted nets"
 
 # DECAP AND FILL
 set fill_masters {}
@@ -109,6 +119,13 @@ check_antennas -report_file $report_dir/route_repair.antenna.rpt
 if {![regexp -line {Found (\d+) net violations} [utl::teeStringEnd] -> antenna_nets]} {
     utl::error FLW 53 "no net count in the antenna check"
 }
+# LAST THRESHOLD SWAPS
+# Laying the nets again moved R7's setup from +0.1 to -18.2 ps and hold by up to 7 ps, so setup is repaired once
+# more on the new routes, with threshold swaps alone.
+extract_for_corners $build_dir/5_3_reroute.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp
 write_db $build_dir/5_route.odb
 
 # REPORTS
