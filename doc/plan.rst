@@ -293,7 +293,8 @@ lock-up latch is placed where a chain passes between core and fabric flops.
 Chain 16 holds the pass-through flops and the bus reset synchronizer, about
 260 flops (estimate). Chains are stitched by location after placement. Clock
 gates take ``scan_en`` on their test enable. No chain ends on the first stage
-of a synchronizer.
+of a synchronizer, and each chain starts and ends on a flop of its ports'
+domain (``core_clk`` for chains 0 to 15, ``bus_clk`` for chain 16).
 
 
 Port budgets
@@ -448,6 +449,16 @@ SRAM read path 30 ps more and helps the 50 ps hold at the SRAM inputs.
    ===============================================  ====
 
 The bus and fabric trees are small and have no macros.
+
+The core tree is built in four steps. Each clock gate is placed at the
+median of its registers, because the placer weighs no clock net. Leaves hold
+about 12 registers within 25 um, and each leaf buffer stands at the median of
+its registers. The branches (the registers below one clock gate, or one leaf
+net of free registers) are then balanced to a high quantile of the register
+arrivals with delay buffers, first on placement parasitics and again on the
+first full global route, where the SRAM clock pins are also brought to their
+lead. A delay buffer cannot make a branch earlier, so the latest branches
+set the spread.
 
 
 Timing risks

@@ -14,8 +14,8 @@ cts: place
 		$(BUILD)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/cts.tcl
 
-# Global route with repair rounds, antennas and fill, then detailed route, then repair on extracted parasitics
-# with an incremental route, each with its own database.
+# Global route with repair rounds, antennas and fill, then detailed route, then repair on extracted parasitics,
+# and a new detailed route of every net in a session of its own, each with its own database.
 route: cts
 	$(STAGE) $(BUILD)/5_1_grt.odb $(LOGS)/5_1_grt.log "$(TOOLS)" \
 		$(BUILD)/4_cts.odb flow/route.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
@@ -23,9 +23,12 @@ route: cts
 	$(STAGE) $(BUILD)/5_2_droute.odb $(LOGS)/5_2_droute.log "$(TOOLS)" \
 		$(BUILD)/5_1_grt.odb flow/droute.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/droute.tcl
-	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_3_route_repair.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_3_repaired.odb $(LOGS)/5_3_route_repair.log "$(TOOLS)" \
 		$(BUILD)/5_2_droute.odb flow/route_repair.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/route_repair.tcl
+	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_4_reroute.log "$(TOOLS)" \
+		$(BUILD)/5_3_repaired.odb flow/reroute.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(OPENROAD) flow/reroute.tcl
 
 # The SRAM has no layout in the platform, so it stays an empty cell in the GDS.
 finish: route

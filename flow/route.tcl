@@ -40,9 +40,9 @@ puts [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" $overflow 
 
 # CLOCK BALANCE ON GLOBAL ROUTES
 # The tree stage balances on placement parasitics, and the first global route of such a tree put the core
-# register mean 50 ps later and kernel-buffer branches and far leaves up to 65 ps after it. The branches are
-# balanced again on these routes with the tree stage's settings, early ones by delay buffers and late ones by
-# hanging them on earlier taps, and then the SRAM clock pins.
+# register mean 50 ps later and kernel-buffer branches and far leaves up to 65 ps after it. The early branches
+# and the SRAM clock pins are balanced again on these routes with the tree stage's settings. A late branch keeps
+# its lateness: hanging it on an earlier tap left the parasitics inconsistent for every later repair (EST-0104).
 proc update_on_routes {} {
     detailed_placement
     global_route -end_incremental
@@ -54,20 +54,13 @@ foreach clock {core_clk bus_clk fab_clk} {
     puts [format "%s on global routes: %d registers, mean %.1f ps at SS, earliest %+.1f, latest %+.1f" $clock \
         $count $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
 }
-# The legaliser that insert_buffer calls needs a detailed placement in the session first. Hanging a branch on
-# another net bypasses the resizer, and an incremental route begun after it stopped on inconsistent parasitics
-# (EST-0104), so the late branches come last and each of their rounds routes every net again.
-proc update_on_full_routes {} {
-    global_route
-    estimate_parasitics -global_routing
-}
+# The legaliser that insert_buffer calls needs a detailed placement in the session first.
 detailed_placement
 global_route -start_incremental
 balance_branches core_clk 0.92 8.0 BUFx2_ASAP7_75t_L core_clk_route_balance update_on_routes
 balance_memories 30.0 8.0 BUFx2_ASAP7_75t_L memory_clock_delay update_on_routes
 global_route -end_incremental
 estimate_parasitics -global_routing
-retap_late_branches core_clk $balance_target 8.0 60.0 update_on_full_routes
 lassign [worst_slacks] setup hold
 
 # REPAIR ROUNDS

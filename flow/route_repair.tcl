@@ -88,56 +88,25 @@ foreach inst [$block getInsts] {
     }
 }
 puts "route repair: $changed cells new, resized or moved"
-global_route -end_incremental -congestion_report_file $report_dir/route_repair.congestion.rpt
 
-# A detailed route over the old wires of R7 met a million shorts in its first pass, since the router lays every
-# net that has a guide. Every signal and clock wire is removed, and each net is laid again along its guide.
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# Every net on a cell that is new or moved loses its wires, so that the next stage gives it a new guide.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr unrouted
     }
 }
-puts "route repair: wires removed from $unrouted nets"
-
-# DECAP AND FILL
-set fill_masters {}
-foreach vt {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_masters ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-
-# DETAILED ROUTE
-detailed_route -output_drc $report_dir/route_repair.drc.rpt -drc_report_iter_step 10 -verbose 1
-utl::teeStringBegin
-check_antennas -report_file $report_dir/route_repair.antenna.rpt
-if {![regexp -line {Found (\d+) net violations} [utl::teeStringEnd] -> antenna_nets]} {
-    utl::error FLW 53 "no net count in the antenna check"
-}
-# LAST THRESHOLD SWAPS
-# Laying the nets again moved R7's setup from +0.1 to -18.2 ps and hold by up to 7 ps, so setup is repaired once
-# more on the new routes, with threshold swaps alone.
-extract_for_corners $build_dir/5_3_reroute.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp
-write_db $build_dir/5_route.odb
-
-# REPORTS
-set violations 0
-if {[file exists $report_dir/route_repair.drc.rpt]} {
-    set channel [open $report_dir/route_repair.drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-}
-extract_for_corners $build_dir/5_route.spef
-report_stage route
-puts [format "route repair: %d routing violations, %d nets breaking antenna rules" $violations $antenna_nets]
-if {$violations > 0 || $antenna_nets > 0} {
-    utl::warn FLW 55 "$violations routing violations and $antenna_nets antenna violations remain after the repair"
-}
+puts "route repair: [dict size $touched] nets to route again"
+write_db $build_dir/5_3_repaired.odb

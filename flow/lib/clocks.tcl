@@ -71,10 +71,9 @@ proc branch_arrivals {clock} {
 # whose mean arrives more than the tolerance ahead of it gets a delay buffer in front of its gate or leaf
 # driver, one a round, and the parasitics are brought up to date by the given procedure.
 proc balance_branches {clock quantile tolerance master prefix update} {
-    global branch_pins balance_target
+    global branch_pins
     set arrivals [lsort -real [concat {*}[dict values [branch_arrivals $clock]]]]
     set target [lindex $arrivals [expr {int($quantile * [llength $arrivals])}]]
-    set balance_target $target
     set inserted 0
     for {set round 0} {$round < 8} {incr round} {
         set early {}
@@ -157,61 +156,4 @@ proc tap_points {} {
         }
     }
     return $points
-}
-
-# A branch whose mean arrives more than the tolerance after the target is hung on the core tree net, within
-# reach of its input, whose arrival brings the mean nearest the target. A delay buffer left without a load stays
-# in place like the tree builder's dummy loads, since removing cells under an incremental global route stopped
-# the router.
-proc retap_late_branches {clock target tolerance reach update} {
-    global branch_pins
-    set moved 0
-    for {set round 0} {$round < 3} {incr round} {
-        set late {}
-        dict for {input branch} [branch_arrivals $clock] {
-            set mean [expr {[tcl::mathop::+ {*}$branch] / [llength $branch]}]
-            if {$mean > $target + $tolerance} {
-                lappend late [list $input [expr {$mean - $target}]]
-            }
-        }
-        if {[llength $late] == 0} break
-        set points [tap_points]
-        set changed 0
-        foreach item $late {
-            lassign $item input excess
-            set pin [dict get $branch_pins $input]
-            set iterm [sta::sta_to_db_pin $pin]
-            set own [$iterm getNet]
-            set inst [$iterm getInst]
-            set below ""
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                set below [[$inst findITerm Y] getNet]
-            }
-            set box [$inst getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set want [expr {[late_arrival $pin] - $excess}]
-            set best [list $excess $own]
-            foreach point $points {
-                lassign $point net tap_x tap_y arrival
-                if {$arrival eq "" || $net eq $own || $net eq $below} continue
-                set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-                if {$distance > $reach} continue
-                set error [expr {abs($arrival - $want) + 0.2 * $distance}]
-                if {$error < [lindex $best 0]} {
-                    set best [list $error $net]
-                }
-            }
-            set net [lindex $best 1]
-            if {$net eq $own} continue
-            $iterm disconnect
-            $iterm connect $net
-            incr changed
-        }
-        incr moved $changed
-        if {$changed == 0} break
-        $update
-    }
-    puts "$clock: $moved late branches hung on earlier taps"
-    return $moved
 }
