@@ -26,9 +26,12 @@ route: cts
 	$(STAGE) $(BUILD)/5_3_repaired.odb $(LOGS)/5_3_route_repair.log "$(TOOLS)" \
 		$(BUILD)/5_2_droute.odb flow/route_repair.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/route_repair.tcl
-	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_4_reroute.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_4_swaps.txt $(LOGS)/5_4_reroute.log "$(TOOLS)" \
 		$(BUILD)/5_3_repaired.odb flow/reroute.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/reroute.tcl
+	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_5_swap.log "$(TOOLS)" \
+		$(BUILD)/5_4_routed.odb $(BUILD)/5_4_swaps.txt flow/swap.tcl flow/$(BLOCK)/setup.tcl -- \
+		$(OPENROAD) flow/swap.tcl
 
 # The SRAM has no layout in the platform, so it stays an empty cell in the GDS.
 finish: route

@@ -81,14 +81,7 @@ proc extract_for_corners {spef} {
     }
 }
 
-# LAST THRESHOLD SWAPS
-# Laying the nets again moved R7's setup from +0.1 to -18.2 ps and hold by up to 7 ps, so setup is repaired once
-# more on the new routes, with threshold swaps alone, which change no wire.
-extract_for_corners $build_dir/5_4_reroute.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp
-write_db $build_dir/5_route.odb
+write_db $build_dir/5_4_routed.odb
 
 # REPORTS
 set violations 0
@@ -97,18 +90,40 @@ if {[file exists $report_dir/reroute.drc.rpt]} {
     set violations [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
 }
-extract_for_corners $build_dir/5_route.spef
-write_reports route
+puts [format "reroute: %d routing violations, %d nets breaking antenna rules" $violations $antenna_nets]
+if {$violations > 0 || $antenna_nets > 0} {
+    utl::warn FLW 55 "$violations routing violations and $antenna_nets antenna violations remain after the repair"
+}
+extract_for_corners $build_dir/5_4_routed.spef
+write_reports reroute
 foreach corner $corners {
-    report_checks -path_delay max -scenes $corner -group_path_count 1 -digits 1 > $report_dir/route.setup.$corner.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 1 -digits 1 > $report_dir/route.hold.$corner.rpt
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -digits 1 > $report_dir/reroute.setup.$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -digits 1 > $report_dir/reroute.hold.$corner.rpt
 }
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
-puts [format "reroute: %d routing violations, %d nets breaking antenna rules" $violations $antenna_nets]
-if {$violations > 0 || $antenna_nets > 0} {
-    utl::warn FLW 55 "$violations routing violations and $antenna_nets antenna violations remain after the repair"
+
+# LAST THRESHOLD SWAPS
+# Laying the nets again moved R7's setup from +0.1 to -18.2 ps and hold by up to 7 ps, so setup is repaired once
+# more on the new routes, with threshold swaps alone, which change no wire. Under the global router a swap
+# removes the wires of the cell's nets, so the swaps are only chosen here and made on the database in a session
+# without the router.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp
+report_worst_slack -max -digits 1
+set swaps {}
+foreach inst [$block getInsts] {
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        lappend swaps [list [$inst getName] [[$inst getMaster] getName]]
+    }
+}
+set channel [open $build_dir/5_4_swaps.txt w]
+puts $channel [join $swaps \n]
+close $channel
+puts "reroute: [llength $swaps] threshold swaps chosen"
