@@ -132,12 +132,33 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 10,265 cells (57.9%)
      - `global_route_and_signoff_fixes.rst`, `first_full_pass.rst`
+   * - R7 leaf placement, repair rounds, routed repair
+     - place and detailed route of 7723a6d, earlier tree and routing stages, repair and reroute by the scripts of 02c5427
+     - sign-off
+     - -13.9 (sign-off)
+     - -0.064 (sign-off)
+     - -7.1 func and shift FF
+     - 0
+     - 0 router, 0 deck
+     - 10,581 cells (58.8%)
+     - `closure_base.rst`
+   * - R8 every closure change, new grid
+     - ea044aa
+     - global route (running)
+     - -98.1 after the first repair round (GR)
+     - n/a
+     - -54.5 (GR)
+     - 0
+     - n/a
+     - n/a
+     - `closure_base.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a
 plain grid, and is kept because it located the first long paths.
 
 R1 and R6 ran the committed flow to the end (``make route``, ``make
-finish``) and the whole ``signoff run``. R2 to R5 were stopped once a later
-run carried what they tested. ``signoff.csv`` holds the main figures of R6's
+finish``) and the whole ``signoff run``, and R7 the whole ``signoff run``
+on a database finished as ``closure_base.rst`` describes. R2 to R5 were stopped once a later
+run carried what they tested. ``signoff.csv`` holds the main figures of R7's
 sign-off and is written by ``signoff run --record``.
