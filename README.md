@@ -68,11 +68,10 @@ configuration of commit 02c5427) unless another run is named.
 | mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | R7 sign-off |
 | ECO revision (pins, budgets, disturbance at most 3%) | on R6's base: 0.50% of cells touched, bf paths meet 55%, sign-off failed on R6's misses and on the 50% tile budgets (tile_tready -44.5 ps) (open) | ECO run on R6 |
 
-`make ci` passed on a clean clone of commit 192559d with an empty HOME:
-6 passed, 0 failed, in 24 minutes on 8 threads. CI runs the bench,
-coverage and mutant checks, the flow to placement, the floorplan checks and
-the early sign-off. It does not route. It has not been run on the commits of
-this closure work.
+`.ci/run` passed on a clean clone of commit 43e9888 with an empty HOME:
+6 passed, 0 failed, in 22 minutes on 8 threads beside other runs. CI runs
+the bench, coverage and mutant checks, the flow to placement, the floorplan
+checks and the early sign-off. It does not route.
 
 The run records are in `runs/` (`runs/index.rst` lists them).
 
