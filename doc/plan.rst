@@ -526,12 +526,13 @@ ECO revision
 ------------
 
 The ECO starts from the base's final routed database (R6) and changes only
-the pass-through bus. The 514 ``bf_`` pins move to every second M6 track of
-the northern third of the west and east edges, from 96.5 to 129.3 um, in the
+the pass-through bus, plus the repairs that the ECO budgets and the new
+route call for. The 514 ``bf_`` pins move to every second M6 track of the
+northern third of the west and east edges, from 96.5 to 129.3 um, in the
 base order, and each ``bf_out`` bit leaves at the height where its ``bf_in``
 bit enters. The register stage stays in the centre gap, and the ECO budgets
-are set in the ECO's own constraints. The figures below are from the first
-ECO run on R6 and its sign-off run.
+are set in the ECO's own constraints. The figures below are from the second
+ECO run on R6 (budget and hold repairs included) and its sign-off run.
 
 - Each ``bf_out`` bit gets a BUFx4 (LVT) in the middle of the free east end
   of the search row, at the height of its old pin. The output inverter beside
@@ -550,47 +551,155 @@ ECO run on R6 and its sign-off run.
 - Three hold buffers were sized from BUFx2 to BUFx4 on the estimate before
   routing. After routing, every cell of a ``bf_`` path with less than 40 ps
   of setup slack, or driving more than 300 ps of slew, took the LVT cell of
-  the same size (19 output inverters and 14 hold buffers). The footprints are
-  equal, so no wire changed.
+  the same size (40 cells in this run). The footprints are equal, so no wire
+  changed.
 
 At 55% the bus keeps 1000 - 550 - 30 = 420 ps inside the block, less the
 register's setup time.
 
-.. table:: Pass-through timing at the ECO budgets (ps)
+.. table:: Pass-through timing at the ECO budgets, worst path (ps)
 
    ============================  ============  ============  ============  ============
    Path                          Base pins,    ECO,          Base pins,    ECO,
                                  setup at SS   setup at SS   hold at FF    hold at FF
    ============================  ============  ============  ============  ============
-   ``bf_in_data`` to register    40.9          52.9          0.5           4.3
-   ``bf_in_valid`` to gate       46.4          110.2         130.0         93.4
-   register to ``bf_out``        88.3          85.1          43.7          95.5
+   ``bf_in_data`` to register    40.9          56.4          0.5           4.0
+   register to ``bf_out``        88.3          89.6          43.7          93.8
    ============================  ============  ============  ============  ============
 
 The base columns are the R6 sign-off figures, with setup 100 ps lower for the
-ECO budget. The stream budgets of 50% are missed on paths that the ECO leaves
-unchanged, by 44.5 ps at ``tile_tready`` and by up to 17.0 ps from
-``tile_tdata`` and ``tile_tlast`` (SS), which need a fix in the base.
+ECO budget. The ECO columns are from the script's own extraction after the
+threshold swaps.
+
+Stream budgets and the new route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tighter stream budgets fail paths that the pin move leaves unchanged, and
+the new route moves slack everywhere by a few picoseconds. The ECO repairs
+only the endpoints that it makes worse, so the base's own misses are kept
+apart. Before anything changes, the script times the base at the base
+budgets on the base parasitics and keeps every endpoint under 10 ps of setup
+slack and under 6 ps of hold slack. Endpoints are found by query, so the
+script holds for a newer base.
+
+- Before routing, on the base parasitics and estimates for the changed nets,
+  an endpoint under 10 ps of setup slack that lies more than 1 ps below its
+  base figure belongs to the ECO. ``repair_timing -setup`` runs on these
+  alone with a margin of 10 ps for the route. Every other endpoint under the
+  margin is a false path for that run, the clock nets and cells are
+  dont_touch, and gate cloning, pin swaps and buffer removal are off. Any
+  change to a clock cell stops the script.
+- After routing, on the script's extraction, an endpoint belongs to the ECO
+  when it misses and either met in the base or misses by more than 2 ps
+  beyond its base figure. Its goal is zero (setup) or 6 ps (hold), or its
+  base figure where the base missed.
+- For setup, the cells of its worst path take the next faster threshold
+  flavour one at a time, while the endpoint gains and the hold slack through
+  the cell stays at 6 ps or where it was.
+- For hold, the cells of its shortest path take the next slower flavour
+  while 10 ps of setup slack stays through the cell. An endpoint still short
+  of its goal gets up to three BUFx2 (RVT) in front of its pin, each kept only
+  while the endpoint's setup slack stays at zero or better. The buffers are
+  legalised with every other cell locked, and their nets are routed globally
+  and in detail on the routed database.
+- Registers, clock gates and SRAMs keep their masters in the swaps after
+  routing.
+
+Before routing, the budget repair found eight endpoints and brought each to
+10 ps or more with 19 cells resized, and no other endpoint lost more than
+1 ps. On ``tile_tready`` it took the two BUFx2 ahead of the port to BUFx3
+and the register itself to SLVT, which leaves it in place on its leaf.
+
+.. table:: Endpoints of the ECO budgets, setup at SS (ps)
+
+   ==============================  ============  ============  ==============
+   Endpoint                        Base at its   ECO budgets,  After repair,
+                                   budgets       no repair     before routing
+   ==============================  ============  ============  ==============
+   ``tile_tready``                 met           -45.7         10 or more
+   ``tile_tready_reg/D``           met           -10.9         10 or more
+   ``u_loader.phase[2]/D``         met           -8.2          10 or more
+   ``ld_kb_data[57]/D``            met           -7.0          10 or more
+   ``u_loader.table_busy[1]/D``    met           -7.0          10 or more
+   ``u_loader.band_busy[1]/D``     met           -5.3          10 or more
+   ``ld_sb_we[3]/D``               -55.4         -68.1         10 or more
+   ``ld_sb_we[2]/D``               -52.6         -65.3         10 or more
+   ==============================  ============  ============  ==============
+
+After routing, 136 setup endpoints and 149 hold endpoints belonged to the
+ECO. Almost all were base misses that the new route made 2 to 10 ps worse
+(hold at FF on the scan inputs by about 3 ps). Twelve hold endpoints and two
+setup endpoints had met in the base, among them ``u_search.row_high[148]``
+(2.0 ps in the base, -18.8 ps routed). The finish took 159 setup swaps, 29
+hold swaps and 139 hold buffers. On the script's extraction, two setup
+endpoints (``u_search.row_low[156]``, -29.0 against -24.1 in the base, and
+``u_search.row_high[92]``, -9.9 against -5.2) and three hold endpoints
+stayed short of their goals. ``u_loader.phase[2]`` (-43.0 against -40.4)
+and ``u_seq.slot_flags[14]`` (-21.1 against -15.7) had no buffer that kept
+setup, and ``u_search.row_high[158]`` ended at -2.3 ps. Note that
+``u_loader.phase[2]`` is also an endpoint of the budget repair, which does
+not look at hold, and its hold fell from -40.4 to -50.4 ps by routing.
+
+The ECO sign-off run was compared endpoint by endpoint with R6's own
+sign-off, and an endpoint counts as the ECO's when it misses and met in R6,
+or misses by more than 2 ps beyond its R6 figure. The rest are R6's misses,
+which the ECO inherits.
+
+.. table:: ECO sign-off against R6's, worst slack in ps and missing endpoints
+
+   ====================  ================  ================  ==========================
+   Item                  R6 sign-off       ECO sign-off      ECO's own endpoints
+   ====================  ================  ================  ==========================
+   setup, func, SS       -194.2 (491)      -185.5 (451)      1 new, 4 worse
+   output setup, SS      44.0 (at 40%)     60.2 (at 50%)     none
+   hold, func, SS        -89.5 (92)        -68.0 (72)        1 new, 1 worse
+   hold, func, TT        -89.8 (204)       -79.3 (171)       2 new, 2 worse
+   hold, func, FF        -93.2 (355)       -84.2 (317)       6 new, 4 worse
+   hold, shift, FF       -101.1 (376)      -84.2 (318)       6 new, 4 worse
+   slew, SS              390 pins          248 pins          36 pins
+   ====================  ================  ================  ==========================
+
+The ECO's own setup endpoints left are ``u_loader.phase[2]`` (-0.4 ps, met
+in R6), and ``u_search.row_low[156]`` (-29.0 against -24.1),
+``u_search.row_high[92]`` (-10.0 against -5.2), ``u_search.row_low[22]``
+(-108.3 against -106.1) and ``u_search.row_high[81]`` (-23.4 against -21.3).
+The new hold misses are within 1 ps at TT and FF. ``u_loader.count[6]``
+misses by 8.6 ps at SS, where R6 met, and by 42.7 ps at FF in both. The
+scripts take the worst corner of each endpoint, so they do not see such a
+change at another corner. The worst ECO hold endpoint is
+``u_search.slot_cx[3]`` (-84.2 ps at FF against -77.7), which was within
+2 ps of R6 on the script's extraction after routing. A swap is judged by the worst slack through the
+cell, so a faster cell can still cost another endpoint behind it that
+slack. The 36 slew pins were not over in R6, and the ECO scripts do not
+repair slew. The other failed checks are R6's: IR drop (4.30% on VDD, as in
+R6), clock-pin slew at TT (1,492 pins, 1,531 in R6), port skew of the core
+clock (146 registers at SS, 153 in R6) and the one unlisted crossing. The
+record check fails because the ECO has no row in the sign-off record yet.
+Equivalence, frozen, routing, DRC, LVS and gate-level simulation pass, and
+the ECO goal reads 1.10% of the cells touched.
 
 .. table:: ECO disturbance
 
-   ================================================  ==========
+   ================================================  ===============
    Figure                                            ECO
-   ================================================  ==========
+   ================================================  ===============
    Base standard cells (no fill, taps or decap)      58,229
-   Added                                             258
-   Resized (3 sized up, 33 threshold swaps)          36
-   Moved                                             2
-   Touched                                           294 (0.50%)
+   Added (258 ``bf_`` buffers, 139 hold buffers)     397
+   Resized (5 sizes up, 233 threshold swaps)         238
+   Moved                                             3
+   Touched                                           635 (1.09%)
    Clock cells added, moved or resized               0
    Moved registers                                   0
-   ================================================  ==========
+   SLVT share of the standard cells                  5.9%
+   ================================================  ===============
 
 Every net is routed again in detail. A first attempt kept the base wires and
 ended its first pass with 214,282 violations, mostly shorts on M6 and M7. The
 ECO now removes all signal wires and routes each net along its base guide, or
-along a fresh global route for the 775 nets that it changed. That route was
-clean after seven passes, with no antenna violation.
+along a fresh global route for the 820 nets that it changed. That route was
+clean after eight passes, with no antenna violation. The 139 hold buffers
+were then placed, routed globally, and routed in detail on that database,
+which was clean after four passes with no antenna violation.
 
 
 Figures to be measured

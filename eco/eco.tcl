@@ -4,11 +4,11 @@ source flow/lib/corners.tcl
 source flow/lib/routing.tcl
 source flow/lib/reports.tcl
 source eco/beam.tcl
+source eco/endpoints.tcl
 
 set base_dir $::env(BASE_DIR)
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
-set sdc_file constraints/ste_eco_func.sdc
 file mkdir $report_dir
 
 # BASE DATABASE
@@ -19,6 +19,19 @@ set_dont_use [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
 set_routing_rules
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# BASE MISSES
+# Every endpoint of the base under the repair margins, at the base budgets and on the base parasitics. The
+# repairs here and after routing take only endpoints that the ECO makes worse than these.
+set setup_repair_margin 10            ;# ps, for the re-route
+set hold_repair_margin 6              ;# ps
+foreach corner $corners {
+    read_spef -corner $corner $base_dir/views/ste_$corner.spef
+}
+write_slacks [endpoint_slacks max $setup_repair_margin] $eco_dir/base_setup.txt
+write_slacks [endpoint_slacks min $hold_repair_margin] $eco_dir/base_hold.txt
+set sdc_file constraints/ste_eco_func.sdc
+read_constraints $sdc_file
 
 proc bterm_y {name} {
     global block
@@ -156,9 +169,87 @@ foreach name $beam_inputs {
 puts "hold buffers sized up: [llength $resized]"
 report_beam eco_sized
 
+# ECO BUDGET REPAIR
+# repair_timing works on every endpoint under its margin, so the endpoints that the ECO leaves within 1 ps of
+# their base slack are false paths for the repair, and the clock network is dont_touch. Both are taken off
+# again afterwards.
+set base_setup [read_slacks $eco_dir/base_setup.txt]
+set near [endpoint_slacks max $setup_repair_margin]
+set targets [eco_endpoints $near $base_setup $setup_repair_margin 1]
+set masked {}
+dict for {name slack} $near {
+    if {![dict exists $targets $name]} {
+        lappend masked [endpoint_object $name]
+    }
+}
+dict for {name slack} $targets {
+    puts [format "ECO setup endpoint %s: %.1f ps, %s in the base" $name $slack \
+        [expr {[dict exists $base_setup $name] ? [format %.1f [dict get $base_setup $name]] : "met"}]]
+}
+
+lassign [clock_network $block] clock_cells clock_nets
+set kept {}
+foreach object [concat [dict values $clock_cells] [dict values $clock_nets]] {
+    if {[$object isDoNotTouch]} {
+        lappend kept $object
+    }
+    $object setDoNotTouch 1
+}
+set before [cell_masters $block]
+
+if {[dict size $targets] > 0} {
+    if {[llength $masked] > 0} {
+        set_false_path -setup -to $masked
+    }
+    repair_timing -setup -setup_margin $setup_repair_margin -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+    if {[llength $masked] > 0} {
+        unset_path_exceptions -setup -to $masked
+    }
+}
+
+foreach object [concat [dict values $clock_cells] [dict values $clock_nets]] {
+    if {$object ni $kept} {
+        $object setDoNotTouch 0
+    }
+}
+
+set repaired {}
+set repair_added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr repair_added
+    } elseif {[dict get $before $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    if {[dict exists $clock_cells $name]} {
+        utl::error ECO 6 "the budget repair changed clock cell $name"
+    }
+    lappend repaired $name
+}
+puts "budget repair: $repair_added cells added, [expr {[llength $repaired] - $repair_added}] resized"
+
+set after [endpoint_slacks max $setup_repair_margin]
+dict for {name slack} $targets {
+    puts [format "ECO setup endpoint %s: %.1f ps after the repair" $name \
+        [expr {[dict exists $after $name] ? [dict get $after $name] : $setup_repair_margin}]]
+}
+set worsened 0
+dict for {name slack} $near {
+    if {$slack < 0 && ![dict exists $targets $name] && ![dict exists $after $name]} {
+        utl::error ECO 7 "$name is still a false path after the budget repair"
+    }
+}
+dict for {name slack} $after {
+    if {![dict exists $targets $name] && (![dict exists $near $name] || $slack < [dict get $near $name] - 1)} {
+        incr worsened
+    }
+}
+puts "endpoints that the budget repair made worse by over 1 ps: $worsened"
+
 # LEGALISATION
 # Only new and resized cells may move, so every other instance is locked for the placer.
-set movable [concat $inserted $resized]
+set movable [concat $inserted $resized $repaired]
 set status {}
 foreach inst [$block getInsts] {
     if {[$inst getName] in $movable} continue

@@ -2,6 +2,7 @@ source flow/ste/setup.tcl
 source flow/lib/design.tcl
 source flow/lib/corners.tcl
 source eco/beam.tcl
+source eco/endpoints.tcl
 
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
@@ -106,14 +107,226 @@ foreach name [port_names {bf_in_data[*]}] {
         }
     }
 }
-puts "cells swapped to LVT: [llength $swapped]"
+puts "bf_ cells swapped to LVT: [llength $swapped]"
+
+# ECO ENDPOINTS
+# An endpoint is the ECO's when it misses after routing and either met in the base, or misses by more than
+# the tolerance beyond its base slack. Each goes back to its base slack, or to zero or the hold margin.
+set tolerance 2                       ;# ps, re-route noise on inherited misses
+set hold_repair_margin 6              ;# ps
+set setup_guard 10                    ;# ps kept on a cell that is slowed for hold
+set base_setup [read_slacks $eco_dir/base_setup.txt]
+set base_hold [read_slacks $eco_dir/base_hold.txt]
+lassign [clock_network $block] clock_cells clock_nets
+
+proc endpoint_slack {name delay} {
+    set slack 1e9
+    foreach path [find_timing_paths -path_delay $delay -to [endpoint_object $name] -group_path_count 1] {
+        set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    return $slack
+}
+
+proc pin_side_slack {name side} {
+    set slack [get_property [sta::find_pin $name] slack_$side]
+    expr {$slack eq "INF" ? 1e9 : $slack}
+}
+
+proc is_sequential {master} {
+    if {[$master isBlock]} {
+        return 1
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Cells that drive the worst path to an endpoint, each with its output pin. Registers and clock gates keep
+# their masters, so that no leaf of the frozen tree sees another load.
+proc path_cells {name delay} {
+    global clock_cells
+    set cells {}
+    foreach path [find_timing_paths -path_delay $delay -to [endpoint_object $name] -group_path_count 1] {
+        foreach pin [[$path path] pins] {
+            if {![$pin is_driver] || [$pin is_top_level_port]} continue
+            set pin_name [get_full_name $pin]
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[dict exists $clock_cells [$inst getName]] || [is_sequential [$inst getMaster]]} continue
+            lappend cells [list $inst $pin_name]
+        }
+    }
+    return $cells
+}
+
+# The next threshold flavour of the same cell and size, or nothing
+proc flavour {master direction} {
+    set order {SL L R}
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+        return ""
+    }
+    set index [expr {[lsearch $order $vt] + ($direction eq "faster" ? -1 : 1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set name $stem[lindex $order $index]
+    if {[[ord::get_db] findMaster $name] eq "NULL" || [llength [get_lib_cells -quiet */$name]] == 0} {
+        return ""
+    }
+    return $name
+}
+
+proc sorted_by_slack {slacks} {
+    lsort -real -index 1 [lmap name [dict keys $slacks] {list $name [dict get $slacks $name]}]
+}
+
+proc goal {base name limit} {
+    expr {[dict exists $base $name] && [dict get $base $name] < 0 ? [dict get $base $name] : $limit}
+}
+
+# SETUP SWAPS
+# Cells on the worst path to each ECO setup endpoint take the next faster flavour, one at a time, while the
+# endpoint gains and the hold slack through the cell stays above the hold margin or where it was.
+set setup_targets [eco_endpoints [endpoint_slacks max 0] $base_setup 0 $tolerance]
+set setup_swaps 0
+foreach entry [sorted_by_slack $setup_targets] {
+    lassign $entry name slack
+    set target [goal $base_setup $name 0]
+    for {set pass 0} {$pass < 3 && $slack < $target} {incr pass} {
+        set gained 0
+        foreach cell [path_cells $name max] {
+            lassign $cell inst pin
+            set master [[$inst getMaster] getName]
+            set faster [flavour $master faster]
+            if {$faster eq ""} continue
+            set hold_before [pin_side_slack $pin min]
+            replace_cell [$inst getName] $faster
+            set after [endpoint_slack $name max]
+            if {$after < $slack + 0.1 || [pin_side_slack $pin min] < min($hold_repair_margin, $hold_before)} {
+                replace_cell [$inst getName] $master
+                continue
+            }
+            lappend swapped [$inst getName]
+            incr setup_swaps
+            set slack $after
+            set gained 1
+            if {$slack >= $target} break
+        }
+        if {!$gained} break
+    }
+}
+puts "setup endpoints of the ECO: [dict size $setup_targets], threshold swaps for them: $setup_swaps"
+
+# HOLD SWAPS
+# Cells on the shortest path to each ECO hold endpoint take the next slower flavour while the endpoint gains
+# and the setup slack through the cell stays above the guard or where it was.
+set hold_targets [eco_endpoints [endpoint_slacks min 0] $base_hold 0 $tolerance]
+set hold_swaps 0
+set hold_left {}
+foreach entry [sorted_by_slack $hold_targets] {
+    lassign $entry name slack
+    set target [goal $base_hold $name $hold_repair_margin]
+    foreach cell [path_cells $name min] {
+        if {$slack >= $target} break
+        lassign $cell inst pin
+        set master [[$inst getMaster] getName]
+        set slower [flavour $master slower]
+        if {$slower eq ""} continue
+        set setup_before [pin_side_slack $pin max]
+        replace_cell [$inst getName] $slower
+        set after [endpoint_slack $name min]
+        if {$after < $slack + 0.1 || [pin_side_slack $pin max] < min($setup_guard, $setup_before)} {
+            replace_cell [$inst getName] $master
+            continue
+        }
+        lappend swapped [$inst getName]
+        incr hold_swaps
+        set slack $after
+    }
+    if {$slack < $target} {
+        dict set hold_left $name $target
+    }
+}
+puts "hold endpoints of the ECO: [dict size $hold_targets], threshold swaps for them: $hold_swaps"
+
+# HOLD BUFFERS
+# An endpoint still short of its goal gets up to three buffers in front of its pin, each kept only while the
+# endpoint's setup slack stays at zero or better. The buffers are placed and routed by eco_write.tcl, so
+# their nets are estimated here.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_buffers {}
+if {[dict size $hold_left] > 0} {
+    est::set_parasitics_src placement
+}
+dict for {name target} $hold_left {
+    if {[string first / $name] < 0} {
+        puts "hold endpoint $name is a port and gets no buffer"
+        continue
+    }
+    for {set count 0} {$count < 3 && [endpoint_slack $name min] < $target} {incr count} {
+        set load [sta::sta_to_db_pin [sta::find_pin $name]]
+        set load_inst [$load getInst]
+        set input_net [$load getNet]
+        lassign [$load_inst getLocation] x y
+        set index [llength $hold_buffers]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $hold_cell -load_pins [sta::find_pin $name] \
+            -location [list [micron $x] [micron $y]] -buffer_name eco_hold_$index -net_name eco_hold_${index}_net]]
+        set output_net [[$buffer findITerm Y] getNet]
+        foreach net [list $input_net $output_net] {
+            est::estimate_parasitic_net [sta::find_net [$net getName]]
+        }
+        if {[endpoint_slack $name max] < 0} {
+            # Taken out again: the load returns to its net, and the buffer and its net are removed.
+            $load disconnect
+            $load connect $input_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output_net
+            est::estimate_parasitic_net [sta::find_net [$input_net getName]]
+            puts "hold endpoint $name: a buffer would cost setup, none kept"
+            break
+        }
+        lappend hold_buffers [list [$buffer getName] $hold_cell $x $y [$input_net getName] [$output_net getName] \
+            [$load_inst getName] [[$load getMTerm] getName]]
+    }
+}
+puts "hold buffers: [llength $hold_buffers]"
 report_beam eco_final
 
-# SWAP LIST
-# The swaps are applied to the routed database in a session of their own. Extraction reorders the wires of
-# the database it runs on, and a DEF written after it lost six M2 wires on the way to the GDS.
+# ENDPOINT REPORT
+# Every ECO endpoint of the two lists with its slack now, then the inherited misses that are left.
+utl::redirectFileBegin $report_dir/eco_endpoints.rpt
+foreach {side targets base delay} [list setup $setup_targets $base_setup max hold $hold_targets $base_hold min] {
+    foreach entry [sorted_by_slack $targets] {
+        lassign $entry name before
+        puts [format "%s %-50s base %8s  routed %8.1f  final %8.1f" $side $name \
+            [expr {[dict exists $base $name] ? [format %.1f [dict get $base $name]] : "met"}] $before [endpoint_slack $name $delay]]
+    }
+    set missing [endpoint_slacks $delay 0]
+    set inherited 0
+    set own 0
+    dict for {name slack} $missing {
+        if {[dict exists $base $name] && $slack >= [dict get $base $name] - $tolerance} {
+            incr inherited
+        } else {
+            incr own
+        }
+    }
+    puts "$side: $own ECO endpoints still missing, $inherited inherited misses"
+}
+utl::redirectFileEnd
+
+# SWAP AND BUFFER LISTS
+# The swaps and buffers are applied to the routed database in a session of their own. Extraction reorders the
+# wires of the database it runs on, and a DEF written after it lost six M2 wires on the way to the GDS.
 set channel [open $eco_dir/eco_swaps.txt w]
-foreach name $swapped {
+foreach name [lsort -unique $swapped] {
     puts $channel "$name [[[$block findInst $name] getMaster] getName]"
+}
+close $channel
+set channel [open $eco_dir/eco_hold.txt w]
+foreach line $hold_buffers {
+    puts $channel $line
 }
 close $channel

@@ -21,6 +21,92 @@ foreach line $swaps {
 }
 puts "threshold swaps applied: [llength $swaps]"
 
+# HOLD BUFFERS
+# Each buffer goes in front of its load pin as eco_finish.tcl placed it, in the same order, so that a second
+# buffer of one endpoint finds the net of the first.
+set channel [open $eco_dir/eco_hold.txt]
+set holds [split [string trim [read $channel]] \n]
+close $channel
+if {[llength $holds] > 0} {
+    source flow/lib/routing.tcl
+    set_routing_rules
+    remove_fillers
+
+    set buffers {}
+    set touched_nets {}
+    foreach line $holds {
+        lassign $line name master_name x y input_name output_name load_name pin_name
+        set load [[$block findInst $load_name] findITerm $pin_name]
+        set input_net [$load getNet]
+        if {$input_net eq "NULL" || [$input_net getName] ne $input_name} {
+            utl::error ECO 21 "$load_name/$pin_name is not on $input_name"
+        }
+        set buffer [odb::dbInst_create $block [$database findMaster $master_name] $name]
+        set output_net [odb::dbNet_create $block $output_name]
+        $load disconnect
+        $load connect $output_net
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $output_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        lappend touched_nets $input_net $output_net
+    }
+    puts "hold buffers added: [llength $buffers]"
+
+    # Only the new buffers may move.
+    set status {}
+    foreach inst [$block getInsts] {
+        if {$inst in $buffers} continue
+        dict set status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    dict for {inst placement} $status {
+        $inst setPlacementStatus $placement
+    }
+
+    foreach net [lsort -unique $touched_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::teeStringBegin
+    global_route -verbose
+    set log [utl::teeStringEnd]
+    if {![regexp -line {^Total\s.*\s(\d+)\s*$} $log -> overflow] || $overflow > 0} {
+        utl::error ECO 22 "global route of the hold buffer nets: no overflow total, or an overflow"
+    }
+
+    set fill_masters {}
+    foreach vt {L R SL} {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fill_masters ${cell}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fill_masters
+    global_connect
+    check_placement -verbose
+
+    detailed_route -output_drc $report_dir/eco_hold.drc.rpt -drc_report_iter_step 10 -verbose 1
+    utl::teeStringBegin
+    check_antennas -report_file $report_dir/eco_hold.antenna.rpt
+    set log [utl::teeStringEnd]
+    if {![regexp -line {Found (\d+) net violations} $log -> antenna_nets]} {
+        utl::error ECO 23 "no net count in the antenna check"
+    }
+    set violations 0
+    if {[file exists $report_dir/eco_hold.drc.rpt]} {
+        set channel [open $report_dir/eco_hold.drc.rpt]
+        set violations [regexp -all -line {^\s*violation type} [read $channel]]
+        close $channel
+    }
+    puts [format "hold buffer route: %d violations, %d nets breaking antenna rules" $violations $antenna_nets]
+    if {$violations > 0 || $antenna_nets > 0} {
+        utl::warn ECO 24 "$violations routing violations and $antenna_nets antenna violations remain"
+    }
+}
+
 # FINAL VIEWS
 set physical_masters {}
 foreach inst [$block getInsts] {
