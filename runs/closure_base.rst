@@ -157,3 +157,43 @@ guide that reached one pin of five (RSZ-0074).
 
 What was not done: R7 has no ECO run, and R8 had not left global routing
 when this record was written.
+
+R8
+--
+
+R8 (commit ea044aa for the routing stage, with the placement and tree of
+the same flow) carries the new grid, clock-gate placement, SRAM clock
+buffers sized after they are connected, and the clock balance on global
+routes. It reached detailed routing in this session and was still in the
+repair on the routed database when the session's runs ended, so it has no
+sign-off. Its figures so far::
+
+   clock gate placement: 144 gates at the median of their registers
+   core_clk after balancing: 11474 registers, mean 429.1 ps at SS, earliest -32.0, latest +70.2   (placement parasitics)
+   core_clk on global routes: 11488 registers, mean 485.9 ps at SS, earliest -78.0, latest +128.6
+   core_clk balancing: 800 delay buffers in 6 rounds, target 540.8 ps at SS
+   SRAM clock pins: 42 delay buffers in 5 rounds   (pins 15.5 to 37.7 ps ahead of the register mean)
+   global route after repair round 1: overflow 0, setup -98.1 ps, hold -54.5 ps
+   global route after repair round 2: overflow 0, setup -94.9 ps, hold -40.6 ps
+   global route after repair round 3: overflow 0, setup -78.8 ps, hold -37.7 ps
+   global route after the last repair: overflow 0, setup -95.0 ps, hold -33.3 ps
+   detailed route: 0 violations, 0 nets breaking antenna rules
+
+The balance on global routes lifts the early branches, but the late ones
+stay late: the kernel-buffer slice branches arrived up to 128.6 ps after the
+register mean on the first global route. We tried to hang them on earlier
+taps of the tree; every way of changing their connections (odb, and
+``connect_pin`` through the timer) left the parasitics inconsistent for the
+next repair (EST-0104), and the run stopped there twice before the step was
+taken out. The own skew check on R8's detailed route found 1,271 of its
+3,211 clock nets without extracted parasitics, so its figure (204.4 ps at
+SS) is not a measurement of R8's tree. The reroute stage lays every net
+without wires again, and checks that none is left open, but R8 did not get
+that far. Why the detailed route left those clock nets without wires was not
+found.
+
+Skew is the target missed by three attempts: R6 (upsizing and balancing on
+placement parasitics, 214.2 ps), R7 (small leaves placed at their registers,
+198.9 ps), and R8 (clock gates placed at their registers and balancing on
+global routes; not measured). What limits it is the late kernel-buffer and
+kernel-row branches, which a delay buffer cannot make earlier.

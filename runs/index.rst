@@ -144,13 +144,13 @@ sign-off's utilization where the run was signed.
      - `closure_base.rst`
    * - R8 every closure change, new grid
      - ea044aa
-     - global route (running)
-     - -98.1 after the first repair round (GR)
+     - detailed route, stopped in the routed repair
+     - -95.0 (GR, last repair)
      - n/a
-     - -54.5 (GR)
+     - -33.3 (GR, last repair)
      - 0
-     - n/a
-     - n/a
+     - 0 router
+     - 20,872 (60%, detailed route)
      - `closure_base.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);

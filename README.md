@@ -35,9 +35,13 @@ before they were connected, and its routed database was repaired and routed
 again by scratch scripts that the stages `route_repair.tcl`, `reroute.tcl`
 and `swap.tcl` of commit 02c5427 now carry (record in
 `runs/closure_base.rst`). The new grid read 1.98% and 2.14% of drop in
-sign-off's `ir` check on R6's layout. R8, with every change, was still in its
-global-route stage when these figures were written. The pin ECO's scripts
-and configuration are in place, and its last sign-off was on R6's base.
+sign-off's `ir` check on R6's layout. R8, with every change, reached a
+clean detailed route but not the end of the routed repair, so it has no
+sign-off. The pin ECO's scripts and configuration are in place, and its last
+sign-off was on R6's base; its run on R7's base had not finished. Skew is
+the target that three attempts (R6, R7, R8) have missed, limited by late
+kernel-buffer and kernel-row branches that a delay buffer cannot make
+earlier.
 
 **RTL freeze** is declared at commit a9e55ea. From there on an RTL change
 needs a reason from a report, a review or a failing test, given in its
@@ -66,7 +70,7 @@ configuration of commit 02c5427) unless another run is named.
 | scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726, chain 16 of 259, each starting and ending in its port's domain, all shift through the routed netlist with the functional inputs toggling | R7 own scan check, sign-off crossings |
 | bench coverage 90% of lines and branches | 100% lines, 99.57% branches | R7 sign-off |
 | mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | R7 sign-off |
-| ECO revision (pins, budgets, disturbance at most 3%) | on R6's base: 0.50% of cells touched, bf paths meet 55%, sign-off failed on R6's misses and on the 50% tile budgets (tile_tready -44.5 ps) (open) | ECO run on R6 |
+| ECO revision (pins, budgets, disturbance at most 3%) | on R6's base: 635 of 58,229 cells touched (1.09%), no clock cell changed, bf paths meet 55%, tile_tready +60.2 ps at 50%; sign-off failed on R6's misses and on 5 setup and 7 to 10 hold endpoints per corner and 36 slew pins of the ECO's own (open) | ECO run on R6 (scripts of 3c5fda8) |
 
 `.ci/run` passed on a clean clone of commit 43e9888 with an empty HOME:
 6 passed, 0 failed, in 22 minutes on 8 threads beside other runs. CI runs
