@@ -23,6 +23,7 @@ proc antenna_nets {report} {
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/route.drc.rpt -drc_report_iter_step 10 -verbose 1
 set antenna_nets [antenna_nets $report_dir/route.antenna.rpt]
+separate_net_names
 write_db $build_dir/5_2_droute.odb
 
 # REPORTS

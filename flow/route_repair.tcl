@@ -12,6 +12,8 @@ set_dont_use [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
 set_routing_rules
 file mkdir $report_dir
 set block [ord::get_db_block]
+# A database routed before the detailed-route stage renamed them may still hold nets named like instances.
+separate_net_names
 
 # EXTRACTION
 # The same parasitics are read for each corner, since the platform has one set of extraction rules.

@@ -86,7 +86,7 @@ proc balance_branches {clock quantile tolerance master prefix update} {
         if {[llength $early] == 0} break
         foreach input $early {
             insert_buffer -buffer_cell $master -load_pins [dict get $branch_pins $input] \
-                -buffer_name ${prefix}_$inserted -net_name ${prefix}_$inserted
+                -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
             incr inserted
         }
         $update
@@ -117,7 +117,7 @@ proc balance_memories {lead tolerance master prefix update} {
         if {[llength $early] == 0} break
         foreach input $early {
             insert_buffer -buffer_cell $master -load_pins $input -buffer_name ${prefix}_$inserted \
-                -net_name ${prefix}_$inserted
+                -net_name ${prefix}_net_$inserted
             incr inserted
         }
         $update

@@ -197,7 +197,7 @@ foreach clock {bus_clk fab_clk} {
             utl::error FLW 43 "$clock is still [format %.1f [expr {$core_mean - [register_mean $clock]}]] ps short of core_clk after $stages stages"
         }
         insert_buffer -buffer_cell $domain_master -net [get_nets $clock] -buffer_name ${clock}_delay_$stages \
-            -net_name ${clock}_delay_$stages
+            -net_name ${clock}_delay_net_$stages
         incr stages
         estimate_parasitics -placement
     }
