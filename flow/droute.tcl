@@ -36,8 +36,7 @@ if {[file exists $report_dir/route.drc.rpt]} {
 puts [format "detailed route: %d violations, %d nets breaking antenna rules" $violations $antenna_nets]
 
 # The extraction runs after the database is written, because it drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_corners $build_dir/5_2_droute.spef
 write_reports route
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 1 -digits 1 > $report_dir/route.setup.$corner.rpt

@@ -69,18 +69,6 @@ if {![regexp -line {Found (\d+) net violations} [utl::teeStringEnd] -> antenna_n
     utl::error FLW 53 "no net count in the antenna check"
 }
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-
-proc extract_for_corners {spef} {
-    global platform_dir corners
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
-}
-
 write_db $build_dir/5_4_routed.odb
 
 # REPORTS

@@ -4,6 +4,7 @@ source flow/lib/design.tcl
 source flow/lib/corners.tcl
 source flow/lib/routing.tcl
 source flow/lib/reports.tcl
+source flow/lib/clocks.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/5_2_droute.odb
@@ -14,19 +15,6 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 # A database routed before the detailed-route stage renamed them may still hold nets named like instances.
 separate_net_names
-
-# EXTRACTION
-# The same parasitics are read for each corner, since the platform has one set of extraction rules.
-define_process_corner -ext_model_index 0 X
-
-proc extract_for_corners {spef} {
-    global platform_dir corners
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
-}
 
 proc report_stage {stage} {
     global report_dir corners
@@ -45,16 +33,28 @@ proc report_stage {stage} {
 extract_for_corners $build_dir/5_2_droute.spef
 report_stage droute
 
+# PARASITICS OF CHANGED NETS
+# Under an incremental global route, the resizer rebuilds each net that it changes from its global route, and
+# that stopped R7's repair and again R8's, after a full new global route, on two-pin nets whose route reached
+# one pin (RSZ-0074). The changed nets here get placement estimates instead, and every other net keeps its
+# extracted parasitics. The incremental global route is still started, because a resizer change without it
+# crashes in the router's database callback (addDirtyNet), even with no global route in the session; the
+# placement estimate is made after it starts. If the slew repair still meets a net that it rebuilds from a
+# global route and stops, the stop is reported and the other repairs go on. The next stage gives the changed
+# nets their guides.
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_2_droute.spef
+}
+
 # SETUP REPAIR ON EXTRACTED PARASITICS
 # Threshold swaps come first. Every flavour of a cell has the same outline and pins, so the routed wires stay as
 # they are and the extracted parasitics stay true.
-# The resizer's changes reach the global router through callbacks, which stop the run unless the router has
-# been started, so the incremental global route begins here and lasts through every repair.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 repair_timing -setup -sequence vt_swap -repair_tns 100 -skip_last_gasp
 set swapped 0
 foreach inst [$block getInsts] {
@@ -66,10 +66,88 @@ puts "route repair: $swapped cells swapped to a faster threshold"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 
-# HOLD REPAIR WITH NEW CELLS
-# Hold buffers are the only new cells, and only their nets get new guides. Slew and the general setup repair stay in the routing stage: here the resizer rebuilds a
-# changed net from its global route, which stopped R7's repair on a net whose stored guides reached one pin of
-# five (RSZ-0074).
+# PORT REGISTER BRANCHES
+# R8's sign-off found 64 of 213 core_clk port registers more than 5% of the period from the mean arrival at SS,
+# 35 of them result-stream registers about 52 ps early, and tile_tready_reg 76 ps early, which made it the one
+# setup miss (-12.4 ps) against the tile input budget. The routing stage balanced branches on global routes;
+# here each branch that holds port registers is balanced again on extracted parasitics. A branch starts at its
+# nearest clock gate or at the driver of its registers' net (branch_input). Where its port registers arrive on
+# average more than the tolerance ahead of the register mean, delay buffers go in front of the branch, as many
+# as the lateness of the branch's latest register allows. A late branch keeps its lateness.
+proc port_registers {clock} {
+    set inputs [get_ports -quiet {tile_* res_tready scan_in*}]
+    set outputs [get_ports -quiet {tile_tready res_t* scan_out*}]
+    set clocked [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set clocked [get_full_name $pin] 1
+    }
+    set registers {}
+    set pins {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        lappend pins [get_property $path endpoint]
+    }
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        lappend pins [get_property $path startpoint]
+    }
+    foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] != 1 || ![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {[llength $clock_pin] == 1 && [dict exists $clocked [get_full_name $clock_pin]]} {
+            dict set registers [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    return [dict values $registers]
+}
+
+proc balance_port_branches {clock tolerance step master} {
+    set mean [register_mean $clock]
+    set branches [dict create]
+    set ports [port_registers $clock]
+    foreach pin $ports {
+        set input [branch_input $pin]
+        if {$input eq ""} continue
+        set arrival [late_arrival $pin]
+        if {$arrival eq ""} continue
+        dict set inputs [get_full_name $input] $input
+        dict lappend branches [get_full_name $input] $arrival
+    }
+    # The latest register of each whole branch bounds its delay.
+    set latest [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set input [branch_input $pin]
+        set arrival [late_arrival $pin]
+        if {$input eq "" || $arrival eq ""} continue
+        set name [get_full_name $input]
+        if {[dict exists $branches $name]} {
+            dict set latest $name [expr {[dict exists $latest $name] ? max([dict get $latest $name], $arrival) : $arrival}]
+        }
+    }
+    set inserted 0
+    dict for {name arrivals} $branches {
+        set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set latest_arrival [dict get $latest $name]
+        set room [expr {min($mean - $branch_mean, $mean + $tolerance - $latest_arrival)}]
+        set count [expr {int(round($room / $step))}]
+        if {$mean - $branch_mean <= $tolerance || $count < 1} continue
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $master -load_pins [dict get $inputs $name] \
+                -buffer_name port_clock_delay_$inserted -net_name port_clock_delay_net_$inserted
+            incr inserted
+        }
+        puts [format "port branch %s: %d port registers %.1f ps early, %d delay buffers" $name [llength $arrivals] \
+            [expr {$mean - $branch_mean}] $count]
+    }
+    puts "route repair: [llength $ports] port registers of $clock, $inserted delay buffers in front of their branches"
+    return $inserted
+}
+
+# SLEW, SETUP AND HOLD REPAIR WITH CHANGED CELLS
+# R8's sign-off found 99 pins over the slew limit at SS, on nets whose detailed routes came out longer than their
+# global routes, where the last slew repair had judged them. Slew is
+# repaired with scan_en free, as in the routing stage, then setup by threshold and size (no pin swap, which
+# would leave the old wires on the wrong pins), then hold. Every cell that is new, resized or moved loses the
+# wires of its nets, and the next stage routes them again.
 set hold_margin 12                   ;# ps, 6 that flat timing of the chip can lose and 6 for the new routes
 remove_fillers
 detailed_placement
@@ -77,11 +155,21 @@ set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+balance_port_branches core_clk 20.0 17.0 BUFx2_ASAP7_75t_L
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_design} message]} {
+    utl::warn FLW 58 "slew repair stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -sequence vt_swap,sizeup -repair_tns 100 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -25,3 +25,29 @@ proc separate_net_names {} {
     puts "nets renamed apart from instances: $renamed"
     return $renamed
 }
+
+# EXTRACTION
+# The cuts take the platform's RC figures before extraction, as in sign-off's extraction script. On R8's routed
+# database the extraction rules gave the same SPEF with and without them, so the flow's and sign-off's
+# parasitics agree; the 13 to 14 ps by which the flow read R7 and R8 better than sign-off came from the port
+# budget reference (flow/lib/design.tcl). The platform has one set of rules, so the same parasitics are read for
+# each corner.
+proc set_cut_resistance {} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+proc extract_for_corners {spef} {
+    global platform_dir corners
+    set_cut_resistance
+    if {![info exists ::process_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::process_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+}
