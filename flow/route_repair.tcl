@@ -35,14 +35,14 @@ report_stage droute
 
 # PARASITICS OF CHANGED NETS
 # Under an incremental global route, the resizer rebuilds each net that it changes from its global route, and
-# that stopped R7's repair and again R8's, after a full new global route, on two-pin nets whose route reached
-# one pin (RSZ-0074). The changed nets here get placement estimates instead, and every other net keeps its
-# extracted parasitics. The incremental global route is still started, because a resizer change without it
-# crashes in the router's database callback (addDirtyNet), even with no global route in the session; the
-# placement estimate is made after it starts. If the slew repair still meets a net that it rebuilds from a
-# global route and stops, the stop is reported and the other repairs go on. The next stage gives the changed
-# nets their guides.
+# that stopped R7's repair, and R8's with or without a full new global route first, on a two-pin net whose route
+# reached one pin (RSZ-0074). Without any incremental global route, the first resizer change crashes in the
+# router's database callback (addDirtyNet). An incremental global route that is started and ended at once
+# leaves the router ready for the callbacks without taking part in the estimates: the changed nets get
+# placement estimates, and every other net keeps its extracted parasitics (on R8's detailed route, slew
+# repair then mended 48 nets with 50 buffers). The next stage gives the changed nets their guides.
 global_route -start_incremental
+global_route -end_incremental
 estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_2_droute.spef
