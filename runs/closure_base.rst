@@ -190,10 +190,12 @@ taken out. The own skew check on R8's detailed route found 1,271 of its
 SS) is not a measurement of R8's tree. The reroute stage lays every net
 without wires again, and checks that none is left open, but R8 did not get
 that far. Why the detailed route left those clock nets without wires was not
-found.
+found. (Later found: they had wires; a net named like its driving instance
+loses its parasitics when the SPEF is read. See ``closure_r8.rst``.)
 
 Skew is the target missed by three attempts: R6 (upsizing and balancing on
 placement parasitics, 214.2 ps), R7 (small leaves placed at their registers,
 198.9 ps), and R8 (clock gates placed at their registers and balancing on
-global routes; not measured). What limits it is the late kernel-buffer and
-kernel-row branches, which a delay buffer cannot make earlier.
+global routes; 178.4 ps at SS on its final database, ``closure_r8.rst``).
+What limits it is the late kernel-buffer and kernel-row branches, which a
+delay buffer cannot make earlier.

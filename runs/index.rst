@@ -143,15 +143,25 @@ sign-off's utilization where the run was signed.
      - 10,581 cells (58.8%)
      - `closure_base.rst`
    * - R8 every closure change, new grid
-     - ea044aa
-     - detailed route, stopped in the routed repair
-     - -95.0 (GR, last repair)
-     - n/a
-     - -33.3 (GR, last repair)
+     - ea044aa to detailed route, routed repair and reroute of 4118bb7
+     - sign-off
+     - -12.4 (sign-off, 1 endpoint)
+     - -0.012 (sign-off)
+     - +2.2 func and shift FF
      - 0
-     - 0 router
-     - 20,872 (60%, detailed route)
-     - `closure_base.rst`
+     - 0 router, 0 deck
+     - 10,892 cells (59.7%)
+     - `closure_base.rst`, `closure_r8.rst`
+   * - R8b routed repair with SS port reference, port-register branches, slew repair
+     - R8 to detailed route, routing stages after it of ff9e337
+     - sign-off
+     - +0.3 (sign-off)
+     - 0 (sign-off)
+     - -4.7 func and shift FF (1 endpoint)
+     - 0
+     - 0 router, 0 deck
+     - 10,898 cells (59.7%)
+     - `closure_r8.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a
@@ -160,5 +170,7 @@ plain grid, and is kept because it located the first long paths.
 R1 and R6 ran the committed flow to the end (``make route``, ``make
 finish``) and the whole ``signoff run``, and R7 the whole ``signoff run``
 on a database finished as ``closure_base.rst`` describes. R2 to R5 were stopped once a later
-run carried what they tested. ``signoff.csv`` holds the main figures of R7's
-sign-off and is written by ``signoff run --record``.
+run carried what they tested. ``signoff.csv`` holds the main figures of R8b's
+sign-off (row ``ste``) and of E8b's (row ``ste_eco``), written by
+``signoff run --record``. R8 and R8b ran the committed routing stages of
+their commits through ``make finish``; their earlier stages are R8's.

@@ -1,0 +1,164 @@
+Closure runs R8 and R8b
+=======================
+
+R8: every closure change, judged by sign-off
+--------------------------------------------
+
+R8 is the run of ``closure_base.rst`` that had reached the routed repair when
+the previous record was written. Its synthesis, floorplan (the grid of
+commit f425759), placement, clock tree, global route and detailed route are
+those of commit ea044aa. The rest ran with commit 4118bb7: ``make finish
+BUILD=build/r8`` redid the routed repair, the new detailed route and the
+last threshold swaps, and ``signoff run signoff/ste.toml -D build=build/r8``
+judged it.
+
+Clock nets without parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The previous record said that R8's detailed route left 1,271 of its 3,211
+clock nets without wires. That was wrong. A count of the nets without wires
+on ``5_2_droute.odb`` found none. Reading the extracted SPEF back gave
+STA-1652 on nodes such as ``bus_clk_delay_015893:293``: the tree stage and the
+balancing had given each delay buffer and its output net the same name, and
+a SPEF node ``net:index`` of such a net reads as a pin of the instance of
+that name. So the nets were routed, but their parasitics were dropped::
+
+   [WARNING STA-1652] r8.spef line 1095150, pin bus_clk_delay_015893:293 not found.
+   FAIL parasitics SS: 1271 of 3211 clock nets have no parasitics from extraction
+
+Fix (commit 4118bb7): the tree and the balancing name their nets
+``*_net_N``. The detailed-route and routed-repair stages rename any net that
+still shares a name with an instance before they extract (1,390 on R8). The
+stage hashes of R8's earlier stages were written again for the new flow
+without running them, since the net names are the only difference. After
+the rename, the skew check read all 3,211 clock nets with parasitics.
+
+Sign-off
+~~~~~~~~
+
+``SIGNOFF FAIL``, 24 passed. IR drop and hold now pass, and only one setup
+endpoint misses::
+
+   PASS  ir: 1.67% (11.7 mV), new grid
+   fail setup/func/SS: -0.012423 ns, tile_tdata[4] to tile_tready_reg/D; 1 of 24900 endpoints miss
+   hold: +2.2 ps at FF (func and shift), +31.3 ps at SS
+   fail slew/func/SS: 99 pins over; worst bf_out_data[59]_reg/D 0.5195 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.071078 ns (at most 0.0444), u_search.u_kbuf.g_buffer[0].g_row[5].g_part[1].slice[54]/CLK; 64 of 213 port registers over
+   fail slew/func/TT: 332.65 ps (at most 60), u_search.u_kbuf.g_buffer[0].g_row[5].g_part[1].slice[46]/CLK; 45 of 11863 pins over
+   fail pending/*: nothing fails under the pending row ste:ir: remove the row
+   fail record: cell_area_um2 10892 (R7 10581), wire_length_um 7.548e+05, excepted_endpoints 286
+
+Power 151.4 mW on the workload, 66,090 placed cells, 59.7% utilization. The
+own skew check (``make skew`` on R8's final database with sign-off's SPEF)
+read core_clk 178.4 ps at SS and 138.3 ps at FF (registers -93.4 to +85.0 ps
+around their mean at SS; SRAM clock pins 42.6 ps ahead on average), bus_clk
+49.5 ps and fab_clk 4.6 ps. That is the third attempt at the skew target:
+R6 214.2, R7 198.9, R8 178.4 ps.
+
+Why the flow read the port path better than sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's last figure on R8 was +0.4 ps setup, sign-off's -12.4 ps, on the
+same parasitics (the flow's SPEF and sign-off's differ by 24 bytes of
+header). One session with the flow's libraries and SS alone read -12.4231 ps
+on ``tile_tready_reg/D``, exactly sign-off's figure. The SDC's helper
+``at_mean_arrival`` chooses the register nearest the mean arrival at every
+loaded corner; with SS and FF loaded, its choice sat about 13 ps off the SS
+mean, and every port budget moved with it. Sign-off loads one corner a
+session. Fix (commit c2b335f): the flow's sessions choose the register
+nearest the SS mean (``flow/lib/design.tcl``); the SDC is unchanged. The
+detailed route of R8 then read hold -30.1 ps where it had read -49.3 ps.
+
+The same path shows the cause of the miss: ``tile_tready_reg`` is clocked
+at 400 ps at SS, 76 ps ahead of the register mean (476 ps), so the tile input
+budget, counted from the mean, leaves it 76 ps less than a register at the
+mean would have.
+
+Port registers
+~~~~~~~~~~~~~~
+
+A list of sign-off's 213 port registers, rebuilt from the timing paths of
+the ports (``port_registers`` in ``flow/route_repair.tcl``), matched its
+count. On R8, 35 result-stream registers sat about 52 ps early, and the
+early ones group on 28 branches (leaf buffers or clock gates), 33 to 58 ps
+early on average. They were balanced on global routes, and detailed routing
+moved them.
+
+Clock-pin slew at TT
+~~~~~~~~~~~~~~~~~~~~
+
+The 45 pins over 60 ps are kernel-buffer slice registers. The worst,
+``slice[46]``, hangs on a BUFx12 at level 3 of its gated branch, with 6 loads
+and 55.8 fF; the wire to it adds 113.7 ps and its slew is 342 ps at SS,
+though the farthest load of that net is 19.4 um from the driver. The other
+slow sinks have the same shape (loads within 20 um, slews of 80 to 176 ps at
+SS). A resistive route to single pins in the crowded kernel buffer is the
+likely cause; it was not confirmed by reading the routes.
+
+R8b: repair on the routed database, again
+-----------------------------------------
+
+R8b takes R8's detailed route (``5_2_droute.odb``) and runs the routing
+stages after it with commit ff9e337 (``make finish BUILD=build/r8b``; the
+stage hashes of R8's earlier stages were written again for the new flow
+without running them, as for R8).
+
+The routed repair now (``flow/route_repair.tcl``):
+
+- reads the SDC with the port budgets counted from the SS mean;
+- balances the branches of early port registers with delay buffers in front
+  of their leaf buffer or clock gate, on extracted parasitics (74 buffers
+  on 28 branches in R8b);
+- runs slew repair and setup sizing besides the threshold swaps and hold
+  buffers. The resizer stopped with RSZ-0074 on
+  ``u_search.u_align.shifted[66]`` while an incremental global route was
+  open (twice, the first time after a full new global route), and crashed in
+  the router's callback (addDirtyNet) with none. An incremental global route
+  started and ended at once, before the placement estimate and the SPEF
+  are read, let every repair run.
+
+The routed repair's own lines, then the new detailed route::
+
+   droute (extracted, SS port reference): setup -119.8 ps, hold -30.1 ps
+   route repair: 133 cells swapped to a faster threshold      (setup -24.3 ps, tile_tready_reg)
+   route repair: 213 port registers of core_clk, 74 delay buffers in front of their branches
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_64967_/Y' and net 'u_search.u_align.shifted\[66\]'
+   [WARNING FLW-0058] slew repair stopped: RSZ-0074
+   setup sizing: 36 cells (9 up, 27 threshold); 52 hold buffers
+   worst slack max 0.0, worst slack min 12.1; 15 slew report lines left
+   route repair: 650 cells new, resized or moved; 1111 nets to route again
+   reroute: 1473 nets without wires; 0 routing violations, 0 nets breaking antenna rules
+   after the new detailed route: setup -11.1 ps, hold +0.5 ps; 9 threshold swaps: setup +0.3 ps
+
+The slew repair stopped on the same net in every variant that ran it after
+the threshold swaps. A trial on the same database in which ``repair_design``
+was the session's first resizer command mended 48 nets with 50 buffers and
+did not stop; after a threshold swap it stopped again (RSZ-0074), and after a
+detailed placement it stopped with EST-0104 (inconsistent parasitics state).
+The committed stage keeps the order that R8b ran.
+
+Sign-off (``signoff run signoff/ste.toml -D build=build/r8b --record``):
+``SIGNOFF FAIL``, 24 passed; open slack, clocks and electrical; failed ir
+only on the stale pending row of IR drop. Against R8::
+
+   setup/func/SS      +0.3 ps      (R8 -12.4 ps, 1 endpoint)    pass
+   hold/func/FF       -4.7 ps, 1 endpoint, scan_in[1] to kernel-buffer slice[62]/SI   (R8 +2.2 ps)
+   port_skew/SS       70.7 ps, 45 of 213 over      (R8 71.1 ps, 64 of 213)
+   clock slew/TT      326.8 ps, 43 pins            (R8 332.7 ps, 45 pins)
+   slew/func/SS       96 pins, worst 531 ps at bf_out_data[59]_reg/D   (R8 99 pins, 519 ps)
+   drop               1.63% VDD, 1.69% VSS         (R8 1.67%)
+   power              151.5 mW; 66,171 placed cells, 59.7% utilization
+
+The hold miss is the scan input of chain 1, whose capture clock arrives 75 ps
+after the register mean at FF; the repair's 12 ps margin was judged on
+placement estimates. The slew misses are the same kind of nets as in R8:
+their repaired versions were judged on placement estimates and came out
+longer from the detailed router.
+
+Own checks on R8b: skew FAIL (core_clk 176.3 ps at SS, 134.8 ps at FF;
+bus_clk 54.3 ps, fab_clk 4.2 ps), SLVT PASS (5.86%), layers PASS (52.99% at
+the floorplan, 59.22% final, no wire or pin above M7), scan PASS (17
+chains, 11,861 flops, 2 lock-up latches), reset-x PASS.
+
+R8b is the base revision of release 1.0 and the base of the ECO run E8b
+(``eco_r8b.rst``).
