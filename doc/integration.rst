@@ -9,8 +9,9 @@ revisions come from the same RTL, the ECO netlist is equivalent to the base,
 and the SRAMs, the clock tree and all other pins stay where they are.
 
 Figures measured on a layout are collected in the table of run figures near
-the end and name their run. The base figures are from run R6. No ECO run has
-been made yet, so every ECO figure is pending.
+the end and name their run. The base figures are from run R8b and the ECO
+figures from run E8b, the pin ECO on R8b's routed database. Neither revision
+is signed off; what is open is listed with the table.
 
 
 Hand-off views
@@ -186,9 +187,9 @@ Supply and IR drop
 ------------------
 
 The block has one supply pair and no power domains or power gating. The
-supply pins are the M9 straps of the block grid, 13 for ``VDD`` and 13 for
+supply pins are the M9 straps of the block grid, 24 for ``VDD`` and 25 for
 ``VSS``, 1.6 um wide, running north to south over the whole core height at
-a pitch of 21.6 um per net (R6 abstract). The chip grid must connect to
+a pitch of 10.8 um per net (R8b and E8b abstracts). The chip grid must connect to
 every strap, as the drop figure assumes.
 
 The static drop within the block must stay within 2.5% of the supply on each
@@ -225,58 +226,63 @@ Run figures
 -----------
 
 Each layout figure in these notes is given here once. The base column is
-run R6 (commit 241ed6d, finished with 8f00a33) and its sign-off, unless a
-row names its own source.
+run R8b (commit ff9e337) and its sign-off, the ECO column run E8b (the ECO
+of the same commit on R8b) and its sign-off, unless a row names its own
+source.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 30 20
+   :widths: 50 25 25
 
    * - Figure
-     - Base
-     - ECO
+     - Base (R8b)
+     - ECO (E8b)
    * - Die outline (um)
      - 271.08 by 135.54
-     - pending
+     - 271.08 by 135.54
    * - ``bf_in`` and ``bf_out`` pin span from the south edge (um, abstract)
-     - 52.24 to 85.01
-     - pending
+     - 52.22 to 85.02
+     - 96.51 to 129.31
    * - Mean register clock arrival, ``core_clk`` at SS, TT, FF (ps)
-     - 420.8, 318.5, 261.7
-     - pending
+     - 478.7, 360.0, 292.7
+     - 478.5, 359.8, 292.4
    * - Mean register clock arrival, ``bus_clk`` at SS, TT, FF (ps)
-     - 451.1, 346.0, 287.1
-     - pending
+     - 461.7, 355.5, 295.7
+     - 457.6, 351.8, 292.3
    * - Mean register clock arrival, ``fab_clk`` at SS, TT, FF (ps)
-     - 388.1, 286.8, 226.9
-     - pending
+     - 416.6, 308.0, 243.7
+     - 416.3, 307.7, 243.5
    * - Worst setup slack, functional at SS (ps)
-     - -194.2
-     - pending
-   * - Worst setup slack of a path from an SRAM, functional at SS (ps)
-     - -77.7 (estimate)
-     - pending
+     - +0.3, from an SRAM read port (estimate)
+     - -13.2, ``tile_tdata`` to ``tile_tready_reg``
    * - Worst hold slack at FF, functional and shift (ps)
-     - -93.2, -101.1
-     - pending
+     - -4.7, -4.7
+     - -5.9, -5.9
+   * - Hold margin kept in the block's repairs (ps)
+     - 16 at global route, 12 in the routed repair
+     - 6 in the ECO repair
    * - Power at TT on the ``+test=workload`` activity (mW)
-     - 147.7 (estimate)
-     - pending
+     - 151.5 (estimate)
+     - 151.9 (estimate)
    * - Static drop on ``VDD`` and ``VSS``
-     - 4.30% and 4.24%, worst 30.1 mV (estimate)
-     - pending
-   * - Scan chain lengths, chains 0 to 15 and chain 16 (flops, chain report)
+     - 1.63% and 1.69%, worst 11.8 mV (estimate)
+     - 1.64% and 1.68%, worst 11.8 mV (estimate)
+   * - Scan chain lengths, chains 0 to 15 and chain 16 (flops, own scan check)
      - 725 or 726, 259
-     - pending
-   * - Liberty clock-to-output at 4 fF against flat timing at SS, seven
-       outputs compared on the R6 views (ps)
-     - 7 to 163 below
-     - pending
+     - same netlist and chains
+   * - Placed standard cells, of them SLVT
+     - 66,171, 5.86%
+     - 66,430 (259 added)
 
-R6 does not sign off. Setup, hold, clock slew and port skew, slew on long
-nets, the drop and the skew within the core domain stay open, and chain 0
-ends on a fabric flop while ``scan_out[0]`` is timed against ``core_clk``.
-The run records give the causes.
+Neither revision signs off. Open in both: one hold endpoint at FF (scan
+input of chain 1 into a kernel-buffer slice whose clock arrives 75 ps late),
+clock-pin slew at TT and port-register skew on kernel-buffer slice
+registers, signal slew over 320 ps on long nets (96 pins in the base, 83 in
+the ECO), and core skew of 176.3 ps against the project's 80 ps (own
+check). The ECO also misses setup by 13.2 ps on ``tile_tready_reg`` under its
+50% tile input budget. The chip can take the hold miss into its own margin
+only with care: the block keeps no hold margin on that endpoint. The run
+records give the causes.
 
 
 Estimates and known limits
@@ -285,15 +291,16 @@ Estimates and known limits
 - The ``fakeram_256x64`` has a typical Liberty view only (0.7 V, 25 C). SS
   and FF timing of paths through the SRAMs uses that view with a 10% derate,
   so every slack on such a path and every model arc that rests on one is an
-  estimate. In R6 the worst setup path runs between flops, and 34 of the 491
-  failing setup endpoints at SS start at an SRAM. The port budget sheet
-  marks a port figure whose worst path passes an SRAM, and R6 has none.
+  estimate. In R8b the worst setup path at SS starts at an SRAM read port
+  (+0.3 ps). The port budget sheet marks a port figure whose worst path
+  passes an SRAM, and neither revision has one.
 - Sign-off takes each SRAM at 8.2 mW for power and drop, 3.2 mW from its
   typical view on the workload activity and the specified 5 mW on top, so
   both figures are estimates.
 - Chip timing on the abstract and the Liberty model is an estimate.
 - ``write_timing_model`` gives one clock-to-output table per arc. On the R6
-  views at SS it read below flat timing of the same layout, most on
+  views at SS (not measured again on R8b or E8b) it read below flat timing
+  of the same layout, most on
   ``bf_out_data``, whose port nets are long and slow (808.5 ps flat against
   645.8 ps from the model on ``bf_out_data[152]``). The gap follows the wire
   delay from the last driver to the pin. At FF the single table gives the

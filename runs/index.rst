@@ -162,6 +162,26 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 10,898 cells (59.7%)
      - `closure_r8.rst`
+   * - E8 pin ECO on R8
+     - ECO scripts of 3c5fda8
+     - sign-off
+     - -71.7 (sign-off, 5 endpoints)
+     - n/a
+     - +4.0 FF
+     - n/a
+     - 0 router, 0 deck
+     - 0.65% of cells touched
+     - `eco_r8b.rst`
+   * - E8b pin ECO on R8b
+     - ff9e337
+     - sign-off
+     - -13.2 (sign-off, 1 endpoint)
+     - -0.013 (sign-off)
+     - -5.9 func and shift FF (base endpoint)
+     - n/a
+     - 0 router, 0 deck
+     - 0.60% of cells touched
+     - `eco_r8b.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a

@@ -10,69 +10,72 @@ on the fabric clock holds configuration and status, and the receive
 beamformer's 256-bit bus passes through one register stage on its own clock.
 It is one flat ASAP7 block with fourteen `fakeram_256x64` SRAMs.
 
-![Final layout, run R7](runs/img/final.png)
+![Final layout of the base revision, run R8b](runs/img/final.png)
 
-Final layout of run R7, fill hidden: the search row of four facing SRAM
-pairs in the middle third with the pass-through register fenced in its
-centre gap, kernel pairs in the south corners, the point table at the south
-centre. M6 (light blue) carries the pass-through bus and the east-west nets
-over the SRAMs.
+Final layout of the base revision (run R8b), fill hidden: the search row of
+four facing SRAM pairs in the middle third with the pass-through register
+fenced in its centre gap, kernel pairs in the south corners, the point table
+at the south centre. M6 (light blue) carries the pass-through bus and the
+east-west nets over the SRAMs.
+
+![Final layout of the ECO revision, run E8b](runs/img/final_eco.png)
+
+Final layout of the ECO revision (run E8b, the pin ECO on R8b's routed
+database): the same placement with the 514 pass-through pins in the northern
+third of the west and east edges.
 
 ## Status
 
-The block is **not signed off**. R7, the last run judged by the whole
-sign-off, ended `SIGNOFF FAIL` with 23 checks passed, ir, slack, clocks and
-electrical open, and crossings failed only because its pending row had
-nothing left to fail (the row is removed). Against R6, setup went from
--194.2 to -13.9 ps, hold from -101.1 to -7.1 ps, clock-pin slew from 290.4 to
-139.8 ps, port skew from 113.1 to 59.3 ps, every port now has a buffer, and
-each scan chain ends in its port's domain. What is still missed stands in
-`signoff/pending` with its figure and cause, and nothing is waived.
+The block is **not signed off** in either revision. Release 1.0
+(`doc/release_1.0.rst`) delivers both revisions with what is still open.
 
-R7 does not carry every change of the flow. Its floorplan has the old power
-grid, its clock stage placed no clock gate and sized the SRAM clock buffers
-before they were connected, and its routed database was repaired and routed
-again by scratch scripts that the stages `route_repair.tcl`, `reroute.tcl`
-and `swap.tcl` of commit 02c5427 now carry (record in
-`runs/closure_base.rst`). The new grid read 1.98% and 2.14% of drop in
-sign-off's `ir` check on R6's layout. R8, with every change, reached a
-clean detailed route but not the end of the routed repair, so it has no
-sign-off. The pin ECO's scripts and configuration are in place, and its last
-sign-off was on R6's base; its run on R7's base had not finished. Skew is
-the target that three attempts (R6, R7, R8) have missed, limited by late
-kernel-buffer and kernel-row branches that a delay buffer cannot make
-earlier.
+Base revision, run R8b: `signoff run signoff/ste.toml -D build=build/r8b`
+ends `SIGNOFF OPEN` with 26 checks passed: everything that fails is on the
+pending list. Setup, IR drop, DRC, LVS, routing, power, crossings,
+equivalence and every function check pass. Open, each in `signoff/pending`
+with its figure and cause: hold at FF by 4.7 ps on one scan input endpoint,
+clock-pin slew at TT (43 kernel-buffer slice pins) and port-register skew
+(45 of 213 core port registers), 96 pins over the slew limit at SS, and the
+project's own skew check (176.3 ps for core_clk at SS against 80 ps), which
+three attempts have missed.
 
-**RTL freeze** is declared at commit a9e55ea. From there on an RTL change
-needs a reason from a report, a review or a failing test, given in its
-commit message.
+ECO revision, run E8b: `signoff run signoff/ste_eco.toml -D build=build/r8b
+-D eco=build/r8b_eco` ends `SIGNOFF OPEN` with 27 checks passed, including
+equivalence with the base netlist, the frozen base (clock tree, logic,
+outline, pins but `bf_*`) and the disturbance goal (0.60% of standard cells
+touched, at most 3%); the own disturbance check passes. Open: the base's
+hold, clock and slew misses, which the frozen tree keeps, and one setup
+endpoint of its own, `tile_tready_reg`, 13.2 ps short under the 50% tile
+input budget. The pass-through bus meets its 55% budgets from the northern
+pins (+41.6 ps in, +15.0 ps out at SS).
 
-Figures below come from run R7 (placement of commit 7723a6d's place stage,
-routed and repaired as `runs/closure_base.rst` describes, judged with the
-configuration of commit 02c5427) unless another run is named.
+Figures below name their run. R8b is R8's placement, clock tree, global and
+detailed route (flow of commit ea044aa), with the routed repair, the new
+detailed route and the last threshold swaps of commit ff9e337 (record in
+`runs/closure_r8.rst`). E8b is `make eco` of commit ff9e337 on R8b.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Base, R8b | ECO, E8b |
 |---|---|---|
-| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup -13.9 ps at SS (13 endpoints, TNS -0.064 ns) (open); +123.7 ps at TT, +184.4 ps at FF | R7 sign-off |
-| hold with 8 ps uncertainty, every corner and mode | -7.1 ps at FF in func and shift (45 endpoints) (open); +7.9 ps at SS, +4.7 ps at TT | R7 sign-off |
-| at least 280 frames/s (cycles per point at most 244 at 16 lanes) | 217.71 cycles, 315 frames/s (LANES 16) | bench workload, R7 sign-off |
-| about 50,000 placed cells, LANES 12 to 16 | 61,874 standard cells placed (48,887 synthesized) at LANES 16 | R7 sign-off |
-| utilization 53% at the floorplan, outline 2:1, long side east-west | 52.99% at the floorplan, 58.3% final; die 271.08 x 135.54 um (36,742 um2) | R7 own layers check, sign-off |
-| SLVT at most 25% of cells | 6.53% (4,038 of 61,874 standard cells) | R7 own SLVT check |
-| signals on M1 to M7, M8 and M9 for power only | no signal or clock wire or pin above M7; grid on M8 and M9 | R7 own layers check |
-| skew within 80 ps in each domain, SRAM clock pins included | core_clk 198.9 ps at SS and 159.4 ps at FF (open); bus_clk 41.2 ps, fab_clk 11.2 ps | R7 own skew check |
-| clock-pin slew at most 60 ps at TT | 139.8 ps, 36 of 11,865 pins over (open) | R7 sign-off |
-| port registers within 5% of the period of the mean | core_clk 59.3 ps at SS against 44.4 ps, 2 of 212 over (open); bus and fabric pass | R7 sign-off |
-| slew at most 320 ps (Liberty limit) and a buffer at every port | 208 pins over at SS, worst 507 ps on the pass-through bus (open); every port buffered | R7 sign-off |
-| port budgets, base: tile and res 40%, bf 45%, ahb 50% | in the SDC; sign-off sdc and constrained pass | R7 sign-off |
-| static IR drop within 2.5% per rail, 5 mW per SRAM | 4.30% on VDD, 4.24% on VSS with R7's old grid (open); 1.98% and 2.14% with the new grid on R6's layout; power 149.6 mW on the workload | R7 sign-off; grid check on R6 |
-| routing clean, DRC and LVS | 0 router violations, no open net, DRC deck clean on 79 of 392 windows, LVS pass | R7 sign-off |
-| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726, chain 16 of 259, each starting and ending in its port's domain, all shift through the routed netlist with the functional inputs toggling | R7 own scan check, sign-off crossings |
-| bench coverage 90% of lines and branches | 100% lines, 99.57% branches | R7 sign-off |
-| mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | R7 sign-off |
-| ECO revision (pins, budgets, disturbance at most 3%) | on R6's base: 635 of 58,229 cells touched (1.09%), no clock cell changed, bf paths meet 55%, tile_tready +60.2 ps at 50%; sign-off failed on R6's misses and on 5 setup and 7 to 10 hold endpoints per corner and 36 slew pins of the ECO's own (open) | ECO run on R6 (scripts of 3c5fda8) |
+| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup +0.3 ps at SS (pass); +157.4 ps at TT, +217.0 ps at FF | -13.2 ps at SS, 1 endpoint: `tile_tdata` to `tile_tready_reg` under the 50% tile budget (open); +85.7 ps at TT, +135.7 ps at FF |
+| hold with 8 ps uncertainty, every corner and mode | -4.7 ps at FF in func and shift, 1 endpoint (open); +5.4 ps at SS, +8.3 ps at TT | -5.9 ps at FF in func and shift, the base's endpoint (open); +2.0 ps at SS, +8.8 ps at TT |
+| at least 280 frames/s (cycles per point at most 244 at 16 lanes) | 217.71 cycles, 315 frames/s (LANES 16, bench) | same netlist (equiv pass) |
+| about 50,000 placed cells, LANES 12 to 16 | 66,171 standard cells placed (48,887 synthesized) at LANES 16; about 6,000 of the placed cells are hold buffers | 66,430 placed (259 added) |
+| utilization 53% at the floorplan, outline 2:1, long side east-west | 52.99% at the floorplan, 59.2% final; die 271.08 x 135.54 um (36,742 um2) | same outline (frozen) |
+| SLVT at most 25% of cells | 5.86% (3,875 of 66,171) | 5.90% (3,922 of 66,430) |
+| signals on M1 to M7, M8 and M9 for power only | no signal or clock wire or pin above M7 | no signal or clock wire or pin above M7 (own layers check; its pin-side rule is the base's and fails on the 514 moved `bf_*` pins, which the disturbance check judges instead) |
+| skew within 80 ps in each domain, SRAM clock pins included (own check) | core_clk 176.3 ps at SS, 134.8 ps at FF (open); bus_clk 54.3 ps, fab_clk 4.2 ps | clock tree frozen |
+| clock-pin slew at most 60 ps at TT | 326.8 ps, 43 of 11,863 pins over (open) | 335.0 ps, 43 pins over (open, tree frozen) |
+| port registers within 5% of the period of the mean | core_clk 70.7 ps at SS against 44.4 ps, 45 of 213 over (open); bus_clk and fab_clk pass | core_clk 69.7 ps at SS, 45 of 213 over (open, tree frozen); bus_clk and fab_clk pass |
+| slew at most 320 ps (Liberty limit) and a buffer at every port | 96 pins over at SS, worst 531 ps at `bf_out_data[59]_reg/D` (open); every port buffered | 83 pins over at SS, worst 436 ps at `bf_out_data[60]_reg/D` (open); every port buffered |
+| port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | in the ECO SDC; at SS bf inputs +41.6 ps and outputs +15.0 ps at 55%, tile inputs -13.2 ps at 50% (sheet) |
+| static IR drop within 2.5% per rail, 5 mW per SRAM | 1.63% on VDD, 1.69% on VSS (pass); 151.5 mW on the workload at TT | 1.64% on VDD, 1.68% on VSS (pass); 151.9 mW |
+| routing clean, DRC and LVS | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass | 0 router violations, no open net, DRC and LVS pass |
+| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; scan shift not simulated on E8b |
+| bench coverage 90% of lines and branches | 100% lines, 99.57% branches | same RTL |
+| mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | same RTL |
+| ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 394 of 66,171 standard cells touched (0.60%), no clock cell, SRAM or other pin changed, no register moved (own check and sign-off frozen and goals pass) |
 
-`.ci/run` passed on a clean clone of commit 43e9888 with an empty HOME:
+`.ci/run` passed on a clean clone of commit ff9e337 with an empty HOME:
 6 passed, 0 failed, in 22 minutes on 8 threads beside other runs. CI runs
 the bench, coverage and mutant checks, the flow to placement, the floorplan
 checks and the early sign-off. It does not route.
@@ -83,7 +86,7 @@ The run records are in `runs/` (`runs/index.rst` lists them).
 
 Five mutants of sign-off's draw survive the bench, and no port sequence
 within the specified clocks and reset lengths can tell them from the design
-(R7 sign-off: 28 of 30 and 17 of 20 caught).
+(R8b sign-off: 28 of 30 and 17 of 20 caught).
 
 | Mutant | Change | Why no test can see it |
 |---|---|---|
@@ -95,6 +98,29 @@ within the specified clocks and reset lengths can tell them from the design
 Mutant 14 (capture one core cycle late) is caught by the configuration
 test since the interface specification gives the edge on which a written
 configuration applies.
+
+Weaknesses of the layout and the flow, found by the runs and not mended:
+
+- The kernel-buffer slice registers are the limit of the clock tree. Their
+  branches arrive both early and late, some of their clock wires add over
+  100 ps within 20 um of the driver (clock-pin slew up to 327 ps at TT), and
+  they set the core skew (176.3 ps at SS in R8b). A tree built around the
+  kernel buffer's rows, rather than balanced after the fact, is the likely
+  remedy; it was not tried.
+- About 6,000 hold buffers are placed in the global-route stage of R8 (3,554
+  in the first round), most on SRAM inputs and kernel-buffer scan paths. They
+  take the placed count from about 60,000 to 66,171 and make that stage run
+  over two hours.
+- The routed repair's slew repair stopped partway in R8b (RSZ-0074 on
+  `u_search.u_align.shifted[66]` after the threshold swaps); a trial on the
+  same database ran it through when it was the session's first resizer
+  command. Nets it did repair were judged on placement estimates and came
+  out slower after the new detailed route.
+- The tile input path into `tile_tready_reg` runs through about nine gate
+  levels from the port. It meets the base budget only because the routed
+  repair delays that register's branch to the mean, and it is the first
+  path to miss under the ECO's 50% tile budget.
+- Every SRAM path figure rests on the typical-only SRAM view, derated 10%.
 
 ## Sign-off
 
@@ -133,7 +159,7 @@ KLayout and Python 3 (standard library), with the ASAP7 platform under
 | `make ci` | the landing checks, called by `.ci/run`: vectors, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan targets check and its failing case, and `signoff --early` on the placed database; it ends with a line `ci: N passed, N failed` |
 | `make` or `make place` | synthesis, floorplan and placement into `build/ste/` |
 | `make cts` | clock trees, SRAM clock buffers, branch and domain balancing, repair of slew, setup and hold |
-| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (threshold swaps, hold buffers), a new detailed route of every net along its guide, last threshold swaps |
+| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (threshold swaps, port-register branch balance, slew repair, sizing, hold buffers), a new detailed route of every net along its guide, last threshold swaps |
 | `make finish` | final database, DEF, netlist and GDS |
 | `make views` | GDS, abstract LEF, netlist, SDC of each mode, SPEF and timing model (one corner a session), then their read-back (`views-check-bad` must fail) |
 | `make eco`, `make eco-views` | the pin ECO from the base's final database into `build/ste_eco/`, and its views |
@@ -142,6 +168,7 @@ KLayout and Python 3 (standard library), with the ASAP7 platform under
 | `make groute` | global-route check of the placed database |
 | `make images` | pictures of the placed layout, and of the final one where it exists |
 | `make bench` | the function checks of `signoff` alone |
+| `BUDGET_STEP=measure openroad -exit flow/port_budgets.tcl` (once a revision), then `BUDGET_STEP=sheet` | the port budget sheet `doc/port_budgets.rst`; the variables each step reads are at the top of `measure` and `sheet` in the script (R8b and E8b were measured on sign-off's SS SPEF) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make model-cycles` | the schedule's cycles per point for LANES 12 to 16 |
 | `make reset-x`, `make scan` | four-state reset simulation, scan shift through every chain (each has a `-bad` target that must fail) |
@@ -150,10 +177,12 @@ Stages are skipped when the content of their inputs is unchanged, and run
 with 8 threads (`THREADS`), at which they repeat exactly. `BUILD=build/NAME`
 runs the flow in another folder, and `signoff run signoff/ste.toml -D
 build=build/NAME` judges it. Keep `build/` as a link to a folder outside the
-checkout if you want results kept between checkouts. A run from placement
-to GDS took about 100 minutes on 8 threads in R6, and its sign-off run about
-20 minutes with `-j 8`. The routing stages of R7 took about three hours on
-8 threads with other runs beside them.
+checkout if you want results kept between checkouts. On 8 threads, with
+other runs beside them, R8 and R8b took 13 minutes to place, 16 for the
+clock tree, 138 for the global-route stage, 33 for the detailed route, 7 for
+the routed repair and 36 for the new detailed route; the ECO about 90
+minutes on 7 threads, and each sign-off run about 30 minutes with `-j 6`.
+A clean `make signoff` therefore takes about six hours.
 
 ## Layout of the repository
 
@@ -167,5 +196,5 @@ to GDS took about 100 minutes on 8 threads in R6, and its sign-off run about
 | `eco/` | the pin ECO scripts |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing and view scripts |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | plan, interface specification, design review, integration notes |
+| `doc/` | plan, interface specification, design review, integration notes, port budget sheet (generated by `flow/port_budgets.tcl`), release notes |
 | `runs/` | run table, run records, pictures and the sign-off figures of the last recorded run (`signoff.csv`, written by `signoff run --record`) |
