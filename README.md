@@ -108,18 +108,19 @@ Weaknesses of the layout and the flow, found by the runs and not mended:
   kernel buffer's rows, rather than balanced after the fact, is the likely
   remedy; it was not tried.
 - About 6,000 hold buffers are placed in the global-route stage of R8 (3,554
-  in the first round), most on SRAM inputs and kernel-buffer scan paths. They
-  take the placed count from about 60,000 to 66,171 and make that stage run
-  over two hours.
+  in the first round; where they sit was not broken down). They take the
+  placed count from about 60,000 to 66,171 and make that stage run over two
+  hours.
 - The routed repair's slew repair stopped partway in R8b (RSZ-0074 on
   `u_search.u_align.shifted[66]` after the threshold swaps); a trial on the
   same database ran it through when it was the session's first resizer
   command. Nets it did repair were judged on placement estimates and came
   out slower after the new detailed route.
-- The tile input path into `tile_tready_reg` runs through about nine gate
-  levels from the port. It meets the base budget only because the routed
-  repair delays that register's branch to the mean, and it is the first
-  path to miss under the ECO's 50% tile budget.
+- The tile input path into `tile_tready_reg` runs through about nine cells
+  from the port. It meets the base budget (+44.8 ps at SS) since the routed
+  repair delays that register's branch toward the mean (R8, without that
+  step: -12.4 ps), and it is the one path to miss under the ECO's 50% tile
+  budget.
 - Every SRAM path figure rests on the typical-only SRAM view, derated 10%.
 
 ## Sign-off
