@@ -534,6 +534,14 @@ bit enters. The register stage stays in the centre gap, and the ECO budgets
 are set in the ECO's own constraints. The figures below are from the second
 ECO run on R6 (budget and hold repairs included) and its sign-off run.
 
+The release's ECO is run E8b, the same scripts on the base R8b
+(``runs/eco_r8b.rst``). There the pass-through bus met its 55% budgets at
+sign-off's SS reading with 41.6 ps left on the inputs and 15.0 ps on the
+outputs (port budget sheet), the ECO touched 0.60% of the standard cells,
+and its one setup miss of its own is ``tile_tready_reg`` (-13.2 ps) under
+the 50% tile input budget. The R6 figures below show how the scripts work
+and are not those of the release.
+
 - Each ``bf_out`` bit gets a BUFx4 (LVT) in the middle of the free east end
   of the search row, at the height of its old pin. The output inverter beside
   the register drives the run east (134 um on average, 68% of it on M6, and
