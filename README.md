@@ -70,7 +70,7 @@ detailed route and the last threshold swaps of commit ff9e337 (record in
 | port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | in the ECO SDC; at SS bf inputs +41.6 ps and outputs +15.0 ps at 55%, tile inputs -13.2 ps at 50% (sheet) |
 | static IR drop within 2.5% per rail, 5 mW per SRAM | 1.63% on VDD, 1.69% on VSS (pass); 151.5 mW on the workload at TT | 1.64% on VDD, 1.68% on VSS (pass); 151.9 mW |
 | routing clean, DRC and LVS | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass | 0 router violations, no open net, DRC and LVS pass |
-| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; scan shift not simulated on E8b |
+| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; every chain shifts through E8b's routed netlist (own scan check) |
 | bench coverage 90% of lines and branches | 100% lines, 99.57% branches | same RTL |
 | mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | same RTL |
 | ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 394 of 66,171 standard cells touched (0.60%), no clock cell, SRAM or other pin changed, no register moved (own check and sign-off frozen and goals pass) |
