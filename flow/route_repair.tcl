@@ -48,9 +48,23 @@ foreach corner $corners {
     read_spef -corner $corner $build_dir/5_2_droute.spef
 }
 
+# SLEW REPAIR FIRST
+# In R8b the slew repair stopped with RSZ-0074 when it followed the threshold swaps, and a trial on the same
+# database ran it through as the session's first resizer command (48 nets, 50 buffers). It therefore comes
+# first. Every cell that is new, resized or moved from here on loses the wires of its nets, and the next stage
+# routes them again.
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_design} message]} {
+    utl::warn FLW 58 "slew repair stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+
 # SETUP REPAIR ON EXTRACTED PARASITICS
-# Threshold swaps come first. Every flavour of a cell has the same outline and pins, so the routed wires stay as
-# they are and the extracted parasitics stay true.
+# Threshold swaps come next. Every flavour of a cell has the same outline and pins.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -149,22 +163,14 @@ proc balance_port_branches {clock tolerance step master} {
 # would leave the old wires on the wrong pins), then hold. Every cell that is new, resized or moved loses the
 # wires of its nets, and the next stage routes them again.
 set hold_margin 12                   ;# ps, 6 that flat timing of the chip can lose and 6 for the new routes
-remove_fillers
-detailed_placement
-set placed [dict create]
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
 balance_port_branches core_clk 20.0 17.0 BUFx2_ASAP7_75t_L
-unset_case_analysis [get_ports scan_en]
-if {[catch {repair_design} message]} {
-    utl::warn FLW 58 "slew repair stopped: $message"
-}
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence vt_swap,sizeup -repair_tns 100 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+# A detailed placement before a resizer command left the parasitics inconsistent for it (EST-0104), so the
+# fill is removed and every new cell legalised only after the last one.
+remove_fillers
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1
