@@ -162,3 +162,31 @@ chains, 11,861 flops, 2 lock-up latches), reset-x PASS.
 
 R8b is the base revision of release 1.0 and the base of the ECO run E8b
 (``eco_r8b.rst``).
+
+R8c: slew repair first (after release 1.0)
+------------------------------------------
+
+R8c takes R8's detailed route again and runs the routing stages after it
+with the routed repair of the commit after the release, in which the slew
+repair is the session's first resizer command and the fill is removed and
+the new cells legalised only after the last one (8 threads)::
+
+   repair_design: 48 slew violations, 4 resized, 50 buffers in 48 nets
+   route repair: 80 cells swapped to a faster threshold      (setup -24.3 ps, tile_tready_reg)
+   route repair: 213 port registers of core_clk, 74 delay buffers in front of their branches
+   setup sizing: 6 cells; 210 hold buffers; worst slack max 0.1, min 12.1; 5 slew report lines left
+   route repair: 986 cells new, resized or moved; 1804 nets to route again
+   reroute: 0 routing violations, 0 nets breaking antenna rules; setup -13.5 ps, hold +0.1 ps; 13 swaps: setup +1.2 ps
+
+Sign-off (``signoff run signoff/ste.toml -D build=build/r8c``):
+``SIGNOFF OPEN``, 26 passed; open slack, clocks, electrical. Against R8b::
+
+   setup/func/SS      +1.1 ps                    (R8b +0.3 ps)
+   hold/func/FF       -5.9 ps, 1 endpoint, the same scan_in[1] path   (R8b -4.7 ps)
+   slew/func/SS       12 pins, worst 348 ps at a kernel-buffer clock gate's ENA   (R8b 96 pins, 531 ps)
+   clock slew/TT      334.1 ps, 42 pins          (R8b 326.8 ps, 43 pins)
+   port_skew/SS       70.3 ps, 45 of 213         (R8b 70.7 ps, 45 of 213)
+   drop               1.64% VDD, 1.71% VSS; power 151.5 mW; 66,234 placed cells
+
+R8c is not the base of release 1.0, and the ECO was not run on it; the own
+checks were not run on it either.

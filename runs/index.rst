@@ -162,6 +162,16 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 10,898 cells (59.7%)
      - `closure_r8.rst`
+   * - R8c slew repair first in the routed repair
+     - R8 to detailed route, routing stages after it of the commit after release 1.0
+     - sign-off
+     - +1.1 (sign-off)
+     - 0 (sign-off)
+     - -5.9 func and shift FF (1 endpoint)
+     - 0
+     - 0 router, 0 deck
+     - 10,909 cells
+     - `closure_r8.rst`
    * - E8 pin ECO on R8
      - ECO scripts of 3c5fda8
      - sign-off

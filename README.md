@@ -49,6 +49,12 @@ endpoint of its own, `tile_tready_reg`, 13.2 ps short under the 50% tile
 input budget. The pass-through bus meets its 55% budgets from the northern
 pins (+41.6 ps in, +15.0 ps out at SS).
 
+After release 1.0, run R8c (the routed repair with the slew repair as its
+first resizer command, the commit after the release) ended `SIGNOFF OPEN`
+with 26 passed and cut the slew misses at SS from 96 to 12 pins, with setup
++1.1 ps and the same one hold endpoint at -5.9 ps (`runs/closure_r8.rst`).
+It is not the release base: the ECO and the own checks were not run on it.
+
 Figures below name their run. R8b is R8's placement, clock tree, global and
 detailed route (flow of commit ea044aa), with the routed repair, the new
 detailed route and the last threshold swaps of commit ff9e337 (record in
