@@ -167,7 +167,7 @@ R8c: slew repair first (after release 1.0)
 ------------------------------------------
 
 R8c takes R8's detailed route again and runs the routing stages after it
-with the routed repair of the commit after the release, in which the slew
+with the routed repair of commit 5cae315, in which the slew
 repair is the session's first resizer command and the fill is removed and
 the new cells legalised only after the last one (8 threads)::
 

@@ -163,7 +163,7 @@ sign-off's utilization where the run was signed.
      - 10,898 cells (59.7%)
      - `closure_r8.rst`
    * - R8c slew repair first in the routed repair
-     - R8 to detailed route, routing stages after it of the commit after release 1.0
+     - R8 to detailed route, routing stages after it of 5cae315
      - sign-off
      - +1.1 (sign-off)
      - 0 (sign-off)

@@ -50,7 +50,7 @@ input budget. The pass-through bus meets its 55% budgets from the northern
 pins (+41.6 ps in, +15.0 ps out at SS).
 
 After release 1.0, run R8c (the routed repair with the slew repair as its
-first resizer command, the commit after the release) ended `SIGNOFF OPEN`
+first resizer command, commit 5cae315) ended `SIGNOFF OPEN`
 with 26 passed and cut the slew misses at SS from 96 to 12 pins, with setup
 +1.1 ps and the same one hold endpoint at -5.9 ps (`runs/closure_r8.rst`).
 It is not the release base: the ECO and the own checks were not run on it.
