@@ -82,7 +82,9 @@ detailed route and the last threshold swaps of commit ff9e337 (record in
 | ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 394 of 66,171 standard cells touched (0.60%), no clock cell, SRAM or other pin changed, no register moved (own check and sign-off frozen and goals pass) |
 
 `.ci/run` passed on a clean clone of commit ff9e337 with an empty HOME:
-6 passed, 0 failed, in 22 minutes on 8 threads beside other runs. CI runs
+6 passed, 0 failed, in 22 minutes on 8 threads beside other runs, and again
+on a clean clone of df86201 (after R8c's routed-repair change): 6 passed,
+0 failed, in 20 minutes. CI runs
 the bench, coverage and mutant checks, the flow to placement, the floorplan
 checks and the early sign-off. It does not route.
 
