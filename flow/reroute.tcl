@@ -83,15 +83,19 @@ if {$violations > 0 || $antenna_nets > 0} {
     utl::warn FLW 55 "$violations routing violations and $antenna_nets antenna violations remain after the repair"
 }
 extract_for_corners $build_dir/5_4_routed.spef
+# Port budgets as in sign-off: hold read as in its FF session, then setup as in its SS session.
+read_constraints_at FF
+report_checks -path_delay min -scenes FF -group_path_count 1 -digits 1 > $report_dir/reroute.hold.FF.rpt
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+read_constraints_at SS
 write_reports reroute
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 1 -digits 1 > $report_dir/reroute.setup.$corner.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 1 -digits 1 > $report_dir/reroute.hold.$corner.rpt
 }
+report_checks -path_delay min -scenes SS -group_path_count 1 -digits 1 > $report_dir/reroute.hold.SS.rpt
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
 
 # LAST THRESHOLD SWAPS
 # Laying the nets again moved R7's setup from +0.1 to -18.2 ps and hold by up to 7 ps, so setup is repaired once

@@ -26,12 +26,27 @@ proc route_all {report} {
     global_route -congestion_report_file $report -verbose
     set overflow [overflow_of [utl::teeStringEnd]]
     estimate_parasitics -global_routing
+    read_constraints_at SS
     return $overflow
 }
 
+# Setup with the port budgets of sign-off's SS session, hold with those of its FF session (read_constraints_at)
 proc worst_slacks {} {
     sta::find_timing
-    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    read_constraints_at FF
+    sta::find_timing
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    read_constraints_at SS
+    return [list $setup $hold]
+}
+
+proc repair_hold {margin} {
+    read_constraints_at FF
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $margin
+    set_case_analysis 0 [get_ports scan_en]
+    read_constraints_at SS
 }
 
 set overflow [route_all $report_dir/route.congestion.rpt]
@@ -79,9 +94,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_design
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -repair_tns 100 -skip_last_gasp
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $hold_margin
-    set_case_analysis 0 [get_ports scan_en]
+    repair_hold $hold_margin
     repair_timing -setup -repair_tns 100 -skip_last_gasp
     detailed_placement
     check_placement -verbose
@@ -97,9 +110,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 set overflow [route_all $report_dir/route.congestion_last.rpt]

@@ -47,6 +47,7 @@ estimate_parasitics -placement
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_2_droute.spef
 }
+read_constraints_at SS
 
 # SLEW REPAIR FIRST
 # In R8b the slew repair stopped with RSZ-0074 when it followed the threshold swaps, and a trial on the same
@@ -165,9 +166,14 @@ proc balance_port_branches {clock tolerance step master} {
 set hold_margin 12                   ;# ps, 6 that flat timing of the chip can lose and 6 for the new routes
 balance_port_branches core_clk 20.0 17.0 BUFx2_ASAP7_75t_L
 repair_timing -setup -sequence vt_swap,sizeup -repair_tns 100 -skip_last_gasp
+
+# Hold is repaired with the port budgets counted as in sign-off's FF session (read_constraints_at).
+read_constraints_at FF
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -min -digits 1
+read_constraints_at SS
 # A detailed placement before a resizer command left the parasitics inconsistent for it (EST-0104), so the
 # fill is removed and every new cell legalised only after the last one.
 remove_fillers

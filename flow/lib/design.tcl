@@ -71,6 +71,24 @@ proc read_constraints {sdc} {
     }
 }
 
+# Sign-off's SS session counts the port budgets from the register nearest the SS mean and its FF session from
+# the one nearest the FF mean, each on the final parasitics. A stage reads the constraints before it has
+# parasitics, so it reads them again once it has: at SS before setup repair, and at FF for hold repair. On R8c's
+# final database the SS choice read sign-off's one hold miss at FF 6.7 ps worse than sign-off did, and the choice
+# made on loading 15 ps better.
+proc read_constraints_at {corner} {
+    global corners sdc_file
+    unset_input_delay [all_inputs]
+    unset_output_delay [all_outputs]
+    set kept $corners
+    set corners [concat [list $corner] [lsearch -all -inline -not -exact $kept $corner]]
+    set failed [catch {read_constraints $sdc_file} message]
+    set corners $kept
+    if {$failed} {
+        error $message
+    }
+}
+
 proc load_stage {odb} {
     global sdc_file dont_use
     read_libraries

@@ -53,6 +53,214 @@ clock_tree_synthesis \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# LEAF REGROUPING
+# Below a clock gate the tree builder makes no sink clusters: its leaves take their registers by the tree's
+# topology, not by place. In R8c the leaves below the kernel buffer's slice gates each drove 5 to 13 registers
+# spread over up to 80 by 45 um, interleaved with the other leaves of the same gate; their routed nets were up to
+# 275 um long, mostly on M2 and M3 (the clock layer range binds the tree's inner nets only), and 40 register
+# clock pins read 60 to 334 ps of slew at TT. The registers below one gate are dealt out again among that gate's
+# leaves at the same depth, by place: the registers are cut in two along the longer side of their box, in
+# proportion to the leaves on each side, until each group is one leaf's, and each group goes to the free leaf
+# whose parent drives nearest to it. The leaves keep their depth and their parents, so the branch's insertion
+# delay is kept; the leaf placement below then moves each leaf to its registers. A gate's leaves are dealt out
+# again only where that makes its widest leaf narrower.
+proc leaf_sinks {inst} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match clkload* [$load getName]]} continue
+        if {[regexp {^(BUF|ICG|INV)} [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+            return ""
+        }
+        lappend sinks $iterm
+    }
+    return $sinks
+}
+
+# The clock gate at the top of a buffer's branch and the buffer's depth below it, or "" outside gated branches
+proc gate_and_depth {inst} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [list [$driver getName] $depth]
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set inst $driver
+    }
+    return ""
+}
+
+# Groups of points {x y item} cut in proportion to the number of groups wanted
+proc bisect_points {points groups} {
+    if {$groups <= 1 || [llength $points] <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set low_groups [expr {$groups / 2}]
+    set cut [expr {int(round([llength $sorted] * double($low_groups) / $groups))}]
+    return [concat [bisect_points [lrange $sorted 0 [expr {$cut - 1}]] $low_groups] \
+        [bisect_points [lrange $sorted $cut end] [expr {$groups - $low_groups}]]]
+}
+
+proc parent_location {leaf} {
+    foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return [$leaf getLocation]
+}
+
+proc regroup_leaves {leaves} {
+    set points {}
+    foreach leaf $leaves {
+        foreach iterm [leaf_sinks $leaf] {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y $iterm]
+        }
+    }
+    set clusters [bisect_points $points [llength $leaves]]
+    set pairs {}
+    set c 0
+    foreach cluster $clusters {
+        set cx [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 0}]] / max(1, [llength $cluster])}]
+        set cy [expr {[tcl::mathop::+ 0 {*}[lmap point $cluster {lindex $point 1}]] / max(1, [llength $cluster])}]
+        set l 0
+        foreach leaf $leaves {
+            lassign [parent_location $leaf] px py
+            lappend pairs [list [expr {abs($cx - $px) + abs($cy - $py)}] $c $l]
+            incr l
+        }
+        incr c
+    }
+    set leaf_of [dict create]
+    set used [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance c l
+        if {[dict exists $leaf_of $c] || [dict exists $used $l]} continue
+        dict set leaf_of $c $l
+        dict set used $l 1
+    }
+    set moves {}
+    set c 0
+    foreach cluster $clusters {
+        set net [[[lindex $leaves [dict get $leaf_of $c]] findITerm Y] getNet]
+        foreach point $cluster {
+            lappend moves [list [lindex $point 2] $net]
+        }
+        incr c
+    }
+    return $moves
+}
+
+proc apply_moves {moves} {
+    set moved 0
+    foreach move $moves {
+        lassign $move iterm net
+        set old [$iterm getNet]
+        if {$old ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+            incr moved
+        }
+    }
+    return $moved
+}
+
+set wide_leaf 40.0                   ;# um of x plus y span counted as a wide leaf in the log
+set wide_before 0
+set wide_after 0
+
+proc leaf_span {leaves} {
+    global wide_count wide_leaf
+    set worst 0
+    foreach leaf $leaves {
+        set xs {}
+        set ys {}
+        foreach iterm [leaf_sinks $leaf] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+            [tcl::mathfunc::min {*}$ys]}]
+        set worst [expr {max($worst, $span)}]
+        if {[ord::dbu_to_microns $span] > $wide_leaf} {
+            incr wide_count
+        }
+    }
+    return [ord::dbu_to_microns $worst]
+}
+
+set block [ord::get_db_block]
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [llength [leaf_sinks $inst]] == 0} continue
+    set key [gate_and_depth $inst]
+    if {$key ne ""} {
+        dict lappend groups $key $inst
+    }
+}
+set regrouped 0
+set moved 0
+set span_before 0
+set span_after 0
+dict for {key leaves} $groups {
+    if {[llength $leaves] < 2} continue
+    set wide_count 0
+    set before [leaf_span $leaves]
+    set wide_old $wide_count
+    incr wide_before $wide_count
+    set undo {}
+    foreach leaf $leaves {
+        set net [[$leaf findITerm Y] getNet]
+        foreach iterm [leaf_sinks $leaf] {
+            lappend undo [list $iterm $net]
+        }
+    }
+    set count [apply_moves [regroup_leaves $leaves]]
+    set wide_count 0
+    set after [leaf_span $leaves]
+    if {$after >= $before} {
+        apply_moves $undo
+        set after $before
+        incr wide_after $wide_old
+    } else {
+        incr wide_after $wide_count
+        incr moved $count
+        incr regrouped
+    }
+    set span_before [expr {max($span_before, $before)}]
+    set span_after [expr {max($span_after, $after)}]
+}
+puts [format "leaf regrouping: %d gated leaf groups dealt out again, %d registers moved to another leaf, widest leaf %.1f um -> %.1f um (x plus y), leaves over %.0f um %d -> %d" \
+    $regrouped $moved $span_before $span_after $wide_leaf $wide_before $wide_after]
+
 # LEAF PLACEMENT
 # The tree builder puts a leaf buffer on its branch point, and where that falls on an SRAM or a full region the
 # buffer is legalised up to 70 um from its registers. Each buffer that drives registers only, and the dummy load
