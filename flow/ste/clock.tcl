@@ -261,6 +261,65 @@ dict for {key leaves} $groups {
 puts [format "leaf regrouping: %d gated leaf groups dealt out again, %d registers moved to another leaf, widest leaf %.1f um -> %.1f um (x plus y), leaves over %.0f um %d -> %d" \
     $regrouped $moved $span_before $span_after $wide_leaf $wide_before $wide_after]
 
+# LEAF SPLITTING
+# Dealing the registers out again leaves the leaf count of each gate as the tree builder chose it, and in the
+# probe on R8c's placement 361 gated leaves still spanned over 40 um (x plus y). A gated leaf whose registers
+# span more than that is split: a copy of its buffer, on the same parent net, takes one half of its registers,
+# cut along the longer side of their box, until every leaf is within the span or drives two registers. The copy
+# sits at the same depth below the same parent, so the branch's insertion delay is kept.
+set split_span 40.0                  ;# um, x plus y
+set split_count 0
+proc sink_span {sinks} {
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc split_leaf {leaf} {
+    global split_span split_count
+    set sinks [leaf_sinks $leaf]
+    if {[llength $sinks] <= 2 || [sink_span $sinks] <= $split_span} {
+        return
+    }
+    set points {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    lassign [bisect_points $points 2] low high
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$split_count]
+    set net [odb::dbNet_create $block clknet_split_$split_count]
+    incr split_count
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    lassign [$leaf getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach point $high {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    split_leaf $leaf
+    split_leaf $copy
+}
+set split_leaves {}
+dict for {key leaves} $groups {
+    lappend split_leaves {*}$leaves
+}
+foreach leaf $split_leaves {
+    split_leaf $leaf
+}
+puts [format "leaf splitting: %d gated leaves added, every gated leaf within %.0f um or at two registers" \
+    $split_count $split_span]
+
 # LEAF PLACEMENT
 # The tree builder puts a leaf buffer on its branch point, and where that falls on an SRAM or a full region the
 # buffer is legalised up to 70 um from its registers. Each buffer that drives registers only, and the dummy load
