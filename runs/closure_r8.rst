@@ -188,5 +188,43 @@ Sign-off (``signoff run signoff/ste.toml -D build=build/r8c``):
    port_skew/SS       70.3 ps, 45 of 213         (R8b 70.7 ps, 45 of 213)
    drop               1.64% VDD, 1.71% VSS; power 151.5 mW; 66,234 placed cells
 
-R8c is not the base of release 1.0, and the ECO was not run on it; the own
-checks were not run on it either.
+R8c is not the base of release 1.0. After it was recorded, the own checks
+were run on it (``make skew`` on sign-off's SS SPEF, ``make slvt``, ``make
+layers``, ``make scan``, ``make reset-x``)::
+
+   FAIL core_clk skew SS: 176.6 ps over 11488 sinks with 14 SRAM clock pins (limit 80 ps)
+   FAIL core_clk skew FF: 135.1 ps over 11488 sinks with 14 SRAM clock pins
+   INFO core_clk registers SS: 11474 registers from -92.3 to +84.2 ps around their mean of 487.6 ps
+   INFO core_clk SRAM clock pins SS: 14 pins from -60.9 to -12.4 ps of the register mean, -42.8 ps on average
+   PASS bus_clk skew SS: 48.8 ps; PASS fab_clk skew SS: 4.2 ps (and at FF 48.5, 4.7 ps)
+   PASS slvt: 3806 of 66234 standard cells are SLVT (5.75%), limit 25%
+   layers status 0 (utilization, pin sides, macro orientation, layers all PASS)
+   scan: 17 chains, 11861 scan flops in chains, PASS
+   reset-x: unknown samples 0, PASS
+
+and the pin ECO was run on it (E8c, ``eco_r8b.rst``).
+
+Kernel-buffer clock leaves in R8c
+---------------------------------
+
+The 42 clock pins over 60 ps at TT in R8c's sign-off were read on its
+final database with sign-off's TT SPEF (a scratch session; 40 of them are
+kernel-buffer slice registers, 2 SAD lane registers behind their lane's
+clock gate).
+Every one hangs on a leaf of a slice clock gate's tree, named
+``clknet_3_N_0_...slice_clk``: the tree builder made no sink clusters
+below the gates (its sink clustering named the ungated leaves
+``clknet_*_leaf_*``), and each gate's eight leaves took their registers by
+the tree's topology. On the clock-tree database the worst leaves drove 5 to
+13 registers spread over up to 80 by 45 um, interleaved with the other
+leaves of their gate; the worst, ``clknet_3_6_0_...g_row[5].g_part[1]``, had
+6 registers from x 88 to 163 um. Routed, those leaf nets carried 100 to 275
+um of wire, most of it on M2 and M3 (for example 41.8 um of M2 and 56.0 um
+of M3 on one leaf), while the gate's inner net ran on M4 to M7 with under
+2.5 um of M2 and M3: the clock layer range (M4 to M7) binds only the
+tree's inner nets in the global router (``isNonLeafClock``), and leaf nets
+take the signal range. The slow leaves also set the skew: within one
+gate's branch, the balancing on the 92nd percentile leaves the registers of
+the fast leaves early (-92.3 ps) and those of the slow ones late (+84.2
+ps).
+

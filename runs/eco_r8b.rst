@@ -1,5 +1,5 @@
-Pin ECO runs E8 and E8b
-=======================
+Pin ECO runs E8, E8b and E8c
+============================
 
 Each run is ``make eco`` (``eco/eco.tcl`` then ``eco/eco_finish.tcl`` and
 ``eco/eco_write.tcl``) on a base's final routed database, followed by
@@ -97,3 +97,59 @@ The failed classes were then listed in ``signoff/pending`` (rows
 with the record check passing on the figures that the first run wrote.
 The own scan check on E8b's netlist passed (17 chains, 11,861 flops), and
 the own SLVT check read 5.90%.
+
+E8c: on R8c
+-----------
+
+Base R8c (``closure_r8.rst``, routed repair of commit 5cae315), ECO scripts
+unchanged since E8b (``make eco BUILD=build/r8c BASE=build/r8c
+ECO_BUILD=build/r8c_eco``, 7 threads, started from commit e155cf2; 35
+minutes to the routed ECO database, 16 more to the final one). The ECO's
+own lines::
+
+   bf_ pins: 96.528 to 129.296 um on both edges
+   ECO setup endpoint tile_tready_reg/D: -40.3 ps, met in the base
+   ECO setup endpoint bf_out_data[160]: -54.8 ps, met in the base      (worst pass-through output)
+   budget repair: 1 cells added, 43 resized
+   ECO setup endpoint tile_tready_reg/D: -13.9 ps after the repair
+   endpoints that the budget repair made worse by over 1 ps: 0
+   wires removed from 66033 nets                                        (detailed route of every net)
+   bf_ cells swapped to LVT: 55
+   setup endpoints of the ECO: 4, threshold swaps for them: 3
+   hold endpoints of the ECO: 1, threshold swaps for them: 0
+   hold buffers: 1
+   threshold swaps applied: 58
+
+Disturbance (``make disturb``, both final databases)::
+
+   INFO standard cells: 66234 in the base, 260 added, 101 resized, 0 moved, 0 removed
+   PASS standard cells touched: 361 of 66234 (0.55%, at most 3.0%)
+   PASS clock cells: 3282 in the base, 0 changed
+   PASS clock sinks: 11877 in the base, 11877 in the ECO
+   PASS moved registers: 0 moved, 0 of them off their leaf, 0 sinks on another leaf
+   PASS macros: 14 in the base, 0 changed
+   PASS pins: 777 in the base, 514 bf_* moved, 0 others changed
+
+Views (``make eco-views``): read back with no error; the SPEF leaves 888
+drivers unannotated, none of them loaded, as in E8b.
+
+Sign-off (``signoff run signoff/ste_eco.toml -D build=build/r8c -D
+eco=build/r8c_eco``, without ``--record``, so ``runs/signoff.csv`` keeps
+E8b's figures): ``SIGNOFF FAIL``, 26 passed; failed::
+
+   fail setup/func/SS: -0.011259 ns, tile_tdata[1] to tile_tready_reg/D; 2 of 24900 endpoints miss
+   fail hold/func/FF: -0.009703 ns, scan_in[1] to u_search.u_kbuf.g_buffer[1].g_row[15].g_part[1].slice[62]/SI; 1 endpoint (and shift)
+   fail port_skew/func/SS/core_clk: 0.070401 ns (at most 0.0444); 45 of 213 port registers over
+   fail slew/func/TT: 341.66 ps (at most 60), kernel-buffer slice[46]/CLK; 44 of 11863 pins over
+   fail slew/func/SS: 11 pins over; worst u_search.u_kbuf.g_buffer[0].g_row[5].g_part[1].slice[46]/CLK 0.351 ns (at most 0.32)
+   fail eco_touched_pct: 0.54504, recorded as 0.59845 (within 0.012)
+
+The last line is the record check comparing E8c with E8b's recorded
+figures; every other failed item is of a class already on the pending list
+(rows ``ste_eco:*``). Equivalence, frozen, goals (0.55% touched), IR drop,
+DRC, LVS, routing, power (151.9 mW), crossings and every function check
+pass. Against E8b the slew misses at SS fell from 83 pins to 11 (the base's
+routed repair, see R8c), setup moved from -13.2 to -11.3 ps on the same
+tile input path, and the base's one hold endpoint from -5.9 to -9.7 ps.
+The port budget sheet (``doc/port_budgets.rst``) was not measured again on
+E8c.

@@ -192,6 +192,16 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 0.60% of cells touched
      - `eco_r8b.rst`
+   * - E8c pin ECO on R8c
+     - ECO scripts of ff9e337, started from e155cf2
+     - sign-off
+     - -11.3 (sign-off, 2 endpoints)
+     - -0.012 (sign-off)
+     - -9.7 func and shift FF (base endpoint)
+     - n/a
+     - 0 router, 0 deck
+     - 0.55% of cells touched
+     - `eco_r8b.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a

@@ -53,7 +53,22 @@ After release 1.0, run R8c (the routed repair with the slew repair as its
 first resizer command, commit 5cae315) ended `SIGNOFF OPEN`
 with 26 passed and cut the slew misses at SS from 96 to 12 pins, with setup
 +1.1 ps and the same one hold endpoint at -5.9 ps (`runs/closure_r8.rst`).
-It is not the release base: the ECO and the own checks were not run on it.
+It is not the release base. Its own checks then read core_clk skew 176.6 ps
+at SS (fail, as R8b), SLVT 5.75%, layers, scan and reset-x pass. The pin ECO
+on it, run E8c, ended `SIGNOFF FAIL` with 26 passed: every failed item is of
+a class on the pending list (setup -11.3 ps on the tile input path into
+`tile_tready_reg`, hold -9.7 ps on the base's endpoint, the base's clock
+misses, 11 slew pins at SS against E8b's 83) but the record check, which
+compares E8c with E8b's recorded figures (0.55% of cells touched against
+0.60%). The disturbance check passes (`runs/eco_r8b.rst`).
+
+The clock-pin slew misses were traced to the leaves below the kernel
+buffer's slice clock gates, which the tree builder does not cluster by place
+(`runs/closure_r8.rst`). Commits 8b40465 (leaves dealt out again by place;
+port budgets counted in the routing stages as in sign-off's SS and FF
+sessions) and 14f81e0 (gated leaves split to 40 um) change the tree stage;
+runs R9 and R9b take them from the tree stage on, and no routed or signed-off
+figure of either is in this README yet.
 
 Figures below name their run. R8b is R8's placement, clock tree, global and
 detailed route (flow of commit ea044aa), with the routed repair, the new
