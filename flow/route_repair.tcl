@@ -115,9 +115,40 @@ proc port_registers {clock} {
     return [dict values $registers]
 }
 
+# Register clock pins in the fan-out of a clock cell, through clock buffers, inverters and gates
+proc downstream_clock_pins {cell} {
+    set pins {}
+    set cells [list $cell]
+    while {[llength $cells]} {
+        set cell [lindex $cells end]
+        set cells [lrange $cells 0 end-1]
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $output]
+            if {$net eq ""} continue
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set load_cell [get_cells -of_objects $load]
+                if {[regexp {^(BUF|ICG|INV)} [get_property $load_cell ref_name]]} {
+                    lappend cells $load_cell
+                } elseif {[get_property $load is_register_clock]} {
+                    lappend pins $load
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Early port registers are delayed in two steps. First each branch whose port registers arrive on average more
+# than the tolerance ahead of the mean gets delay buffers in front of it, as many as the latest register below
+# the branch's input allows. In R8c a tile input register hung directly on an inner tree net, so its branch
+# input was that net's buffer, and the buffers put in front of it for that one register delayed the five leaves
+# below it as well: 43 of the 45 port registers over the limit at SS were those leaves' tile input registers,
+# 52 to 67 ps late. The latest register is therefore taken over the whole fan-out of the branch input. Then
+# every port register still more than the tolerance early gets delay buffers of its own at its clock pin.
 proc balance_port_branches {clock tolerance step master} {
     set mean [register_mean $clock]
     set branches [dict create]
+    set inputs [dict create]
     set ports [port_registers $clock]
     foreach pin $ports {
         set input [branch_input $pin]
@@ -127,24 +158,20 @@ proc balance_port_branches {clock tolerance step master} {
         dict set inputs [get_full_name $input] $input
         dict lappend branches [get_full_name $input] $arrival
     }
-    # The latest register of each whole branch bounds its delay.
-    set latest [dict create]
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set input [branch_input $pin]
-        set arrival [late_arrival $pin]
-        if {$input eq "" || $arrival eq ""} continue
-        set name [get_full_name $input]
-        if {[dict exists $branches $name]} {
-            dict set latest $name [expr {[dict exists $latest $name] ? max([dict get $latest $name], $arrival) : $arrival}]
-        }
-    }
     set inserted 0
     dict for {name arrivals} $branches {
         set branch_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        set latest_arrival [dict get $latest $name]
+        if {$mean - $branch_mean <= $tolerance} continue
+        set latest_arrival $branch_mean
+        foreach pin [downstream_clock_pins [get_cells -of_objects [dict get $inputs $name]]] {
+            set arrival [late_arrival $pin]
+            if {$arrival ne ""} {
+                set latest_arrival [expr {max($latest_arrival, $arrival)}]
+            }
+        }
         set room [expr {min($mean - $branch_mean, $mean + $tolerance - $latest_arrival)}]
         set count [expr {int(round($room / $step))}]
-        if {$mean - $branch_mean <= $tolerance || $count < 1} continue
+        if {$count < 1} continue
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $master -load_pins [dict get $inputs $name] \
                 -buffer_name port_clock_delay_$inserted -net_name port_clock_delay_net_$inserted
@@ -153,8 +180,25 @@ proc balance_port_branches {clock tolerance step master} {
         puts [format "port branch %s: %d port registers %.1f ps early, %d delay buffers" $name [llength $arrivals] \
             [expr {$mean - $branch_mean}] $count]
     }
-    puts "route repair: [llength $ports] port registers of $clock, $inserted delay buffers in front of their branches"
-    return $inserted
+    sta::find_timing
+    set own 0
+    set registers 0
+    foreach pin $ports {
+        set arrival [late_arrival $pin]
+        if {$arrival eq "" || $mean - $arrival <= $tolerance} continue
+        set count [expr {int(round(($mean - $arrival) / $step))}]
+        if {$count < 1} continue
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $master -load_pins $pin \
+                -buffer_name port_register_delay_$own -net_name port_register_delay_net_$own
+            incr own
+        }
+        incr registers
+        puts [format "port register %s: %.1f ps early, %d delay buffers of its own" [get_full_name $pin] \
+            [expr {$mean - $arrival}] $count]
+    }
+    puts "route repair: [llength $ports] port registers of $clock, $inserted delay buffers in front of their branches, $own in front of $registers registers"
+    return [expr {$inserted + $own}]
 }
 
 # SLEW, SETUP AND HOLD REPAIR WITH CHANGED CELLS
