@@ -228,3 +228,49 @@ gate's branch, the balancing on the 92nd percentile leaves the registers of
 the fast leaves early (-92.3 ps) and those of the slow ones late (+84.2
 ps).
 
+
+Port registers in R8c
+---------------------
+
+Read on R8c's final database with sign-off's SS SPEF (a scratch session,
+the flow's own procedures): of the 213 core port registers, 2 were more
+than 44.4 ps ahead of the register mean (kernel-buffer slices 54 and 31 of
+``g_buffer[0].g_row[5].g_part[1]``, -75 ps) and 43 after it, all but two of
+those the loader's tile input registers ``ld_kb_data[*]``, +52 to +67 ps.
+Their clock paths run through two ``port_clock_delay`` buffers of the
+routed repair, in front of ``clkbuf_4_5__f_core_clk_regs``. That buffer
+drives five leaves and one register directly, ``ld_kb_data[50]``, a port
+register; for that register the branch input was the inner buffer, and the
+bound on its delay counted only the registers whose branch input it was,
+so the buffers for one early register delayed the five leaves below it.
+The tree stage's and the global-route stage's ``balance_branches``
+(``flow/lib/clocks.tcl``) take branch inputs the same way and have the same
+flaw; it is not mended there (see the README).
+
+Commit b5552ed bounds a branch's delay by the latest register in the whole
+fan-out of its input, and gives a port register that is still more than
+20 ps early delay buffers at its own clock pin. A probe of the routed
+repair on R8c's detailed route (a scratch copy of the stage, cut after the
+port balance): 72 buffers in front of 29 branches, 10 in front of 3
+registers, and 2 port registers over 44.4 ps from the mean at SS in the
+flow's reading (the late kernel-buffer slices 62 and 48 of
+``g_buffer[1].g_row[15].g_part[1]``, +59 and +61 ps), against 45.
+
+Port budget reference
+---------------------
+
+Sign-off loads one corner a session and counts the port budgets from the
+register nearest that corner's mean on the final parasitics: on R8c,
+``u_search.sad[169]/CLK`` at SS and ``u_search.row_low[169]/CLK`` at FF.
+The flow's stages read the constraints once on loading, before any
+parasitics, and took ``u_search.stage_subpass[4]/CLK``. On R8c's final
+database with sign-off's SPEF (scratch session ``read_constraints_at``),
+the one hold miss, ``scan_in[1]`` to slice 62's SI pin, read at FF::
+
+   reference chosen on loading            +15.0 ps
+   reference nearest the SS mean (sad)    -12.6 ps
+   reference nearest the FF mean          -5.9 ps    (sign-off: -5.9 ps)
+
+so the flow saw no miss where sign-off saw one. From commit 8b40465 the
+routing stages read the constraints again once they have parasitics, at SS
+for setup repair and at FF for hold repair and the hold figures.
