@@ -274,3 +274,76 @@ the one hold miss, ``scan_in[1]`` to slice 62's SI pin, read at FF::
 so the flow saw no miss where sign-off saw one. From commit 8b40465 the
 routing stages read the constraints again once they have parasitics, at SS
 for setup repair and at FF for hold repair and the hold figures.
+
+R8d: port balance over the whole fan-out, hold at the FF reference
+------------------------------------------------------------------
+
+R8d takes R8's detailed route again (as R8b and R8c) and runs the routing
+stages of commit b5552ed (8 threads): the constraints are read again at SS
+after the parasitics, the port balance counts the whole fan-out of a
+branch input and delays what stays early at the register itself, and hold
+is repaired with the port budgets of sign-off's FF session::
+
+   repair_design: 48 slew violations, 4 resized, 50 buffers in 48 nets
+   route repair: 79 cells swapped to a faster threshold
+   route repair: 213 port registers of core_clk, 72 delay buffers in front of their branches, 10 in front of 3 registers
+   hold at FF with the FF session's reference: 189 endpoints, worst -30.1 ps (kernel-buffer SI pins); 235 buffers; +12.1 ps
+   route repair: 1098 cells new, resized or moved; 1971 nets to route again
+   reroute: 0 routing violations, 0 nets breaking antenna rules
+   reroute: hold at FF -3.3 ps (TNS -3.3 ps, u_search.token_shift[0] to u_search.u_kbuf.walk_band_row[4]/SI); setup +0.3 ps after 13 swaps
+
+Sign-off (``signoff run signoff/ste.toml -D build=build/r8d``):
+``SIGNOFF OPEN``, 26 passed; open slack, clocks, electrical::
+
+   setup/func/SS      +0.3 ps
+   hold/func/FF       -3.3 ps, 2 endpoints (token_shift[0] to walk_band_row[4]/SI, and ld_kb_data[31]/SI at -0.04 ps); the flow read the same -3.3 ps
+   port_skew/SS       65.0 ps, 2 of 213 (late slices 48 and 62 of g_buffer[1].g_row[15].g_part[1])   (R8c 70.3 ps, 45 of 213)
+   clock slew/TT      329.6 ps, 45 pins                   (R8c 334.1 ps, 42 pins)
+   slew/func/SS       33 pins, worst 339 ps at a kernel-buffer clock gate's ENA   (R8c 12 pins)
+   drop               1.64% VDD, 1.72% VSS; power 151.5 mW
+
+The flow now reads hold at FF as sign-off does. The new detailed route of
+every net still moved that one scan hop by 15 ps after the routed repair
+had left it at +12.1 ps, so the last misses need a repair that does not
+lay every net again (R8e). The slew misses at SS, all between 320 and 340
+ps, came back from 12 to 33 with the route of 1,971 changed nets; the
+routed repair's slew repair judges on placement estimates with no margin.
+
+R8e: hold patch on the routed database (not kept)
+-------------------------------------------------
+
+R8e tried to mend R8d's last hold misses without laying every net again,
+as the ECO lays its hold buffers: ``flow/hold_patch.tcl`` on R8d's routed
+database (extraction, the constraints of sign-off's FF session, one
+``BUFx2_ASAP7_75t_R`` at a time in front of each endpoint under 5 ps at FF,
+kept only where setup at SS keeps 10 ps), then ``flow/hold_route.tcl`` in a
+session of its own (the buffers placed beside their pins, only they
+legalised, only their nets without wires, global route, fill, detailed
+route)::
+
+   hold patch: 6 endpoints under 5.0 ps at FF
+   hold patch: u_search.u_kbuf.walk_band_row[4]/SI -3.3 ps -> 9.1 ps at FF with 1 buffers
+   hold patch: ld_kb_data[31]/SI -0.0 ps -> 11.2 ps at FF with 1 buffers
+   hold patch: u_search.u_kbuf.g_buffer[1].g_row[12].g_part[1].slice[44]/SI 2.2 ps -> 14.4 ps at FF with 1 buffers
+   hold patch: sb_addr[22]/D 4.3 ps -> 15.0 ps at FF with 1 buffers
+   hold patch: u_search.u_kbuf.g_buffer[1].g_row[15].g_part[1].slice[62]/SI 4.5 ps -> 9.9 ps at FF with 1 buffers
+   hold patch: u_search.u_kbuf.g_buffer[0].g_row[8].g_part[1].slice[44]/SI 4.6 ps -> 16.2 ps at FF with 1 buffers
+
+The route of the patch did not close, in three tries:
+
+- In the session that had extracted and timed the database, the detailed
+  route met 1.18 million violations at 30% of its first pass and was
+  stopped. In a session of its own, as in the ECO, the first pass stayed
+  at a handful.
+- Ten minutes in, the router stopped on two scan-enable pins of untouched
+  kernel-buffer slices without an access point (DRT-1231). The script
+  then removed those two nets' wires and routed again.
+- That route ended after 57 passes with 16 shorts, all between nets the
+  patch had not touched or the two freed nets (for example 10 on M6 at y
+  7.94 um between ``net17987`` and its neighbours), and the stage stopped
+  on them (FLW-0062).
+
+Neither script is called by ``make route``; the base of the records stays
+R8d. Routing the six buffers inside the new detailed route of every net,
+as the routed repair does, or freeing only the pins that lack access
+rather than whole nets, are the next things to try.

@@ -172,6 +172,16 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 10,909 cells
      - `closure_r8.rst`
+   * - R8d port balance over the whole fan-out, hold at the FF reference
+     - R8 to detailed route, routing stages after it of b5552ed
+     - sign-off
+     - +0.3 (sign-off)
+     - 0 (sign-off)
+     - -3.3 func and shift FF (2 endpoints)
+     - 0
+     - 0 router, 0 deck
+     - 10,911 cells
+     - `closure_r8.rst`
    * - E8 pin ECO on R8
      - ECO scripts of 3c5fda8
      - sign-off

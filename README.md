@@ -124,21 +124,33 @@ configuration applies.
 
 Weaknesses of the layout and the flow, found by the runs and not mended:
 
-- The kernel-buffer slice registers are the limit of the clock tree. Their
-  branches arrive both early and late, some of their clock wires add over
-  100 ps within 20 um of the driver (clock-pin slew up to 327 ps at TT), and
-  they set the core skew (176.3 ps at SS in R8b). A tree built around the
-  kernel buffer's rows, rather than balanced after the fact, is the likely
-  remedy; it was not tried.
+- The kernel-buffer slice registers are the limit of the clock tree. Read
+  on R8c (`runs/closure_r8.rst`), every clock pin over the slew limit hangs
+  on a leaf below a slice clock gate: the tree builder makes no sink
+  clusters below a gate, so those leaves drive registers spread over up to
+  80 by 45 um, and their routed nets, 100 to 275 um long, run mostly on M2
+  and M3, since the clock layer range binds only the tree's inner nets in
+  the global router. The same leaves set the core skew (176.6 ps at SS in
+  R8c). The tree stage now deals those registers out again by place and
+  splits gated leaves wider than 40 um (commits 8b40465, 14f81e0; on R8c's
+  placement the clock pins over 50 ps at SS fell from 25 to 3); no routed
+  run with it has been judged yet (run R9b was still routing when these
+  records were written).
+- The tree stage's and the global-route stage's branch balancing
+  (`balance_branches` in `flow/lib/clocks.tcl`) put delay in front of a
+  branch's input buffer for an early register that hangs directly on an
+  inner tree net, which delays every leaf below that buffer. The routed
+  repair's port balance had the same flaw and no longer has it (commit
+  b5552ed); the two earlier stages keep it.
 - About 6,000 hold buffers are placed in the global-route stage of R8 (3,554
   in the first round; where they sit was not broken down). They take the
   placed count from about 60,000 to 66,171 and make that stage run over two
   hours.
-- The routed repair's slew repair stopped partway in R8b (RSZ-0074 on
-  `u_search.u_align.shifted[66]` after the threshold swaps); a trial on the
-  same database ran it through when it was the session's first resizer
-  command. Nets it did repair were judged on placement estimates and came
-  out slower after the new detailed route.
+- The routed repair's slew repair judges nets on placement estimates with
+  no margin, and the new detailed route of the changed nets makes some of
+  them slower again: R8c ended with 12 pins between 320 and 348 ps at SS,
+  R8d with 33 between 320 and 340 ps. A margin in that repair is the next
+  step; it was not tried.
 - The tile input path into `tile_tready_reg` runs through about nine cells
   from the port. It meets the base budget (+44.8 ps at SS) since the routed
   repair delays that register's branch toward the mean (R8, without that
@@ -183,7 +195,7 @@ KLayout and Python 3 (standard library), with the ASAP7 platform under
 | `make ci` | the landing checks, called by `.ci/run`: vectors, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan targets check and its failing case, and `signoff --early` on the placed database; it ends with a line `ci: N passed, N failed` |
 | `make` or `make place` | synthesis, floorplan and placement into `build/ste/` |
 | `make cts` | clock trees, SRAM clock buffers, branch and domain balancing, repair of slew, setup and hold |
-| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (threshold swaps, port-register branch balance, slew repair, sizing, hold buffers), a new detailed route of every net along its guide, last threshold swaps |
+| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (threshold swaps, port-register branch balance, slew repair, sizing, hold buffers), a new detailed route of every net along its guide, last threshold swaps, hold buffers for the last hold misses at FF with only their nets routed again |
 | `make finish` | final database, DEF, netlist and GDS |
 | `make views` | GDS, abstract LEF, netlist, SDC of each mode, SPEF and timing model (one corner a session), then their read-back (`views-check-bad` must fail) |
 | `make eco`, `make eco-views` | the pin ECO from the base's final database into `build/ste_eco/`, and its views |
