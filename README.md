@@ -49,26 +49,40 @@ endpoint of its own, `tile_tready_reg`, 13.2 ps short under the 50% tile
 input budget. The pass-through bus meets its 55% budgets from the northern
 pins (+41.6 ps in, +15.0 ps out at SS).
 
-After release 1.0, run R8c (the routed repair with the slew repair as its
-first resizer command, commit 5cae315) ended `SIGNOFF OPEN`
-with 26 passed and cut the slew misses at SS from 96 to 12 pins, with setup
-+1.1 ps and the same one hold endpoint at -5.9 ps (`runs/closure_r8.rst`).
-It is not the release base. Its own checks then read core_clk skew 176.6 ps
-at SS (fail, as R8b), SLVT 5.75%, layers, scan and reset-x pass. The pin ECO
-on it, run E8c, ended `SIGNOFF FAIL` with 26 passed: every failed item is of
-a class on the pending list (setup -11.3 ps on the tile input path into
-`tile_tready_reg`, hold -9.7 ps on the base's endpoint, the base's clock
-misses, 11 slew pins at SS against E8b's 83) but the record check, which
-compares E8c with E8b's recorded figures (0.55% of cells touched against
-0.60%). The disturbance check passes (`runs/eco_r8b.rst`).
+### Since release 1.0
 
-The clock-pin slew misses were traced to the leaves below the kernel
-buffer's slice clock gates, which the tree builder does not cluster by place
-(`runs/closure_r8.rst`). Commits 8b40465 (leaves dealt out again by place;
-port budgets counted in the routing stages as in sign-off's SS and FF
-sessions) and 14f81e0 (gated leaves split to 40 um) change the tree stage;
-runs R9 and R9b take them from the tree stage on, and no routed or signed-off
-figure of either is in this README yet.
+Three more base runs take R8's detailed route again and change only the
+stages after it; the pin ECO was run again on R8c. Records:
+`runs/closure_r8.rst`, `runs/eco_r8b.rst`. Sign-off of each base run ends
+`SIGNOFF OPEN` with 26 passed; E8c ends `SIGNOFF FAIL` only on the record
+check, which compares it with E8b's recorded figures.
+
+| Sign-off figure | R8c (5cae315) | E8c (ECO on R8c) | R8d (b5552ed) |
+|---|---|---|---|
+| setup at SS | +1.1 ps | -11.3 ps, 2 endpoints (`tile_tready_reg`) | +0.3 ps |
+| hold at FF | -5.9 ps, 1 endpoint | -9.7 ps, the base's endpoint | -3.3 ps, 2 endpoints (scan hops) |
+| clock-pin slew at TT (60 ps) | 334.1 ps, 42 pins | 341.7 ps, 44 pins | 329.6 ps, 45 pins |
+| port-register skew at SS (44.4 ps) | 70.3 ps, 45 of 213 | 70.4 ps, 45 of 213 | 65.0 ps, 2 of 213 |
+| slew at SS (320 ps) | 12 pins, worst 348 ps | 11 pins, worst 351 ps | 33 pins, worst 339 ps |
+| own skew, core_clk at SS (80 ps) | 176.6 ps | tree frozen | 185.5 ps |
+| disturbance | n/a | 0.55% touched, PASS | n/a |
+
+- R8c runs the slew repair first in the routed repair (96 slew pins of R8b
+  down to 12).
+- R8d reads the port budgets as sign-off's SS and FF sessions do (the
+  flow now reads the hold misses that sign-off reads) and bounds the
+  port-register delay by the whole fan-out of a branch (45 port registers
+  over the limit down to 2). The one route of every net after the routed
+  repair moved two scan hops from +12.1 ps to -3.3 ps of hold.
+- R8e tried to buffer R8d's last hold misses on the routed database and
+  route only the new nets; the route ended with 16 shorts, so that stage is
+  not in the flow.
+- The clock-pin slew misses come from the leaves below the kernel buffer's
+  slice clock gates, which the tree builder does not cluster by place.
+  Commits 8b40465 and 14f81e0 deal those registers out again by place and
+  split gated leaves wider than 40 um in the tree stage. Run R9b, which
+  takes them from the tree stage on, was still routing when these figures
+  were written, and no figure of it is given here.
 
 Figures below name their run. R8b is R8's placement, clock tree, global and
 detailed route (flow of commit ea044aa), with the routed repair, the new
