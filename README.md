@@ -84,7 +84,7 @@ check, which compares it with E8b's recorded figures.
   takes them from the tree stage on, was still routing when these figures
   were written, and no figure of it is given here.
 
-Figures below name their run. R8b is R8's placement, clock tree, global and
+The table below holds release 1.0's figures (R8b and E8b); each names its run. R8b is R8's placement, clock tree, global and
 detailed route (flow of commit ea044aa), with the routed repair, the new
 detailed route and the last threshold swaps of commit ff9e337 (record in
 `runs/closure_r8.rst`). E8b is `make eco` of commit ff9e337 on R8b.
