@@ -113,7 +113,9 @@ detailed route and the last threshold swaps of commit ff9e337 (record in
 `.ci/run` passed on a clean clone of commit ff9e337 with an empty HOME:
 6 passed, 0 failed, in 22 minutes on 8 threads beside other runs, and again
 on a clean clone of df86201 (after R8c's routed-repair change): 6 passed,
-0 failed, in 20 minutes. CI runs
+0 failed, in 20 minutes, and on a clean clone of c4d9ff5 (after the tree,
+routing-stage and records changes of R8d and R9b): 6 passed, 0 failed, in 47
+minutes at the lowest priority beside two flow runs. CI runs
 the bench, coverage and mutant checks, the flow to placement, the floorplan
 checks and the early sign-off. It does not route.
 
