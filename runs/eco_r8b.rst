@@ -153,3 +153,48 @@ routed repair, see R8c), setup moved from -13.2 to -11.3 ps on the same
 tile input path, and the base's one hold endpoint from -5.9 to -9.7 ps.
 The port budget sheet (``doc/port_budgets.rst``) was not measured again on
 E8c.
+
+E8d: on R8d
+-----------
+
+Base R8d (``closure_r8.rst``), ECO scripts unchanged (``make eco
+BUILD=build/r8d BASE=build/r8d ECO_BUILD=build/r8d_eco``, 8 threads, from
+commit c4d9ff5; 45 minutes to the final database). The ECO's own lines::
+
+   bf_ pins: 96.528 to 129.296 um on both edges
+   ECO setup endpoint tile_tready_reg/D: -42.1 ps, met in the base
+   ECO setup endpoint tile_tready: -32.8 ps, met in the base
+   ECO setup endpoint bf_out_data[160]: -49.6 ps, met in the base      (worst pass-through output)
+   budget repair: 2 cells added, 52 resized
+   ECO setup endpoint tile_tready_reg/D: -8.8 ps after the repair
+   endpoints that the budget repair made worse by over 1 ps: 0
+   wires removed from 66049 nets                                        (detailed route of every net)
+   bf_ cells swapped to LVT: 58
+   setup endpoints of the ECO: 19, threshold swaps for them: 19
+   hold endpoints of the ECO: 0, threshold swaps for them: 0
+   threshold swaps applied: 77
+
+Disturbance (``make disturb``)::
+
+   INFO standard cells: 66267 in the base, 260 added, 129 resized, 1 moved, 0 removed
+   PASS standard cells touched: 389 of 66267 (0.59%, at most 3.0%)
+   PASS disturbance: every check passed (clock cells, clock sinks, moved registers, macros, pins)
+
+Views (``make eco-views``): read back with no error.
+
+Sign-off (``signoff run signoff/ste_eco.toml -D build=build/r8d -D
+eco=build/r8d_eco``): ``SIGNOFF OPEN``, 27 passed; open slack, clocks,
+electrical::
+
+   fail setup/func/SS: -0.007135 ns, tile_tdata[1] to tile_tready_reg/D; 2 of 24900 endpoints miss
+   fail hold/func/FF: -0.002804 ns, u_search.token_shift[0]/QN to u_search.u_kbuf.walk_band_row[4]/SI; 1 endpoint (and shift)
+   fail port_skew/func/SS/core_clk: 0.062354 ns (at most 0.0444); 2 of 213 port registers over
+   fail slew/func/TT: 340.92 ps (at most 60), kernel-buffer slice[46]/CLK; 42 of 11863 pins over
+   fail slew/func/SS: 29 pins over; worst kernel-buffer slice[46]/CLK 0.3505 ns (at most 0.32)
+
+Equivalence, frozen, goals (0.59% touched), IR drop (1.64% VDD, 1.72%
+VSS), DRC, LVS, routing, power (151.9 mW), crossings, the record check
+(against E8b's figures) and every function check pass. Against E8c: setup
+-11.3 to -7.1 ps on the same tile input path, hold -9.7 to -2.8 ps (the
+base's scan hop), port-register skew 45 to 2 of 213; slew at SS 11 to 29
+pins, as in the base.

@@ -212,6 +212,16 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 0.55% of cells touched
      - `eco_r8b.rst`
+   * - E8d pin ECO on R8d
+     - ECO scripts of ff9e337, started from c4d9ff5
+     - sign-off
+     - -7.1 (sign-off, 2 endpoints)
+     - -0.007 (sign-off)
+     - -2.8 func and shift FF (base endpoint)
+     - n/a
+     - 0 router, 0 deck
+     - 0.59% of cells touched
+     - `eco_r8b.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a

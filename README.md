@@ -52,20 +52,23 @@ pins (+41.6 ps in, +15.0 ps out at SS).
 ### Since release 1.0
 
 Three more base runs take R8's detailed route again and change only the
-stages after it; the pin ECO was run again on R8c. Records:
+stages after it; the pin ECO was run again on R8c and R8d. Records:
 `runs/closure_r8.rst`, `runs/eco_r8b.rst`. Sign-off of each base run ends
-`SIGNOFF OPEN` with 26 passed; E8c ends `SIGNOFF FAIL` only on the record
-check, which compares it with E8b's recorded figures.
+`SIGNOFF OPEN` with 26 passed, and of E8d `SIGNOFF OPEN` with 27 passed;
+E8c ends `SIGNOFF FAIL` only on the record check, which compares it with
+E8b's recorded figures. R8d and E8d are the best pair so far, and
+`signoff/pending` gives their figures; `runs/signoff.csv` still holds
+R8b's and E8b's.
 
-| Sign-off figure | R8c (5cae315) | E8c (ECO on R8c) | R8d (b5552ed) |
-|---|---|---|---|
-| setup at SS | +1.1 ps | -11.3 ps, 2 endpoints (`tile_tready_reg`) | +0.3 ps |
-| hold at FF | -5.9 ps, 1 endpoint | -9.7 ps, the base's endpoint | -3.3 ps, 2 endpoints (scan hops) |
-| clock-pin slew at TT (60 ps) | 334.1 ps, 42 pins | 341.7 ps, 44 pins | 329.6 ps, 45 pins |
-| port-register skew at SS (44.4 ps) | 70.3 ps, 45 of 213 | 70.4 ps, 45 of 213 | 65.0 ps, 2 of 213 |
-| slew at SS (320 ps) | 12 pins, worst 348 ps | 11 pins, worst 351 ps | 33 pins, worst 339 ps |
-| own skew, core_clk at SS (80 ps) | 176.6 ps | tree frozen | 185.5 ps |
-| disturbance | n/a | 0.55% touched, PASS | n/a |
+| Sign-off figure | R8c (5cae315) | E8c (ECO on R8c) | R8d (b5552ed) | E8d (ECO on R8d) |
+|---|---|---|---|---|
+| setup at SS | +1.1 ps | -11.3 ps, 2 endpoints (`tile_tready_reg`) | +0.3 ps | -7.1 ps, 2 endpoints (`tile_tready_reg`) |
+| hold at FF | -5.9 ps, 1 endpoint | -9.7 ps, the base's endpoint | -3.3 ps, 2 endpoints (scan hops) | -2.8 ps, the base's scan hop |
+| clock-pin slew at TT (60 ps) | 334.1 ps, 42 pins | 341.7 ps, 44 pins | 329.6 ps, 45 pins | 340.9 ps, 42 pins |
+| port-register skew at SS (44.4 ps) | 70.3 ps, 45 of 213 | 70.4 ps, 45 of 213 | 65.0 ps, 2 of 213 | 62.4 ps, 2 of 213 |
+| slew at SS (320 ps) | 12 pins, worst 348 ps | 11 pins, worst 351 ps | 33 pins, worst 339 ps | 29 pins, worst 351 ps |
+| own skew, core_clk at SS (80 ps) | 176.6 ps | tree frozen | 185.5 ps | tree frozen |
+| disturbance | n/a | 0.55% touched, PASS | n/a | 0.59% touched, PASS |
 
 - R8c runs the slew repair first in the routed repair (96 slew pins of R8b
   down to 12).
