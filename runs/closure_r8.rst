@@ -347,3 +347,51 @@ Neither script is called by ``make route``; the base of the records stays
 R8d. Routing the six buffers inside the new detailed route of every net,
 as the routed repair does, or freeing only the pins that lack access
 rather than whole nets, are the next things to try.
+
+R9b: gated leaves by place and split, the whole back end
+--------------------------------------------------------
+
+R9b takes R8's synthesis, floorplan and placement (the flow's stage hashes
+rewritten for the new scripts, whose earlier stages they do not change) and
+runs every stage from the tree on with the flow of commit b5552ed (7
+threads, beside other runs). Run R9, the same without the leaf split
+(commit 8b40465), was stopped in its global-route stage to make room for
+R8d. The tree stage::
+
+   leaf regrouping: 47 gated leaf groups dealt out again, 3671 registers moved to another leaf, widest leaf 117.1 um -> 101.2 um (x plus y), leaves over 40 um 377 -> 361
+   leaf splitting: 513 gated leaves added, every gated leaf within 40 um or at two registers
+   leaf placement: 1811 leaf buffers at the median of their registers, 1277 of them moved over 10 um
+   clock pin slew: 4 drivers upsized in 2 rounds, 3 clock pins still over 50 ps at SS     (R8: 72 drivers, 25 pins)
+   after repair core_clk: 11488 registers, mean 427.9 ps at SS, earliest -41.5, latest +81.4   (R8: -55.5, +89.8)
+
+Global-route stage (163 minutes): first route setup -247.3 ps, hold
+-112.8 ps; after the last repair setup -77.8 ps, hold -37.3 ps, no overflow
+(R8: -95.0 ps, -33.3 ps). Detailed route 45 minutes. Routed repair: 47 slew
+violations (39 buffers), 37 threshold swaps, 100 port-register delay
+buffers in front of branches and 8 in front of 3 registers, hold at FF with
+the FF session's reference (262 endpoints, 44 buffers, +12.0 ps); the new
+detailed route: 0 violations, hold +1.5 ps at FF, setup -21.2 ps before and
++0.7 ps after 23 threshold swaps.
+
+Sign-off (``signoff run signoff/ste.toml -D build=build/r9b``): ``SIGNOFF
+FAIL``, 27 passed. Setup (+1.9 ps at SS) and hold (+1.5 ps at FF, func and
+shift) pass, and the one failed item of the slack check is the pending
+rule: "nothing fails under the pending row ste:slack: remove the row". The
+row has since been removed. Open::
+
+   clock slew/TT      93.0 ps, 5 of 11863 pins (kernel-buffer slices)          (R8d 329.6 ps, 45 pins)
+   port_skew/SS       core_clk 55.7 ps, 4 of 213; bus_clk 56.8 ps against 50 ps, 1 of 258 (u_pass.u_bus_rst_sync.stage1_q)
+   slew/func/SS       52 pins, worst 453.5 ps at clkbuf_3_7_0_...g_buffer[0].g_row[1].g_part[1].slice_clk/A   (R8d 33 pins, 339 ps)
+   drop               1.77% VDD, 1.77% VSS; power 151.6 mW; cell area 10,978 um2
+
+Own skew check (sign-off's SS SPEF): core_clk 193.7 ps at SS, 172.5 ps at
+FF (registers -71.8 to +110.3 ps around the mean at SS; latest
+``g_buffer[0].g_row[1].g_part[1].slice[13]``; SRAM pins 66.9 ps ahead on
+average); bus_clk 63.6 ps and fab_clk 4.1 ps pass.
+
+The leaf split cured the slow leaf wires but doubled the leaf buffers on
+each gate's inner net, which no step resizes: the worst slew is now at
+those leaf buffers' inputs, and the registers below them are the latest.
+The next step is to size or buffer the gates' inner nets after the split
+(the tree stage's clock-pin slew step only looks at register pins). The
+own checks other than skew, and the ECO, were not run on R9b.

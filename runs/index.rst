@@ -182,6 +182,16 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 10,911 cells
      - `closure_r8.rst`
+   * - R9b gated leaves by place and split, whole back end
+     - R8 to placement, b5552ed from the tree stage
+     - sign-off
+     - +1.9 (sign-off)
+     - 0 (sign-off)
+     - +1.5 func and shift FF
+     - 0
+     - 0 router, 0 deck
+     - 10,978 um2 cells
+     - `closure_r8.rst`
    * - E8 pin ECO on R8
      - ECO scripts of 3c5fda8
      - sign-off

@@ -52,23 +52,28 @@ pins (+41.6 ps in, +15.0 ps out at SS).
 ### Since release 1.0
 
 Three more base runs take R8's detailed route again and change only the
-stages after it; the pin ECO was run again on R8c and R8d. Records:
-`runs/closure_r8.rst`, `runs/eco_r8b.rst`. Sign-off of each base run ends
-`SIGNOFF OPEN` with 26 passed, and of E8d `SIGNOFF OPEN` with 27 passed;
-E8c ends `SIGNOFF FAIL` only on the record check, which compares it with
-E8b's recorded figures. R8d and E8d are the best pair so far, and
-`signoff/pending` gives their figures; `runs/signoff.csv` still holds
-R8b's and E8b's.
+stages after it (R8c, R8d, and R8e, which was not kept); the pin ECO was
+run again on R8c and R8d; and run R9b takes the new tree stage through the
+whole back end from R8's placement. Records: `runs/closure_r8.rst`,
+`runs/eco_r8b.rst`. Sign-off ends `SIGNOFF OPEN` with 26 passed for R8c and
+R8d and with 27 passed for E8d; E8c ends `SIGNOFF FAIL` only on the record
+check, which compares it with E8b's recorded figures. R9b ended `SIGNOFF
+FAIL` with 27 passed only because its setup and hold both passed while
+`signoff/pending` still held a slack row ("nothing fails under the pending
+row ste:slack: remove the row"); the row is now removed, and its other open
+classes are clocks and electrical. R9b is the best base so far and
+`signoff/pending` gives its figures; the ECO was not run on it, so the ECO
+rows give E8d's. `runs/signoff.csv` still holds R8b's and E8b's.
 
-| Sign-off figure | R8c (5cae315) | E8c (ECO on R8c) | R8d (b5552ed) | E8d (ECO on R8d) |
-|---|---|---|---|---|
-| setup at SS | +1.1 ps | -11.3 ps, 2 endpoints (`tile_tready_reg`) | +0.3 ps | -7.1 ps, 2 endpoints (`tile_tready_reg`) |
-| hold at FF | -5.9 ps, 1 endpoint | -9.7 ps, the base's endpoint | -3.3 ps, 2 endpoints (scan hops) | -2.8 ps, the base's scan hop |
-| clock-pin slew at TT (60 ps) | 334.1 ps, 42 pins | 341.7 ps, 44 pins | 329.6 ps, 45 pins | 340.9 ps, 42 pins |
-| port-register skew at SS (44.4 ps) | 70.3 ps, 45 of 213 | 70.4 ps, 45 of 213 | 65.0 ps, 2 of 213 | 62.4 ps, 2 of 213 |
-| slew at SS (320 ps) | 12 pins, worst 348 ps | 11 pins, worst 351 ps | 33 pins, worst 339 ps | 29 pins, worst 351 ps |
-| own skew, core_clk at SS (80 ps) | 176.6 ps | tree frozen | 185.5 ps | tree frozen |
-| disturbance | n/a | 0.55% touched, PASS | n/a | 0.59% touched, PASS |
+| Sign-off figure | R8c (5cae315) | E8c (ECO on R8c) | R8d (b5552ed) | E8d (ECO on R8d) | R9b (b5552ed from the tree stage) |
+|---|---|---|---|---|---|
+| setup at SS | +1.1 ps | -11.3 ps, 2 endpoints (`tile_tready_reg`) | +0.3 ps | -7.1 ps, 2 endpoints (`tile_tready_reg`) | +1.9 ps (pass) |
+| hold at FF | -5.9 ps, 1 endpoint | -9.7 ps, the base's endpoint | -3.3 ps, 2 endpoints (scan hops) | -2.8 ps, the base's scan hop | +1.5 ps (pass) |
+| clock-pin slew at TT (60 ps) | 334.1 ps, 42 pins | 341.7 ps, 44 pins | 329.6 ps, 45 pins | 340.9 ps, 42 pins | 93.0 ps, 5 pins |
+| port-register skew at SS (44.4 ps) | 70.3 ps, 45 of 213 | 70.4 ps, 45 of 213 | 65.0 ps, 2 of 213 | 62.4 ps, 2 of 213 | 55.7 ps, 4 of 213; bus_clk 56.8 ps against 50, 1 of 258 |
+| slew at SS (320 ps) | 12 pins, worst 348 ps | 11 pins, worst 351 ps | 33 pins, worst 339 ps | 29 pins, worst 351 ps | 52 pins, worst 454 ps (gated inner nets) |
+| own skew, core_clk at SS (80 ps) | 176.6 ps | tree frozen | 185.5 ps | tree frozen | 193.7 ps |
+| disturbance | n/a | 0.55% touched, PASS | n/a | 0.59% touched, PASS | ECO not run |
 
 - R8c runs the slew repair first in the routed repair (96 slew pins of R8b
   down to 12).
@@ -83,9 +88,13 @@ R8b's and E8b's.
 - The clock-pin slew misses come from the leaves below the kernel buffer's
   slice clock gates, which the tree builder does not cluster by place.
   Commits 8b40465 and 14f81e0 deal those registers out again by place and
-  split gated leaves wider than 40 um in the tree stage. Run R9b, which
-  takes them from the tree stage on, was still routing when these figures
-  were written, and no figure of it is given here.
+  split gated leaves wider than 40 um in the tree stage. R9b runs them from
+  the tree stage on (placement and synthesis as R8): clock-pin slew at TT
+  fell from 45 pins up to 330 ps to 5 pins up to 93 ps, and with the
+  routing stages of b5552ed setup and hold both pass. The split put up to
+  twice as many leaf buffers on each gate's inner net, which nothing
+  resizes, so the slew misses moved there (52 pins at SS up to 454 ps) and
+  the leaves below them arrive late (own skew 193.7 ps).
 
 The table below holds release 1.0's figures (R8b and E8b); each names its run. R8b is R8's placement, clock tree, global and
 detailed route (flow of commit ea044aa), with the routed repair, the new
@@ -152,9 +161,10 @@ Weaknesses of the layout and the flow, found by the runs and not mended:
   the global router. The same leaves set the core skew (176.6 ps at SS in
   R8c). The tree stage now deals those registers out again by place and
   splits gated leaves wider than 40 um (commits 8b40465, 14f81e0; on R8c's
-  placement the clock pins over 50 ps at SS fell from 25 to 3); no routed
-  run with it has been judged yet (run R9b was still routing when these
-  records were written).
+  placement the clock pins over 50 ps at SS fell from 25 to 3). Run R9b
+  with it: 5 clock pins over 60 ps at TT, worst 93 ps; the gates' inner
+  nets, now loaded with up to twice the leaf buffers, are the new slow
+  nets (454 ps at SS) and set the skew.
 - The tree stage's and the global-route stage's branch balancing
   (`balance_branches` in `flow/lib/clocks.tcl`) put delay in front of a
   branch's input buffer for an early register that hangs directly on an
