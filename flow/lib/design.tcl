@@ -75,7 +75,7 @@ proc read_constraints {sdc} {
 # the one nearest the FF mean, each on the final parasitics. A stage reads the constraints before it has
 # parasitics, so it reads them again once it has: at SS before setup repair, and at FF for hold repair. On R8c's
 # final database the SS choice read sign-off's one hold miss at FF 6.7 ps worse than sign-off did, and the choice
-# made on loading 15 ps better.
+# made on loading (before any parasitics) 20.9 ps better.
 proc read_constraints_at {corner} {
     global corners sdc_file
     unset_input_delay [all_inputs]
