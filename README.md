@@ -96,6 +96,12 @@ rows give E8d's. `runs/signoff.csv` still holds R8b's and E8b's.
   resizes, so the slew misses moved there (52 pins at SS up to 454 ps) and
   the leaves below them arrive late (own skew 193.7 ps).
 
+![Final layout of run R9b](runs/img/final_r9b.png)
+
+Final layout of run R9b (`make images` on its final database, fill
+hidden): the same floorplan and placement as R8b, with the new tree and
+routes.
+
 The table below holds release 1.0's figures (R8b and E8b); each names its run. R8b is R8's placement, clock tree, global and
 detailed route (flow of commit ea044aa), with the routed repair, the new
 detailed route and the last threshold swaps of commit ff9e337 (record in
