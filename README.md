@@ -230,7 +230,7 @@ KLayout and Python 3 (standard library), with the ASAP7 platform under
 | `make ci` | the landing checks, called by `.ci/run`: vectors, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan targets check and its failing case, and `signoff --early` on the placed database; it ends with a line `ci: N passed, N failed` |
 | `make` or `make place` | synthesis, floorplan and placement into `build/ste/` |
 | `make cts` | clock trees, SRAM clock buffers, branch and domain balancing, repair of slew, setup and hold |
-| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (threshold swaps, port-register branch balance, slew repair, sizing, hold buffers), a new detailed route of every net along its guide, last threshold swaps, hold buffers for the last hold misses at FF with only their nets routed again |
+| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (threshold swaps, port-register branch balance, slew repair, sizing, hold buffers), a new detailed route of every net along its guide, last threshold swaps (the hold patch scripts `flow/hold_patch.tcl` and `flow/hold_route.tcl` are not part of it; see R8e) |
 | `make finish` | final database, DEF, netlist and GDS |
 | `make views` | GDS, abstract LEF, netlist, SDC of each mode, SPEF and timing model (one corner a session), then their read-back (`views-check-bad` must fail) |
 | `make eco`, `make eco-views` | the pin ECO from the base's final database into `build/ste_eco/`, and its views |
