@@ -58,11 +58,186 @@ set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# R9b's sign-off read 37 data pins over the 320 ps limit at SS (up to 389 ps), on nets that this repair had
+# brought under the limit on the flow's extraction before the next stage laid them again. The repair aims 20%
+# below the limit.
+set slew_margin 20                   ;# percent
 unset_case_analysis [get_ports scan_en]
-if {[catch {repair_design} message]} {
+if {[catch {repair_design -slew_margin $slew_margin} message]} {
     utl::warn FLW 58 "slew repair stopped: $message"
 }
 set_case_analysis 0 [get_ports scan_en]
+
+# CLOCK NETS ON EXTRACTED PARASITICS
+# R9b's sign-off read 5 register clock pins over the 60 ps slew limit at TT (93.0 ps, which reads 107 ps at SS
+# on the same parasitics) and 15 clock buffer inputs over the 320 ps limit at SS. The worst were the root nets of
+# the kernel buffer's slice gates: the registers of one slice gate span up to 150 by 60 um, and the gate's root
+# buffer, a BUFx16f (the largest), drove all 13 to 18 leaf buffers of its gate across that box, with up to 454 ps
+# at their inputs; the latest registers of the core tree sat below those nets. Each clock net is read here on
+# extracted parasitics. A leaf net (register or SRAM clock pins) over the leaf limit, or an inner net over the
+# inner limit, gets its driver upsized one step a round. An inner net whose driver is already at the largest
+# size is split by place into groups of a few loads, each driven by a buffer of its own at the median of its
+# loads, which adds one level to those branches and takes the long wire off the leaf inputs. Changed nets get
+# placement estimates with the clock wire setting; every other net keeps its extracted parasitics.
+set leaf_slew_limit 55.0             ;# ps at SS; 60 ps at TT reads about 15% higher at SS
+set inner_slew_limit 120.0           ;# ps at SS
+set clock_split_master BUFx12f_ASAP7_75t_L
+set clock_split_loads 4              ;# loads a group
+array set clock_net_sizes {
+    ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+}
+
+proc next_clock_size {master} {
+    global clock_net_sizes
+    if {![regexp {^(ICG|BUF)(x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind size flavour]} {
+        return ""
+    }
+    set index [lsearch -exact $clock_net_sizes($kind) $kind$size]
+    if {$index < 0 || $index == [llength $clock_net_sizes($kind)] - 1} {
+        return ""
+    }
+    return [lindex $clock_net_sizes($kind) [expr {$index + 1}]]_$flavour
+}
+
+# Every net of the three trees, from the clock ports through buffers, inverters and gates
+proc clock_tree_nets {} {
+    set queue [get_nets {core_clk bus_clk fab_clk}]
+    set seen [dict create]
+    set nets {}
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {$net eq "" || $net eq "NULL" || [dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        lappend nets $net
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -quiet -of_objects $load]
+            if {$cell eq "" || ![regexp {^(BUF|ICG|INV)} [get_property $cell ref_name]] ||
+                [get_property $load lib_pin_name] ni {A CLK}} continue
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                lappend queue [get_nets -quiet -of_objects $output]
+            }
+        }
+    }
+    return $nets
+}
+
+# The worst load slew of a net at SS, and whether it drives register or SRAM clock pins
+proc clock_net_slew {net} {
+    set worst 0.0
+    set leaf 0
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    foreach load $loads {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+        set cell [get_cells -quiet -of_objects $load]
+        if {[get_property $load is_register_clock] || ($cell ne "" && [get_property $cell is_macro])} {
+            set leaf 1
+        }
+    }
+    return [list $worst $leaf [llength $loads]]
+}
+
+# Load pins cut in two along the longer side of their box until each group has at most the given count
+proc clock_load_groups {pins most} {
+    if {[llength $pins] <= $most} {
+        return [list $pins]
+    }
+    set points {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend points [list $x $y $pin]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+    set cut [expr {[llength $sorted] / 2}]
+    return [concat [clock_load_groups [lrange $sorted 0 [expr {$cut - 1}]] $most] \
+        [clock_load_groups [lrange $sorted $cut end] $most]]
+}
+
+proc clock_net_census {label} {
+    global leaf_slew_limit inner_slew_limit
+    sta::find_timing
+    set leaf_over 0
+    set inner_over 0
+    set leaf_worst 0.0
+    set inner_worst 0.0
+    foreach net [clock_tree_nets] {
+        lassign [clock_net_slew $net] worst leaf
+        if {$leaf} {
+            set leaf_worst [expr {max($leaf_worst, $worst)}]
+            if {$worst > $leaf_slew_limit} { incr leaf_over }
+        } else {
+            set inner_worst [expr {max($inner_worst, $worst)}]
+            if {$worst > $inner_slew_limit} { incr inner_over }
+        }
+    }
+    puts [format "clock nets %s: %d leaf nets over %.0f ps at SS (worst %.1f), %d inner nets over %.0f ps (worst %.1f)" \
+        $label $leaf_over $leaf_slew_limit $leaf_worst $inner_over $inner_slew_limit $inner_worst]
+}
+
+proc clock_spreads {label} {
+    foreach clock {core_clk bus_clk fab_clk} {
+        lassign [register_spread $clock] mean earliest latest count
+        puts [format "%s %s: %d registers, mean %.1f ps at SS, earliest %+.1f, latest %+.1f" $clock $label $count \
+            $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
+    }
+}
+clock_net_census "on the detailed routes"
+clock_spreads "on the detailed routes"
+set clock_upsized 0
+set clock_split 0
+for {set round 1} {$round <= 6} {incr round} {
+    sta::find_timing
+    set changes 0
+    foreach net [clock_tree_nets] {
+        lassign [clock_net_slew $net] worst leaf count
+        if {$worst <= ($leaf ? $leaf_slew_limit : $inner_slew_limit)} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        set larger [next_clock_size [get_property $cell ref_name]]
+        if {$larger ne ""} {
+            replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+            incr clock_upsized
+            incr changes
+        } elseif {!$leaf && $count > $clock_split_loads} {
+            foreach group [clock_load_groups [get_pins -of_objects $net -filter "direction == input"] $clock_split_loads] {
+                set xs [lsort -real [lmap pin $group {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]]
+                set ys [lsort -real [lmap pin $group {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]]
+                set x [ord::dbu_to_microns [lindex $xs [expr {[llength $xs] / 2}]]]
+                set y [ord::dbu_to_microns [lindex $ys [expr {[llength $ys] / 2}]]]
+                insert_buffer -buffer_cell $clock_split_master -load_pins $group -location [list $x $y] \
+                    -buffer_name clock_split_$clock_split -net_name clock_split_net_$clock_split
+                incr clock_split
+            }
+            incr changes
+        }
+    }
+    if {$changes == 0} break
+}
+puts "route repair: $clock_upsized clock drivers upsized, $clock_split split buffers added"
+clock_net_census "after the repair"
+clock_spreads "after the clock net repair"
+
+# While shifting, the tester drives one clock into all three ports, and the tree stage put each domain's register
+# mean within 15 ps below the core mean with delay buffers at its port. The repair above upsizes the last of the
+# bus port's delay buffers (324 ps at its load in R9b's sign-off), which took about 37 ps off the bus latency in
+# the first trial on R9b's routes. Delay buffers at the bus port bring the bus mean back within the tolerance.
+# The fabric tree is not touched by the repair.
+set domain_tolerance 15.0            ;# ps at SS, as in the tree stage
+set core_mean [register_mean core_clk]
+set stages 0
+while {[register_mean bus_clk] < $core_mean - $domain_tolerance && $stages < 8} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets bus_clk] -buffer_name bus_clk_route_delay_$stages \
+        -net_name bus_clk_route_delay_net_$stages
+    incr stages
+}
+puts [format "bus_clk: %d delay buffers at the port, register mean %.1f ps against %.1f for core_clk" $stages \
+    [register_mean bus_clk] $core_mean]
 
 # SETUP REPAIR ON EXTRACTED PARASITICS
 # Threshold swaps come next. Every flavour of a cell has the same outline and pins.
@@ -89,9 +264,12 @@ report_tns -max -digits 1
 # nearest clock gate or at the driver of its registers' net (branch_input). Where its port registers arrive on
 # average more than the tolerance ahead of the register mean, delay buffers go in front of the branch, as many
 # as the lateness of the branch's latest register allows. A late branch keeps its lateness.
+# R9b's sign-off found one bus_clk port register 56.8 ps early against 50 ps (the bus reset synchroniser's first
+# stage), when only core_clk's port registers were balanced here. Every clock's port registers are now taken
+# from every input but the clocks and from every output.
 proc port_registers {clock} {
-    set inputs [get_ports -quiet {tile_* res_tready scan_in*}]
-    set outputs [get_ports -quiet {tile_tready res_t* scan_out*}]
+    set inputs [all_inputs -no_clocks]
+    set outputs [all_outputs]
     set clocked [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
         dict set clocked [get_full_name $pin] 1
@@ -174,7 +352,7 @@ proc balance_port_branches {clock tolerance step master} {
         if {$count < 1} continue
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $master -load_pins [dict get $inputs $name] \
-                -buffer_name port_clock_delay_$inserted -net_name port_clock_delay_net_$inserted
+                -buffer_name ${clock}_port_delay_$inserted -net_name ${clock}_port_delay_net_$inserted
             incr inserted
         }
         puts [format "port branch %s: %d port registers %.1f ps early, %d delay buffers" $name [llength $arrivals] \
@@ -190,7 +368,7 @@ proc balance_port_branches {clock tolerance step master} {
         if {$count < 1} continue
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $master -load_pins $pin \
-                -buffer_name port_register_delay_$own -net_name port_register_delay_net_$own
+                -buffer_name ${clock}_register_delay_$own -net_name ${clock}_register_delay_net_$own
             incr own
         }
         incr registers
@@ -208,7 +386,9 @@ proc balance_port_branches {clock tolerance step master} {
 # would leave the old wires on the wrong pins), then hold. Every cell that is new, resized or moved loses the
 # wires of its nets, and the next stage routes them again.
 set hold_margin 12                   ;# ps, 6 that flat timing of the chip can lose and 6 for the new routes
-balance_port_branches core_clk 20.0 17.0 BUFx2_ASAP7_75t_L
+foreach clock {core_clk bus_clk fab_clk} {
+    balance_port_branches $clock 20.0 17.0 BUFx2_ASAP7_75t_L
+}
 repair_timing -setup -sequence vt_swap,sizeup -repair_tns 100 -skip_last_gasp
 
 # Hold is repaired with the port budgets counted as in sign-off's FF session (read_constraints_at).
