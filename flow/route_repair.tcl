@@ -138,11 +138,7 @@ proc clock_net_slew {net} {
     return [list $worst $leaf [llength $loads]]
 }
 
-# Load pins cut in two along the longer side of their box until each group has at most the given count. The
-# cut falls at the widest gap between neighbours along that side, among the cuts that leave each part at least a
-# quarter of the pins. In R9c the cut fell at the middle pin, which put a leaf 80 um from its group's buffer; its
-# wire read 25 ps more on the new detailed route than on the estimate, and the scan hop it captured missed hold
-# at FF by 13.2 ps.
+# Load pins cut in two along the longer side of their box until each group has at most the given count
 proc clock_load_groups {pins most} {
     if {[llength $pins] <= $most} {
         return [list $pins]
@@ -156,19 +152,8 @@ proc clock_load_groups {pins most} {
     set ys [lmap point $points {lindex $point 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $points]
-    set count [llength $sorted]
-    set low [expr {max(1, $count / 4)}]
-    set cut [expr {$count / 2}]
-    set widest -1
-    for {set index $low} {$index <= $count - $low} {incr index} {
-        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
-        if {$gap > $widest} {
-            set widest $gap
-            set cut $index
-        }
-    }
-    set sorted [lmap point $sorted {lindex $point 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+    set cut [expr {[llength $sorted] / 2}]
     return [concat [clock_load_groups [lrange $sorted 0 [expr {$cut - 1}]] $most] \
         [clock_load_groups [lrange $sorted $cut end] $most]]
 }
@@ -400,9 +385,7 @@ proc balance_port_branches {clock tolerance step master} {
 # repaired with scan_en free, as in the routing stage, then setup by threshold and size (no pin swap, which
 # would leave the old wires on the wrong pins), then hold. Every cell that is new, resized or moved loses the
 # wires of its nets, and the next stage routes them again.
-# R9c's repair read hold +12.0 ps at FF with a margin of 12 ps, and the new detailed route of every net left
-# -13.2 ps on a scan hop below a split clock buffer (see the load groups above).
-set hold_margin 20                   ;# ps, 6 that flat timing of the chip can lose and 14 for the new routes
+set hold_margin 12                   ;# ps, 6 that flat timing of the chip can lose and 6 for the new routes
 foreach clock {core_clk bus_clk fab_clk} {
     balance_port_branches $clock 20.0 17.0 BUFx2_ASAP7_75t_L
 }
