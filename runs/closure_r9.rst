@@ -1,0 +1,176 @@
+Closure runs R9c and R9d: clock nets repaired on the detailed routes
+=====================================================================
+
+R9c and R9d take R9b's synthesis, floorplan, placement, clock tree, global
+route and detailed route (``5_2_droute.odb``, linked into their own build
+folders and their stage hashes written again for the new paths) and run the
+routed repair, the new detailed route of every net, the last threshold
+swaps and the finish of a later commit, 8 threads each. Record of R9b:
+``closure_r8.rst``.
+
+What R9b left
+-------------
+
+R9b's sign-off left three classes open (figures in ``closure_r8.rst``):
+5 register clock pins over 60 ps at TT (93.0 ps), one core and one bus port
+register over 5% of the period from their domain's mean, and 52 pins over
+the 320 ps slew limit at SS. A probe on R9b's final database with
+sign-off's SS SPEF (``get_property slew_max`` on the load pins of every
+net of the three trees) read::
+
+   clock nets: 3784
+     453.5 inner  15 BUFx16f_ASAP7_75t_L  clknet_0_u_search.u_kbuf.g_buffer[0].g_row[1].g_part[1].slice_clk
+     362.2 inner  16 BUFx16f_ASAP7_75t_L  clknet_0_u_search.u_kbuf.g_buffer[1].g_row[1].g_part[0].slice_clk
+     ...
+     324.3 inner   2 BUFx4_ASAP7_75t_L    bus_clk_delay_net_015901
+   over 55: leaf nets 13, inner nets 100
+   over 150: leaf nets 0, inner nets 59
+
+The worst nets are the root nets below the kernel buffer's slice gates.
+The registers of one slice gate span up to 150 by 60 um; the gate's root
+buffer, a BUFx16f (the largest buffer), drove all 13 to 18 of its leaf
+buffers across that box (for ``g_buffer[0].g_row[1].g_part[1]``: 15 BUFx8
+leaves between x 17.6 and 170.2 um, y 20.2 and 77.0 um). The tree stage's
+clock-pin slew step looks only at drivers of register pins, and the leaf
+split of R9b had doubled the leaves on these nets. The TT miss of 93.0 ps
+reads 107.4 ps at SS on the same parasitics, so the new step judges leaf
+nets at 55 ps at SS. The other 37 slew misses were data nets that the
+routed repair had brought under 320 ps on its estimates before the next
+stage laid them again.
+
+R9c: clock nets sized and split in the routed repair (commit 47a6c10)
+--------------------------------------------------------------------
+
+The routed repair (``flow/route_repair.tcl``) gained three steps:
+
+- slew repair aims 20% under the limit (``repair_design -slew_margin 20``);
+- every clock net is read on the extracted parasitics; a leaf net over
+  55 ps or an inner net over 120 ps at SS gets its driver upsized one step a
+  round, and an inner net whose driver is already the largest is split into
+  groups of at most four loads, each with a BUFx12f at the median of its
+  loads (up to six rounds); delay buffers at the bus port then bring the
+  bus register mean back within 15 ps below the core mean, as the tree
+  stage left it;
+- port-register balancing covers bus_clk and fab_clk as well, with every
+  non-clock input and every output.
+
+Routed repair::
+
+   [INFO RSZ-0034] Found 271 slew violations.
+   [INFO RSZ-0038] Inserted 279 buffers in 216 nets.
+   clock nets on the detailed routes: 15 leaf nets over 55 ps at SS (worst 108.4), 74 inner nets over 120 ps (worst 451.4)
+   core_clk on the detailed routes: 11488 registers, mean 521.6 ps at SS, earliest -82.9, latest +113.4
+   route repair: 49 clock drivers upsized, 302 split buffers added
+   clock nets after the repair: 6 leaf nets over 55 ps at SS (worst 86.4), 1 inner nets over 120 ps (worst 272.2)
+   core_clk after the clock net repair: 11488 registers, mean 504.8 ps at SS, earliest -66.1, latest +55.9
+   bus_clk after the clock net repair: 259 registers, mean 471.1 ps at SS, earliest -59.1, latest +4.0
+   bus_clk: 1 delay buffers at the port, register mean 496.1 ps against 504.8 for core_clk
+   route repair: 214 port registers of core_clk, 67 delay buffers in front of their branches, 2 in front of 1 registers
+   route repair: 258 port registers of bus_clk, 6 delay buffers in front of their branches, 0 in front of 0 registers
+   [INFO RSZ-0032] Inserted 43 hold buffers.
+   worst slack min 12.0
+   route repair: 3226 cells new, resized or moved
+
+The bus figure shows why the bus port step is there: the clock-net step
+upsized the last of the bus port's delay buffers (324 ps at its load in
+R9b's sign-off), which took 37 ps off the bus latency. The first trial of
+the step, without it, was stopped in the routed repair for that reason.
+
+New detailed route: 0 violations, no antenna violation; hold -13.2 ps at
+FF, setup -11.1 ps and +0.8 ps after 6 threshold swaps.
+
+Sign-off (``signoff run signoff/ste.toml -D build=build/r9c``):
+``SIGNOFF FAIL``, 26 passed; failed: slack, clocks; open: electrical.
+The clock check fails only on the pending rule ("nothing fails under the
+pending row ste:clocks: remove the row"): every clock item passes::
+
+   slew/func/TT              45.13 ps (at most 60), 0 of 11863 pins over        (R9b 93.0 ps, 5 pins)
+   port_skew/func/SS/core_clk 39.4 ps (at most 44.4), 0 of 213 over              (R9b 55.7 ps, 4 of 213)
+   port_skew/func/SS/bus_clk  42.6 ps (at most 50), 0 of 258 over               (R9b 56.8 ps, 1 of 258)
+   slew/func/SS              3 pins over; worst _79064_/B 0.3844 ns, wire11266/A 0.3843 ns   (R9b 52 pins, 454 ps)
+   hold/func/FF              -13.2 ps, slice[38]/QN to g_row[4].g_part[0].slice[0]/SI; 6 endpoints   (R9b +1.5 ps)
+   hold/func/SS              -1.6 ps, scan_in[16] to u_pass.u_bus_rst_sync.stage1_q/SI
+   setup                     +0.8 ps at SS
+   drop                      1.77% VDD, 1.76% VSS; power 151.7 mW; cell area 11,083 um2
+
+Own checks on R9c: skew core_clk 124.7 ps at SS and 92.3 ps at FF against
+80 ps (registers -63.1 to +55.8 ps around their mean at SS, SRAM pins 53.0
+ps ahead on average, aim 30), bus_clk 44.3 ps and fab_clk 4.2 ps pass
+(R9b: 193.7, 172.5, 63.6 and 4.1 ps); SLVT 5.72% pass; layers pass; scan
+shift pass.
+
+The hold miss at FF
+~~~~~~~~~~~~~~~~~~~
+
+The routed repair read hold +12.0 ps at FF with its margin of 12 ps; after
+the new route the worst hop read -13.2 ps. Its launch and capture registers
+are under the same slice gate::
+
+   241.3 ^ clkbuf_0_..g_row[4].g_part[0].slice_clk/Y (BUFx16f)
+   278.4 ^ clock_split_11825290/Y (BUFx12f)     4 loads, 32.4 fF
+   338.8 ^ clkbuf_split_335/Y (BUFx8)           1 load
+   338.8 ^ ..g_row[4].g_part[0].slice[0]/CLK    (launch at slice[38]/CLK: 253.6)
+
+``clock_split_11825290`` sat at (110.9, 96.9) um and one of its four loads,
+``clkbuf_split_335``, at (61.7, 65.1) um: the groups were cut at the middle
+pin, whatever the gaps, and this group took four leaves from two clusters.
+The wire of that group read about 25 ps more when routed than on the
+repair's estimate. The scan input ``scan_in[16]`` to the bus reset
+synchroniser's first stage came 1.6 ps short at SS after the bus port
+buffers moved that register's clock later.
+
+R9d: groups cut at the widest gap, hold margin 20 ps (commit 14a6958)
+---------------------------------------------------------------------
+
+The load groups are now cut at the widest gap between neighbours along the
+longer side, among the cuts that leave each part a quarter of the loads
+(on ``g_row[4].g_part[0]``'s root net: groups of 4, 4, 4, 2 and 2 loads
+within about 40 um, where the middle cut had made a group of 70 by 55 um),
+and the hold margin of the routed repair rises from 12 to 20 ps.
+
+Routed repair::
+
+   route repair: 49 clock drivers upsized, 396 split buffers added
+   clock nets after the repair: 6 leaf nets over 55 ps at SS (worst 86.4), 1 inner nets over 120 ps (worst 272.2)
+   bus_clk: 1 delay buffers at the port, register mean 496.1 ps against 504.3 for core_clk
+   [INFO RSZ-0032] Inserted 3023 hold buffers.
+   worst slack min 20.0
+   route repair: 7845 cells new, resized or moved
+   route repair: 14149 nets to route again
+
+The margin of 20 ps took 3,023 hold buffers where 12 ps had taken 43.
+
+New detailed route: 0 violations, no antenna violation; hold -22.3 ps,
+setup -9.7 ps and +0.7 ps after 15 threshold swaps.
+
+Sign-off (``signoff run signoff/ste.toml -D build=build/r9d``):
+``SIGNOFF FAIL``, 25 passed; failed: slack, record; open: clocks,
+electrical::
+
+   hold/func/FF              -6.3 ps, g_buffer[0].g_row[9].g_part[1].slice[11]/QN to u_search.kernel_row[75]/D; 11 endpoints, -27.6 ps in all   (R9c -13.2 ps, 6)
+   hold/func/SS              -22.1 ps, scan_in[16] to u_pass.u_bus_rst_sync.stage1_q/SI                                                          (R9c -1.6 ps)
+   hold/func/TT              -9.3 ps, the same input, 2 endpoints                                                                               (R9c pass)
+   port_skew/func/SS/bus_clk 52.8 ps (at most 50), bf_out_valid_reg/CLK; 1 of 258                                                              (R9c 42.6 ps)
+   slew/func/TT              48.7 ps, 0 pins over                                                                                               (R9c 45.1 ps)
+   slew/func/SS              3 pins, worst _79064_/B 365.1 ps (the same net as R9c's)
+   record cell_area_um2      11332, recorded as 10898 (within 218)                                                                              (R9c 11,083)
+
+The wider cut helped the hold miss below the slice gates at FF, but the
+larger margin bought 2,980 more hold buffers without closing hold, and the
+bus reset synchroniser's scan input moved 20 ps the wrong way at SS. Neither
+change is kept: commit 8a1d51c returns the routed repair to R9c's, and
+R9c is the base of the records.
+
+R9b's database overwritten
+--------------------------
+
+The ECO on R9b (E9b) ran ``make eco-views BUILD=build/r9b BASE=build/r9b``
+after its ECO route had finished. With the base's own build named as
+``BUILD``, that target first checks the base's stages, and the routed
+repair had changed meanwhile (commit 47a6c10), so make ran R9b's routed
+repair, new detailed route and finish again with the new script before it
+was stopped. R9b's final database is therefore gone; its figures in
+``closure_r8.rst`` stand as its sign-off read them, and the ECO on R9b was
+not judged. The ECO on R9c was run with ``BUILD`` apart from ``BASE``
+(``make eco BUILD=build/none BASE=build/r9c ...``), which leaves the base's
+stages alone.
