@@ -9,9 +9,10 @@ revisions come from the same RTL, the ECO netlist is equivalent to the base,
 and the SRAMs, the clock tree and all other pins stay where they are.
 
 Figures measured on a layout are collected in the table of run figures near
-the end and name their run. The base figures are from run R8b and the ECO
-figures from run E8b, the pin ECO on R8b's routed database. Neither revision
-is signed off; what is open is listed with the table.
+the end and name their run. The base figures are from run R9c and the ECO
+figures from run E9c, the pin ECO on R9c's routed database (release 1.0 gave
+R8b's and E8b's). Neither revision is signed off; what is open is listed
+with the table.
 
 
 Hand-off views
@@ -189,7 +190,7 @@ Supply and IR drop
 The block has one supply pair and no power domains or power gating. The
 supply pins are the M9 straps of the block grid, 24 for ``VDD`` and 25 for
 ``VSS``, 1.6 um wide, running north to south over the whole core height at
-a pitch of 10.8 um per net (R8b and E8b abstracts). The chip grid must connect to
+a pitch of 10.8 um per net (R8b and E8b abstracts; the grid is unchanged since). The chip grid must connect to
 every strap, as the drop figure assumes.
 
 The static drop within the block must stay within 2.5% of the supply on each
@@ -226,63 +227,64 @@ Run figures
 -----------
 
 Each layout figure in these notes is given here once. The base column is
-run R8b (commit ff9e337) and its sign-off, the ECO column run E8b (the ECO
-of the same commit on R8b) and its sign-off, unless a row names its own
-source.
+run R9c (the routed repair of commit 47a6c10 on R9b's detailed route) and
+its sign-off, the ECO column run E9c (the ECO scripts of commit 3c5fda8 on
+R9c) and its sign-off, unless a row names its own source.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Base (R8b)
-     - ECO (E8b)
+     - Base (R9c)
+     - ECO (E9c)
    * - Die outline (um)
      - 271.08 by 135.54
      - 271.08 by 135.54
-   * - ``bf_in`` and ``bf_out`` pin span from the south edge (um, abstract)
+   * - ``bf_in`` and ``bf_out`` pin span from the south edge (um, R8b and E8b abstracts; pins unchanged since)
      - 52.22 to 85.02
      - 96.51 to 129.31
    * - Mean register clock arrival, ``core_clk`` at SS, TT, FF (ps)
-     - 478.7, 360.0, 292.7
-     - 478.5, 359.8, 292.4
+     - 468.7, 351.3, 285.2
+     - 467.3, 350.4, 284.4
    * - Mean register clock arrival, ``bus_clk`` at SS, TT, FF (ps)
-     - 461.7, 355.5, 295.7
-     - 457.6, 351.8, 292.3
+     - 432.4, 331.5, 273.0
+     - 435.8, 334.5, 275.8
    * - Mean register clock arrival, ``fab_clk`` at SS, TT, FF (ps)
-     - 416.6, 308.0, 243.7
-     - 416.3, 307.7, 243.5
+     - 416.8, 308.1, 243.8
+     - 416.9, 308.1, 243.8
    * - Worst setup slack, functional at SS (ps)
-     - +0.3, from an SRAM read port (estimate)
-     - -13.2, ``tile_tdata`` to ``tile_tready_reg``
+     - +0.8, from an SRAM read port (estimate)
+     - -26.5, ``tile_tdata`` to ``tile_tready_reg``
    * - Worst hold slack at FF, functional and shift (ps)
-     - -4.7, -4.7
-     - -5.9, -5.9
+     - -13.2, -13.2
+     - -14.2, -14.2
    * - Hold margin kept in the block's repairs (ps)
      - 16 at global route, 12 in the routed repair
      - 6 in the ECO repair
    * - Power at TT on the ``+test=workload`` activity (mW)
-     - 151.5 (estimate)
-     - 151.9 (estimate)
+     - 151.7 (estimate)
+     - 152.1 (estimate)
    * - Static drop on ``VDD`` and ``VSS``
-     - 1.63% and 1.69%, worst 11.8 mV (estimate)
-     - 1.64% and 1.68%, worst 11.8 mV (estimate)
+     - 1.77% and 1.76%, worst 12.4 mV (estimate)
+     - 1.77% and 1.75%, worst 12.4 mV (estimate)
    * - Scan chain lengths, chains 0 to 15 and chain 16 (flops, own scan check)
      - 725 or 726, 259
      - same netlist and chains
    * - Placed standard cells, of them SLVT
-     - 66,171, 5.86%
-     - 66,430 (259 added)
+     - 66,974, 5.72%
+     - 67,237 (263 added), 5.89%
 
-Neither revision signs off. Open in both: one hold endpoint at FF (scan
-input of chain 1 into a kernel-buffer slice whose clock arrives 75 ps late),
-clock-pin slew at TT and port-register skew on kernel-buffer slice
-registers, signal slew over 320 ps on long nets (96 pins in the base, 83 in
-the ECO), and core skew of 176.3 ps against the project's 80 ps (own
-check). The ECO also misses setup by 13.2 ps on ``tile_tready_reg`` under its
-50% tile input budget. The chip can take the hold miss into its own margin
-only with care: the block keeps no hold margin on that endpoint. The run
-records give the causes.
+Neither revision signs off. Open in both: hold at FF by up to 14.2 ps on 6
+scan inputs of kernel-buffer slices below one slice clock gate, whose
+capture clock runs through a split clock buffer 80 um from its leaf, and by
+up to 1.6 ps at SS on ``scan_in[16]`` into the bus reset synchroniser;
+signal slew over 320 ps on one net round the SRAM row (3 pins); and core
+skew of 124.7 ps against the project's 80 ps (own check). The ECO also
+misses setup by 26.5 ps on ``tile_tready_reg`` under its 50% tile input
+budget, and its core port-register skew reads 44.5 ps against 44.4 ps. The
+chip can take the hold misses into its own margin only with care: the block
+keeps no hold margin on those endpoints. The run records give the causes.
 
 
 Estimates and known limits
@@ -291,15 +293,15 @@ Estimates and known limits
 - The ``fakeram_256x64`` has a typical Liberty view only (0.7 V, 25 C). SS
   and FF timing of paths through the SRAMs uses that view with a 10% derate,
   so every slack on such a path and every model arc that rests on one is an
-  estimate. In R8b the worst setup path at SS starts at an SRAM read port
-  (+0.3 ps). The port budget sheet marks a port figure whose worst path
+  estimate. In R9c the worst setup path at SS starts at an SRAM read port
+  (+0.8 ps). The port budget sheet marks a port figure whose worst path
   passes an SRAM, and neither revision has one.
 - Sign-off takes each SRAM at 8.2 mW for power and drop, 3.2 mW from its
   typical view on the workload activity and the specified 5 mW on top, so
   both figures are estimates.
 - Chip timing on the abstract and the Liberty model is an estimate.
 - ``write_timing_model`` gives one clock-to-output table per arc. On the R6
-  views at SS (not measured again on R8b or E8b) it read below flat timing
+  views at SS (not measured again since) it read below flat timing
   of the same layout, most on
   ``bf_out_data``, whose port nets are long and slow (808.5 ps flat against
   645.8 ps from the model on ``bf_out_data[152]``). The gap follows the wire

@@ -81,7 +81,9 @@ FF, setup -11.1 ps and +0.8 ps after 6 threshold swaps.
 
 Sign-off (``signoff run signoff/ste.toml -D build=build/r9c``):
 ``SIGNOFF FAIL``, 26 passed; failed: slack, clocks; open: electrical.
-The clock check fails only on the pending rule ("nothing fails under the
+The run read R9b's pending rows: there was no slack row, since R9b's hold
+and setup had passed, so the hold misses fail outright; the rows now list
+R9c's misses. The clock check fails only on the pending rule ("nothing fails under the
 pending row ste:clocks: remove the row"): every clock item passes::
 
    slew/func/TT              45.13 ps (at most 60), 0 of 11863 pins over        (R9b 93.0 ps, 5 pins)
@@ -174,3 +176,46 @@ was stopped. R9b's final database is therefore gone; its figures in
 not judged. The ECO on R9c was run with ``BUILD`` apart from ``BASE``
 (``make eco BUILD=build/none BASE=build/r9c ...``), which leaves the base's
 stages alone.
+
+E9c: the pin ECO on R9c
+-----------------------
+
+``make eco BUILD=build/none BASE=build/r9c ECO_BUILD=build/r9c_eco``
+(the ECO scripts, unchanged since commit 3c5fda8, on 6 threads beside
+other runs), then ``make eco-views``, ``signoff run signoff/ste_eco.toml -D
+build=build/r9c -D eco=build/r9c_eco --record``, ``make disturb`` and
+``make scan`` on the ECO's netlist. The ECO repair::
+
+   setup endpoints of the ECO: 3, threshold swaps for them: 1
+   hold endpoints of the ECO: 0, threshold swaps for them: 0
+   threshold swaps applied: 56
+
+Sign-off: ``SIGNOFF OPEN``, 26 passed, including equivalence with the
+base netlist, the frozen base (ports, logic, clock tree, outline, pins,
+pin order: 0 changes) and the goals (0.71% of standard cells touched, at
+most 3%). Open::
+
+   setup/func/SS             -26.5 ps, tile_tdata[2] to tile_tready_reg/D; 2 endpoints, -38.4 ps in all   (E8d -7.1 ps)
+   hold/func/FF              -14.2 ps, the base's slice[38] to slice[0]/SI hop; 6 endpoints           (R9c -13.2 ps)
+   hold/func/SS, TT          -0.4 ps, scan_in[16] to the bus reset synchroniser (SS), the same hop (TT)
+   port_skew/func/SS/core_clk 44.5 ps (at most 44.4), res_tdata[47]_reg 44.5 ps early; 2 of 213   (R9c 39.4 ps)
+   slew/func/SS              3 pins, worst _79064_/B 361.9 ps, the base's net
+   slew/func/TT (clock pins) 45.6 ps, pass
+   drop                      1.77% VDD, 1.75% VSS; power 152.1 mW
+
+Port budgets at SS (``doc/port_budgets.rst``, measured on sign-off's SS
+SPEF): the pass-through inputs keep +15.2 ps and the outputs +22.9 ps under
+their 55% budgets from the northern pins; the tile inputs miss by 26.4 ps
+under 50%, where the base keeps +25.1 ps under 40%.
+
+Disturbance check::
+
+   INFO standard cells: 66974 in the base, 263 added, 195 resized, 20 moved, 0 removed
+   PASS standard cells touched: 458 of 66974 (0.68%, at most 3.0%)
+   PASS clock cells: 4051 in the base, 0 changed
+   PASS moved registers: 0 moved, 0 of them off their leaf, 0 sinks on another leaf
+   PASS macros: 14 in the base, 0 changed
+   PASS pins: 777 in the base, 514 bf_* moved, 0 others changed
+
+The own check reads 0.68% and sign-off's goal 0.71%; where the two
+counts differ was not traced. Both are under 3%.

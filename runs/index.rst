@@ -192,6 +192,26 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 10,978 um2 cells
      - `closure_r8.rst`
+   * - R9c clock nets sized and split in the routed repair
+     - R9b to detailed route, routed repair of 47a6c10
+     - sign-off
+     - +0.8 (sign-off)
+     - 0 (sign-off)
+     - -13.2 func and shift FF (6 endpoints)
+     - 0
+     - 0 router, 0 deck
+     - 11,083 um2 cells
+     - `closure_r9.rst`
+   * - R9d split groups at the widest gap, 20 ps hold margin (not kept)
+     - R9b to detailed route, routed repair of 14a6958
+     - sign-off
+     - +0.7 (sign-off)
+     - 0 (sign-off)
+     - -6.3 FF (11 endpoints), -22.1 SS
+     - 0
+     - 0 router, 0 deck
+     - 11,332 um2 cells
+     - `closure_r9.rst`
    * - E8 pin ECO on R8
      - ECO scripts of 3c5fda8
      - sign-off
@@ -232,6 +252,16 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 0.59% of cells touched
      - `eco_r8b.rst`
+   * - E9c pin ECO on R9c
+     - ECO scripts of 3c5fda8, started from R9c
+     - sign-off
+     - -26.5 (sign-off, 2 endpoints)
+     - -0.038 (sign-off)
+     - -14.2 func and shift FF (base endpoints)
+     - n/a
+     - 0 router, 0 deck
+     - 0.71% of cells touched
+     - `closure_r9.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a
@@ -240,7 +270,7 @@ plain grid, and is kept because it located the first long paths.
 R1 and R6 ran the committed flow to the end (``make route``, ``make
 finish``) and the whole ``signoff run``, and R7 the whole ``signoff run``
 on a database finished as ``closure_base.rst`` describes. R2 to R5 were stopped once a later
-run carried what they tested. ``signoff.csv`` holds the main figures of R8b's
-sign-off (row ``ste``) and of E8b's (row ``ste_eco``), written by
-``signoff run --record``. R8 and R8b ran the committed routing stages of
+run carried what they tested. ``signoff.csv`` holds the main figures of R9c's
+sign-off (row ``ste``) and of E9c's (row ``ste_eco``), written by
+``signoff run --record`` (R8b's and E8b's until then). R8 and R8b ran the committed routing stages of
 their commits through ``make finish``; their earlier stages are R8's.

@@ -2,35 +2,35 @@ name,figure,value
 ste,bench_cycles_per_point,217.71
 ste,bench_grid_cycles_per_point,191.81
 ste,bench_lanes,16
-ste,cell_area_um2,10898.3
+ste,cell_area_um2,11082.7
 ste,core_area_um2,35004.2
 ste,die_area_um2,36742.2
 ste,excepted_endpoints,286
 ste,exceptions,9
 ste,frames_per_s_at_16_lanes,315.395
-ste,hold_slack_ns,-0.004706
+ste,hold_slack_ns,-0.013205
 ste,max_delays_ns,3.888
 ste,period_ns,0.888
-ste,power_mw,151.53
-ste,setup_slack_ns,0.000301
+ste,power_mw,151.666
+ste,setup_slack_ns,0.000849
 ste,synth_cells,48887
 ste,timed_endpoints,50550
-ste,wire_length_um,753988
+ste,wire_length_um,753121
 ste_eco,bench_cycles_per_point,217.71
 ste_eco,bench_grid_cycles_per_point,191.81
 ste_eco,bench_lanes,16
-ste_eco,cell_area_um2,10924.9
+ste_eco,cell_area_um2,11110.2
 ste_eco,core_area_um2,35004.2
 ste_eco,die_area_um2,36742.2
-ste_eco,eco_touched_pct,0.598449
+ste_eco,eco_touched_pct,0.71371
 ste_eco,excepted_endpoints,286
 ste_eco,exceptions,9
 ste_eco,frames_per_s_at_16_lanes,315.395
-ste_eco,hold_slack_ns,-0.005937
+ste_eco,hold_slack_ns,-0.014166
 ste_eco,max_delays_ns,3.888
 ste_eco,period_ns,0.888
-ste_eco,power_mw,151.896
-ste_eco,setup_slack_ns,-0.01319
-ste_eco,synth_cells,66171
+ste_eco,power_mw,152.068
+ste_eco,setup_slack_ns,-0.02645
+ste_eco,synth_cells,66974
 ste_eco,timed_endpoints,50550
-ste_eco,wire_length_um,785467
+ste_eco,wire_length_um,785316

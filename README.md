@@ -10,131 +10,122 @@ on the fabric clock holds configuration and status, and the receive
 beamformer's 256-bit bus passes through one register stage on its own clock.
 It is one flat ASAP7 block with fourteen `fakeram_256x64` SRAMs.
 
-![Final layout of the base revision, run R8b](runs/img/final.png)
+![Final layout of the base revision, run R9c](runs/img/final_r9c.png)
 
-Final layout of the base revision (run R8b), fill hidden: the search row of
+Final layout of the base revision (run R9c), fill hidden: the search row of
 four facing SRAM pairs in the middle third with the pass-through register
 fenced in its centre gap, kernel pairs in the south corners, the point table
 at the south centre. M6 (light blue) carries the pass-through bus and the
 east-west nets over the SRAMs.
 
-![Final layout of the ECO revision, run E8b](runs/img/final_eco.png)
+![Final layout of the ECO revision, run E9c](runs/img/final_eco_e9c.png)
 
-Final layout of the ECO revision (run E8b, the pin ECO on R8b's routed
+Final layout of the ECO revision (run E9c, the pin ECO on R9c's routed
 database): the same placement with the 514 pass-through pins in the northern
 third of the west and east edges.
 
 ## Status
 
 The block is **not signed off** in either revision. Release 1.0
-(`doc/release_1.0.rst`) delivers both revisions with what is still open.
+(`doc/release_1.0.rst`, runs R8b and E8b) delivered both revisions with
+what was open then. The base runs since are better in every class but
+hold, and the ECO's one setup miss, on `tile_tready_reg`, has grown.
 
-Base revision, run R8b: `signoff run signoff/ste.toml -D build=build/r8b`
-ends `SIGNOFF OPEN` with 26 checks passed: everything that fails is on the
-pending list. Setup, IR drop, DRC, LVS, routing, power, crossings,
-equivalence and every function check pass. Open, each in `signoff/pending`
-with its figure and cause: hold at FF by 4.7 ps on one scan input endpoint,
-clock-pin slew at TT (43 kernel-buffer slice pins) and port-register skew
-(45 of 213 core port registers), 96 pins over the slew limit at SS, and the
-project's own skew check (176.3 ps for core_clk at SS against 80 ps), which
-three attempts have missed.
+Base revision, run R9c: `signoff run signoff/ste.toml -D build=build/r9c`
+passes setup (+0.8 ps at SS), every clock item (clock-pin slew 45.1 ps at
+TT against 60, port-register skew 39.4 ps on core_clk against 44.4 and 42.6
+ps on bus_clk against 50), IR drop (1.77%), DRC, LVS, routing, power,
+crossings, equivalence and every function check. Open, each in
+`signoff/pending` with its figure and cause: hold by 13.2 ps at FF on 6
+scan-input endpoints below one kernel-buffer slice gate and by 1.6 ps at SS
+on one (`scan_in[16]`), 3 pins over the slew limit at SS on one net that
+detours round the SRAM row, and the project's own skew check (124.7 ps for
+core_clk at SS against 80 ps), which every attempt has missed. Every stage
+hash of R9c's build matches the flow of this checkout: its synthesis,
+floorplan and placement are R8's, its tree, global and detailed route R9b's
+(7 threads), and its routed repair, new detailed route and finish ran with
+the routed repair of commit 47a6c10, which commit 8a1d51c restored.
 
-ECO revision, run E8b: `signoff run signoff/ste_eco.toml -D build=build/r8b
--D eco=build/r8b_eco` ends `SIGNOFF OPEN` with 27 checks passed, including
-equivalence with the base netlist, the frozen base (clock tree, logic,
-outline, pins but `bf_*`) and the disturbance goal (0.60% of standard cells
-touched, at most 3%); the own disturbance check passes. Open: the base's
-hold, clock and slew misses, which the frozen tree keeps, and one setup
-endpoint of its own, `tile_tready_reg`, 13.2 ps short under the 50% tile
-input budget. The pass-through bus meets its 55% budgets from the northern
-pins (+41.6 ps in, +15.0 ps out at SS).
+ECO revision, run E9c: `signoff run signoff/ste_eco.toml -D build=build/r9c
+-D eco=build/r9c_eco` passes equivalence with the base netlist, the frozen
+base (clock tree, logic, outline, pins but `bf_*`) and the disturbance
+goal (0.71% of standard cells touched); the own disturbance check passes
+(0.68%). It ends `SIGNOFF OPEN` with 26 passed. Open: the base's hold and slew
+misses, which the frozen tree keeps (hold -14.2 ps at FF), the core
+port-register skew at SS, 44.5 ps against 44.4 ps on 2 of 213 registers,
+and setup on `tile_tready_reg`, 26.5 ps short under the 50% tile input
+budget (the base has +25.1 ps under its 40%). The pass-through bus meets
+its 55% budgets from the northern pins (+15.2 ps in, +22.9 ps out at SS).
 
 ### Since release 1.0
 
-Three more base runs take R8's detailed route again and change only the
-stages after it (R8c, R8d, and R8e, which was not kept); the pin ECO was
-run again on R8c and R8d; and run R9b takes the new tree stage through the
-whole back end from R8's placement. Records: `runs/closure_r8.rst`,
-`runs/eco_r8b.rst`. Sign-off ends `SIGNOFF OPEN` with 26 passed for R8c and
-R8d and with 27 passed for E8d; E8c ends `SIGNOFF FAIL` only on the record
-check, which compares it with E8b's recorded figures. R9b ended `SIGNOFF
-FAIL` with 27 passed only because its setup and hold both passed while
-`signoff/pending` still held a slack row ("nothing fails under the pending
-row ste:slack: remove the row"); the row is now removed, and its other open
-classes are clocks and electrical. R9b is the best base so far and
-`signoff/pending` gives its figures; the ECO was not run on it, so the ECO
-rows give E8d's. `runs/signoff.csv` still holds R8b's and E8b's.
+The runs after release 1.0 keep R8's synthesis, floorplan and placement.
+R8c and R8d change only the stages after R8's detailed route; R9b runs a new
+tree stage (gated leaves dealt out by place and split) through the whole
+back end; R9c and R9d change only the routed repair on R9b's detailed
+route. Records: `runs/closure_r8.rst` (R8c to R9b), `runs/closure_r9.rst`
+(R9c, R9d), `runs/eco_r8b.rst` (E8c, E8d).
 
-| Sign-off figure | R8c (5cae315) | E8c (ECO on R8c) | R8d (b5552ed) | E8d (ECO on R8d) | R9b (b5552ed from the tree stage) |
+| Sign-off figure | R8d (b5552ed) | R9b (b5552ed from the tree stage) | R9c (47a6c10 routed repair) | R9d (14a6958, not kept) | E9c (ECO on R9c) |
 |---|---|---|---|---|---|
-| setup at SS | +1.1 ps | -11.3 ps, 2 endpoints (`tile_tready_reg`) | +0.3 ps | -7.1 ps, 2 endpoints (`tile_tready_reg`) | +1.9 ps (pass) |
-| hold at FF | -5.9 ps, 1 endpoint | -9.7 ps, the base's endpoint | -3.3 ps, 2 endpoints (scan hops) | -2.8 ps, the base's scan hop | +1.5 ps (pass) |
-| clock-pin slew at TT (60 ps) | 334.1 ps, 42 pins | 341.7 ps, 44 pins | 329.6 ps, 45 pins | 340.9 ps, 42 pins | 93.0 ps, 5 pins |
-| port-register skew at SS (44.4 ps) | 70.3 ps, 45 of 213 | 70.4 ps, 45 of 213 | 65.0 ps, 2 of 213 | 62.4 ps, 2 of 213 | 55.7 ps, 4 of 213; bus_clk 56.8 ps against 50, 1 of 258 |
-| slew at SS (320 ps) | 12 pins, worst 348 ps | 11 pins, worst 351 ps | 33 pins, worst 339 ps | 29 pins, worst 351 ps | 52 pins, worst 454 ps (gated inner nets) |
-| own skew, core_clk at SS (80 ps) | 176.6 ps | tree frozen | 185.5 ps | tree frozen | 193.7 ps |
-| disturbance | n/a | 0.55% touched, PASS | n/a | 0.59% touched, PASS | ECO not run |
+| setup at SS | +0.3 ps | +1.9 ps | +0.8 ps | +0.7 ps | -26.5 ps, 2 endpoints (`tile_tready_reg`) |
+| hold at FF; at SS | -3.3 ps, 2 endpoints; pass | +1.5 ps; pass | -13.2 ps, 6 endpoints; -1.6 ps, 1 | -6.3 ps, 11; -22.1 ps, 1 | -14.2 ps, 6; -0.4 ps, 1 |
+| clock-pin slew at TT (60 ps) | 329.6 ps, 45 pins | 93.0 ps, 5 pins | 45.1 ps (pass) | 48.7 ps (pass) | pass (tree frozen) |
+| port-register skew at SS (44.4 ps core, 50 ps bus) | 65.0 ps, 2 of 213 | 55.7 ps, 4 of 213; bus 56.8 ps, 1 | 39.4 ps; bus 42.6 ps (pass) | 52.8 ps bus, 1 of 258 | 44.5 ps, 2 of 213 |
+| slew at SS (320 ps) | 33 pins, worst 339 ps | 52 pins, worst 454 ps | 3 pins, worst 384 ps (one net) | 3 pins, 365 ps (the same net) | 3 pins, 362 ps (the same net) |
+| own skew, core_clk at SS (80 ps) | 185.5 ps | 193.7 ps | 124.7 ps | not run | tree frozen |
 
-- R8c runs the slew repair first in the routed repair (96 slew pins of R8b
-  down to 12).
-- R8d reads the port budgets as sign-off's SS and FF sessions do (the
-  flow now reads the hold misses that sign-off reads) and bounds the
-  port-register delay by the whole fan-out of a branch (45 port registers
-  over the limit down to 2). The one route of every net after the routed
-  repair moved two scan hops from +12.1 ps to -3.3 ps of hold.
-- R8e tried to buffer R8d's last hold misses on the routed database and
-  route only the new nets; the route ended with 16 shorts, so that stage is
-  not in the flow.
-- The clock-pin slew misses come from the leaves below the kernel buffer's
-  slice clock gates, which the tree builder does not cluster by place.
-  Commits 8b40465 and 14f81e0 deal those registers out again by place and
-  split gated leaves wider than 40 um in the tree stage. R9b runs them from
-  the tree stage on (placement and synthesis as R8): clock-pin slew at TT
-  fell from 45 pins up to 330 ps to 5 pins up to 93 ps, and with the
-  routing stages of b5552ed setup and hold both pass. The split put up to
-  twice as many leaf buffers on each gate's inner net, which nothing
-  resizes, so the slew misses moved there (52 pins at SS up to 454 ps) and
-  the leaves below them arrive late (own skew 193.7 ps).
+- The clock-pin slew misses came from the leaves below the kernel buffer's
+  slice clock gates, which the tree builder does not cluster by place. R9b
+  deals those registers out by place and splits wide gated leaves in the
+  tree stage (commits 8b40465, 14f81e0): 45 pins up to 330 ps became 5 up
+  to 93 ps, but each gate's root buffer, already the largest, then drove up
+  to 18 leaves over up to 150 by 60 um (454 ps at their inputs).
+- R9c's routed repair (commit 47a6c10) reads every clock net on extracted
+  parasitics, upsizes drivers and splits root nets into groups with a
+  buffer each (49 drivers upsized, 302 buffers), keeps the bus latency in
+  step with the core, balances the port registers of all three clocks and
+  repairs slew 20% under the limit. Every clock item of sign-off then
+  passes, and the core register spread falls from 193.7 to 124.7 ps.
+- The split groups were cut at the middle pin, and the one that put a leaf
+  80 um from its buffer routed 25 ps slower than the repair's estimate:
+  that is R9c's worst hold miss. R9d cut at the widest gap with a 20 ps
+  hold margin; it bought 2,980 more hold buffers and was worse at SS, so
+  R9c's routed repair was restored (commit 8a1d51c).
+- R9b's final database was overwritten when the ECO on it ran `make
+  eco-views` with `BUILD` equal to `BASE` after the routed repair had
+  changed (see `runs/closure_r9.rst`); its figures above are from its
+  sign-off, and the ECO on it was not judged.
 
-![Final layout of run R9b](runs/img/final_r9b.png)
+The table below gives the current figures: R9c for the base and E9c for the
+ECO. Release 1.0's figures (R8b, E8b) are in `doc/release_1.0.rst`.
 
-Final layout of run R9b (`make images` on its final database, fill
-hidden): the same floorplan and placement as R8b, with the new tree and
-routes.
-
-The table below holds release 1.0's figures (R8b and E8b); each names its run. R8b is R8's placement, clock tree, global and
-detailed route (flow of commit ea044aa), with the routed repair, the new
-detailed route and the last threshold swaps of commit ff9e337 (record in
-`runs/closure_r8.rst`). E8b is `make eco` of commit ff9e337 on R8b.
-
-| Target (specification) | Base, R8b | ECO, E8b |
+| Target (specification) | Base, R9c | ECO, E9c |
 |---|---|---|
-| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup +0.3 ps at SS (pass); +157.4 ps at TT, +217.0 ps at FF | -13.2 ps at SS, 1 endpoint: `tile_tdata` to `tile_tready_reg` under the 50% tile budget (open); +85.7 ps at TT, +135.7 ps at FF |
-| hold with 8 ps uncertainty, every corner and mode | -4.7 ps at FF in func and shift, 1 endpoint (open); +5.4 ps at SS, +8.3 ps at TT | -5.9 ps at FF in func and shift, the base's endpoint (open); +2.0 ps at SS, +8.8 ps at TT |
+| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup +0.8 ps at SS (pass); +129.1 ps at TT, +197.6 ps at FF | -26.5 ps at SS, 2 endpoints: `tile_tdata` to `tile_tready_reg` under the 50% tile budget (open) |
+| hold with 8 ps uncertainty, every corner and mode | -13.2 ps at FF in func and shift, 6 endpoints; -1.6 ps at SS, 1 endpoint; +0.5 ps at TT (open) | -14.2 ps at FF, 6 endpoints; -0.4 ps at SS and TT, 1 endpoint each (open) |
 | at least 280 frames/s (cycles per point at most 244 at 16 lanes) | 217.71 cycles, 315 frames/s (LANES 16, bench) | same netlist (equiv pass) |
-| about 50,000 placed cells, LANES 12 to 16 | 66,171 standard cells placed (48,887 synthesized) at LANES 16; about 6,000 of the placed cells are hold buffers | 66,430 placed (259 added) |
-| utilization 53% at the floorplan, outline 2:1, long side east-west | 52.99% at the floorplan, 59.2% final; die 271.08 x 135.54 um (36,742 um2) | same outline (frozen) |
-| SLVT at most 25% of cells | 5.86% (3,875 of 66,171) | 5.90% (3,922 of 66,430) |
-| signals on M1 to M7, M8 and M9 for power only | no signal or clock wire or pin above M7 | no signal or clock wire or pin above M7 (own layers check; its pin-side rule is the base's and fails on the 514 moved `bf_*` pins, which the disturbance check judges instead) |
-| skew within 80 ps in each domain, SRAM clock pins included (own check) | core_clk 176.3 ps at SS, 134.8 ps at FF (open); bus_clk 54.3 ps, fab_clk 4.2 ps | clock tree frozen |
-| clock-pin slew at most 60 ps at TT | 326.8 ps, 43 of 11,863 pins over (open) | 335.0 ps, 43 pins over (open, tree frozen) |
-| port registers within 5% of the period of the mean | core_clk 70.7 ps at SS against 44.4 ps, 45 of 213 over (open); bus_clk and fab_clk pass | core_clk 69.7 ps at SS, 45 of 213 over (open, tree frozen); bus_clk and fab_clk pass |
-| slew at most 320 ps (Liberty limit) and a buffer at every port | 96 pins over at SS, worst 531 ps at `bf_out_data[59]_reg/D` (open); every port buffered | 83 pins over at SS, worst 436 ps at `bf_out_data[60]_reg/D` (open); every port buffered |
-| port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | in the ECO SDC; at SS bf inputs +41.6 ps and outputs +15.0 ps at 55%, tile inputs -13.2 ps at 50% (sheet) |
-| static IR drop within 2.5% per rail, 5 mW per SRAM | 1.63% on VDD, 1.69% on VSS (pass); 151.5 mW on the workload at TT | 1.64% on VDD, 1.68% on VSS (pass); 151.9 mW |
-| routing clean, DRC and LVS | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass | 0 router violations, no open net, DRC and LVS pass |
-| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; every chain shifts through E8b's routed netlist (own scan check) |
+| about 50,000 placed cells, LANES 12 to 16 | 66,974 standard cells placed (48,887 synthesized) at LANES 16; 7,466 of them are hold buffers (instances named `hold*`, counted in its final netlist) | 67,237 placed (263 added) |
+| utilization 53% at the floorplan, outline 2:1, long side east-west | 52.99% at the floorplan, 60.2% final; die 271.08 x 135.54 um (36,742 um2) | same outline (frozen) |
+| SLVT at most 25% of cells | 5.72% (3,834 of 66,974) | 5.89% (3,961 of 67,237) |
+| signals on M1 to M7, M8 and M9 for power only | no signal or clock wire or pin above M7 (own layers check) | no signal or clock wire or pin above M7 (sign-off routing check) |
+| skew within 80 ps in each domain, SRAM clock pins included (own check) | core_clk 124.7 ps at SS, 92.3 ps at FF (open); bus_clk 44.3 ps, fab_clk 4.2 ps | clock tree frozen |
+| clock-pin slew at most 60 ps at TT | 45.1 ps, 0 of 11,863 pins over (pass) | 45.6 ps, 0 pins over (pass, tree frozen) |
+| port registers within 5% of the period of the mean | core_clk 39.4 ps at SS against 44.4 ps, bus_clk 42.6 ps against 50 ps, fab_clk 2.8 ps (pass) | core_clk 44.5 ps at SS, 2 of 213 over (open, tree frozen) |
+| slew at most 320 ps (Liberty limit) and a buffer at every port | 3 pins over at SS, worst 384.4 ps at `_79064_/B`, one net round the SRAM row (open); every port buffered | 3 pins over at SS, worst 361.9 ps, the same net (open); every port buffered |
+| port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | in the ECO SDC; at SS bf inputs +15.2 ps and outputs +22.9 ps at 55%, tile inputs -26.4 ps at 50% (sheet) |
+| static IR drop within 2.5% per rail, 5 mW per SRAM | 1.77% on VDD, 1.76% on VSS (pass); 151.7 mW on the workload at TT | 1.77% on VDD, 1.75% on VSS (pass); 152.1 mW |
+| routing clean, DRC and LVS | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass |
+| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; every chain shifts through E9c's routed netlist (own scan check) |
 | bench coverage 90% of lines and branches | 100% lines, 99.57% branches | same RTL |
 | mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | same RTL |
-| ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 394 of 66,171 standard cells touched (0.60%), no clock cell, SRAM or other pin changed, no register moved (own check and sign-off frozen and goals pass) |
+| ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 458 of 66,974 standard cells touched (0.68%; sign-off reads 0.71%), no clock cell, SRAM or other pin changed, no register moved (own check and sign-off frozen and goals pass) |
 
-`.ci/run` passed on a clean clone of commit ff9e337 with an empty HOME:
-6 passed, 0 failed, in 22 minutes on 8 threads beside other runs, and again
-on a clean clone of df86201 (after R8c's routed-repair change): 6 passed,
-0 failed, in 20 minutes, and on a clean clone of c4d9ff5 (after the tree,
-routing-stage and records changes of R8d and R9b): 6 passed, 0 failed, in 47
-minutes at the lowest priority beside two flow runs. CI runs
-the bench, coverage and mutant checks, the flow to placement, the floorplan
+`.ci/run` passed on a clean clone of commit 3a6d3ce (the flow of R9c; later
+commits change only records and docs) with an empty HOME: 6 passed, 0
+failed, in 35 minutes at the lowest priority beside sign-off runs. Earlier
+clean clones of ff9e337, df86201 and c4d9ff5 passed as well. CI runs the
+bench, coverage and mutant checks, the flow to placement, the floorplan
 checks and the early sign-off. It does not route.
 
 The run records are in `runs/` (`runs/index.rst` lists them).
@@ -158,39 +149,47 @@ configuration applies.
 
 Weaknesses of the layout and the flow, found by the runs and not mended:
 
-- The kernel-buffer slice registers are the limit of the clock tree. Read
-  on R8c (`runs/closure_r8.rst`), every clock pin over the slew limit hangs
-  on a leaf below a slice clock gate: the tree builder makes no sink
-  clusters below a gate, so those leaves drive registers spread over up to
-  80 by 45 um, and their routed nets, 100 to 275 um long, run mostly on M2
-  and M3, since the clock layer range binds only the tree's inner nets in
-  the global router. The same leaves set the core skew (176.6 ps at SS in
-  R8c). The tree stage now deals those registers out again by place and
-  splits gated leaves wider than 40 um (commits 8b40465, 14f81e0; on R8c's
-  placement the clock pins over 50 ps at SS fell from 25 to 3). Run R9b
-  with it: 5 clock pins over 60 ps at TT, worst 93 ps; the gates' inner
-  nets, now loaded with up to twice the leaf buffers, are the new slow
-  nets (454 ps at SS) and set the skew.
+- The kernel-buffer slice registers are the limit of the clock tree. The
+  tree builder makes no sink clusters below a clock gate, and the registers
+  of one slice gate span up to 150 by 60 um. The tree stage deals them out
+  again by place and splits gated leaves wider than 40 um (commits 8b40465,
+  14f81e0), and the routed repair sizes and splits the gates' root nets on
+  extracted parasitics (commit 47a6c10): every clock item of sign-off
+  passes on R9c, but the core registers still spread from -63.1 to +55.8
+  ps around their mean at SS and the SRAM clock pins sit 53.0 ps ahead on
+  average against the aim of 30, so the own skew check reads 124.7 ps
+  against 80.
+- The routed repair judges every net that it changes on placement
+  estimates, and the new detailed route of those nets can read quite
+  different: R9c's repair read hold +12.0 ps at FF and the route left
+  -13.2 ps on a scan hop whose capture leaf hangs on a split clock buffer
+  80 um away (its groups are cut at the middle pin), and the bus reset
+  synchroniser's scan input moved to -1.6 ps at SS. A repair of the last
+  hold misses on the routed database was tried once (R8e) and did not
+  route clean; it is not in the flow.
+- The last slew misses (3 pins, R9c) are all on one net, `net11267`, that
+  runs from a buffer east of a search SRAM pair to three loads west of it
+  and is routed round the row's north end on M2 and M3 (36.8 fF, 7.4
+  kohm). The slew repair aims 20% under the limit, but on estimates that
+  see no detour.
 - The tree stage's and the global-route stage's branch balancing
   (`balance_branches` in `flow/lib/clocks.tcl`) put delay in front of a
   branch's input buffer for an early register that hangs directly on an
   inner tree net, which delays every leaf below that buffer. The routed
   repair's port balance had the same flaw and no longer has it (commit
   b5552ed); the two earlier stages keep it.
-- About 6,000 hold buffers are placed in the global-route stage of R8 (3,554
-  in the first round; where they sit was not broken down). They take the
-  placed count from about 60,000 to 66,171 and make that stage run over two
-  hours.
-- The routed repair's slew repair judges nets on placement estimates with
-  no margin, and the new detailed route of the changed nets makes some of
-  them slower again: R8c ended with 12 pins between 320 and 348 ps at SS,
-  R8d with 33 between 320 and 340 ps. A margin in that repair is the next
-  step; it was not tried.
+- The hold buffers (7,466 in R9c's final netlist, most of them from the
+  global-route stage; where they sit was not broken down) take the placed
+  count from about 60,000 to 66,974 and make that stage run over two hours.
+- `make eco` and `make eco-views` with `BUILD` equal to `BASE` check the
+  base's stages first and rebuild them if the flow has changed since; that
+  overwrote R9b's final database. Name another `BUILD` to run the ECO on a
+  kept base.
 - The tile input path into `tile_tready_reg` runs through about nine cells
-  from the port. It meets the base budget (+44.8 ps at SS) since the routed
-  repair delays that register's branch toward the mean (R8, without that
-  step: -12.4 ps), and it is the one path to miss under the ECO's 50% tile
-  budget.
+  from the port. It meets the base budget (R8b +44.8 ps, R9c +25.1 ps at SS)
+  since the routed repair delays that register's branch toward the mean
+  (R8, without that step: -12.4 ps), and it is the one path to miss under
+  the ECO's 50% tile budget (E8b -13.2 ps, E9c -26.5 ps).
 - Every SRAM path figure rests on the typical-only SRAM view, derated 10%.
 
 ## Sign-off
@@ -230,7 +229,7 @@ KLayout and Python 3 (standard library), with the ASAP7 platform under
 | `make ci` | the landing checks, called by `.ci/run`: vectors, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan targets check and its failing case, and `signoff --early` on the placed database; it ends with a line `ci: N passed, N failed` |
 | `make` or `make place` | synthesis, floorplan and placement into `build/ste/` |
 | `make cts` | clock trees, SRAM clock buffers, branch and domain balancing, repair of slew, setup and hold |
-| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (threshold swaps, port-register branch balance, slew repair, sizing, hold buffers), a new detailed route of every net along its guide, last threshold swaps (the hold patch scripts `flow/hold_patch.tcl` and `flow/hold_route.tcl` are not part of it; see R8e) |
+| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (slew repair 20% under the limit, clock-net sizing and root-net splitting, bus latency, threshold swaps, port-register branch balance for each clock, sizing, hold buffers), a new detailed route of every net along its guide, last threshold swaps (the hold patch scripts `flow/hold_patch.tcl` and `flow/hold_route.tcl` are not part of it; see R8e) |
 | `make finish` | final database, DEF, netlist and GDS |
 | `make views` | GDS, abstract LEF, netlist, SDC of each mode, SPEF and timing model (one corner a session), then their read-back (`views-check-bad` must fail) |
 | `make eco`, `make eco-views` | the pin ECO from the base's final database into `build/ste_eco/`, and its views |
@@ -239,7 +238,7 @@ KLayout and Python 3 (standard library), with the ASAP7 platform under
 | `make groute` | global-route check of the placed database |
 | `make images` | pictures of the placed layout, and of the final one where it exists |
 | `make bench` | the function checks of `signoff` alone |
-| `BUDGET_STEP=measure openroad -exit flow/port_budgets.tcl` (once a revision), then `BUDGET_STEP=sheet` | the port budget sheet `doc/port_budgets.rst`; the variables each step reads are at the top of `measure` and `sheet` in the script (R8b and E8b were measured on sign-off's SS SPEF) |
+| `BUDGET_STEP=measure openroad -exit flow/port_budgets.tcl` (once a revision), then `BUDGET_STEP=sheet` | the port budget sheet `doc/port_budgets.rst`; the variables each step reads are at the top of `measure` and `sheet` in the script (R9c and E9c were measured on sign-off's SS SPEF) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make model-cycles` | the schedule's cycles per point for LANES 12 to 16 |
 | `make reset-x`, `make scan` | four-state reset simulation, scan shift through every chain (each has a `-bad` target that must fail) |
