@@ -83,7 +83,8 @@ Sign-off (``signoff run signoff/ste.toml -D build=build/r9c``):
 ``SIGNOFF FAIL``, 26 passed; failed: slack, clocks; open: electrical.
 The run read R9b's pending rows: there was no slack row, since R9b's hold
 and setup had passed, so the hold misses fail outright; the rows now list
-R9c's misses. The clock check fails only on the pending rule ("nothing fails under the
+R9c's misses (``--only slack,clocks,electrical`` with them: slack and
+electrical OPEN, clocks PASS). The clock check fails only on the pending rule ("nothing fails under the
 pending row ste:clocks: remove the row"): every clock item passes::
 
    slew/func/TT              45.13 ps (at most 60), 0 of 11863 pins over        (R9b 93.0 ps, 5 pins)

@@ -40,7 +40,12 @@ crossings, equivalence and every function check. Open, each in
 scan-input endpoints below one kernel-buffer slice gate and by 1.6 ps at SS
 on one (`scan_in[16]`), 3 pins over the slew limit at SS on one net that
 detours round the SRAM row, and the project's own skew check (124.7 ps for
-core_clk at SS against 80 ps), which every attempt has missed. Every stage
+core_clk at SS against 80 ps), which every attempt has missed. R9c's full
+sign-off ran with R9b's pending rows and ended `SIGNOFF FAIL` with 26
+passed, on hold (no slack row then) and on the pending rule of the clock
+check (no clock item left failing); with the rows as they now stand, `signoff
+run signoff/ste.toml -D build=build/r9c --only slack,clocks,electrical`
+reads slack and electrical OPEN and clocks PASS. Every stage
 hash of R9c's build matches the flow of this checkout: its synthesis,
 floorplan and placement are R8's, its tree, global and detailed route R9b's
 (7 threads), and its routed repair, new detailed route and finish ran with
@@ -134,7 +139,7 @@ The run records are in `runs/` (`runs/index.rst` lists them).
 
 Five mutants of sign-off's draw survive the bench, and no port sequence
 within the specified clocks and reset lengths can tell them from the design
-(R8b sign-off: 28 of 30 and 17 of 20 caught).
+(R9c sign-off: 28 of 30 and 17 of 20 caught).
 
 | Mutant | Change | Why no test can see it |
 |---|---|---|
