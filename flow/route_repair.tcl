@@ -138,11 +138,7 @@ proc clock_net_slew {net} {
     return [list $worst $leaf [llength $loads]]
 }
 
-# Load pins cut in two along the longer side of their box until each group has at most the given count. The
-# cut falls at the widest gap between neighbours along that side, among the cuts that leave each part at least a
-# quarter of the pins. In R9c the cut fell at the middle pin, which put a leaf 80 um from its group's buffer; on the
-# final parasitics that stage read 19.6 ps slower at FF than on its placement estimate (the median of the
-# 1,082 split loads: 0.8 ps), and the scan hop it captured missed hold at FF by 13.2 ps.
+# Load pins cut in two along the longer side of their box until each group has at most the given count
 proc clock_load_groups {pins most} {
     if {[llength $pins] <= $most} {
         return [list $pins]
@@ -156,19 +152,8 @@ proc clock_load_groups {pins most} {
     set ys [lmap point $points {lindex $point 1}]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $points]
-    set count [llength $sorted]
-    set low [expr {max(1, $count / 4)}]
-    set cut [expr {$count / 2}]
-    set widest -1
-    for {set index $low} {$index <= $count - $low} {incr index} {
-        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
-        if {$gap > $widest} {
-            set widest $gap
-            set cut $index
-        }
-    }
-    set sorted [lmap point $sorted {lindex $point 2}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+    set cut [expr {[llength $sorted] / 2}]
     return [concat [clock_load_groups [lrange $sorted 0 [expr {$cut - 1}]] $most] \
         [clock_load_groups [lrange $sorted $cut end] $most]]
 }

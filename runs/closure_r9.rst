@@ -220,3 +220,45 @@ Disturbance check::
 
 The own check reads 0.68% and sign-off's goal 0.71%; where the two
 counts differ was not traced. Both are under 3%.
+
+The split stage against its estimate
+------------------------------------
+
+A probe on R9c's final database at FF (``estimate_parasitics -placement``,
+then sign-off's FF SPEF) read the delay from each split buffer's input to
+each of its 1,082 loads both ways: extracted minus estimate is -3.2 to
++19.6 ps, 0.8 ps at the median, and the largest is ``clkbuf_split_335/A``,
+the leaf 80 um from its group's buffer below which R9c's worst hold hop is
+captured (the next are +12.7 and +11.0 ps). The whole clock path to those
+loads reads 26.4 ps later at the median on extracted parasitics than on
+estimates, but the routed repair keeps the extracted parasitics of every
+net it does not change. So the split groups, not the estimate of clock
+wire in general, set R9c's worst hold miss, and R9d's cut at the widest gap
+was the right change; its 20 ps margin was not.
+
+R9e: groups cut at the widest gap, 12 ps hold margin (commit 4b46dd1, not kept)
+-------------------------------------------------------------------------------
+
+R9e takes the widest-gap cut alone, with R9c's 12 ps margin. Routed
+repair: 49 drivers upsized, 396 split buffers, 29 hold buffers, hold +12.1
+ps on its estimates; new detailed route: 0 violations, hold -20.0 ps, setup
++0.2 ps after 6 swaps. Sign-off (``-D build=build/r9e``, with R9c's pending
+rows): ``SIGNOFF FAIL``, 26 passed; failed: clocks; open: slack,
+electrical::
+
+   hold/func/FF              -11.2 ps, g_buffer[0].g_row[2].g_part[0].slice[7] to slice[34]/SI; 7 endpoints   (R9c -13.2 ps, 6)
+   hold/func/SS              -19.8 ps, scan_in[16] to u_pass.u_bus_rst_sync.stage1_q/SI; 2 endpoints        (R9c -1.6 ps)
+   hold/func/TT              -8.8 ps, the same input                                                         (R9c pass)
+   port_skew/func/SS/bus_clk 53.5 ps (at most 50), bf_out_valid_reg/CLK; 1 of 258                          (R9c 42.6 ps)
+   slew/func/SS              3 pins, 363.2 ps, the same net
+   setup                     +0.2 ps; cell area 11,104 um2
+
+The cut mended the split group of R9c's worst hop, but another hop below
+another gate took its place at FF, and the bus domain came out as in R9d:
+the bus reset synchroniser's scan input 20 ps short at SS and
+``bf_out_valid_reg`` 53 ps after the bus mean. R9c, R9d and R9e run the same
+bus steps (one delay buffer at the bus port, six in front of bus branches),
+so the bus misses follow the new detailed route of every net rather than
+the change under trial; a repair of the routed database itself is what the
+last few endpoints need. The routed repair is returned to R9c's again
+(commit after 4b46dd1), and R9c stays the base of the records.
