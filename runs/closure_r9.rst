@@ -1,7 +1,7 @@
-Closure runs R9c and R9d: clock nets repaired on the detailed routes
-=====================================================================
+Closure runs R9c to R9e: clock nets repaired on the detailed routes
+===================================================================
 
-R9c and R9d take R9b's synthesis, floorplan, placement, clock tree, global
+R9c, R9d and R9e take R9b's synthesis, floorplan, placement, clock tree, global
 route and detailed route (``5_2_droute.odb``, linked into their own build
 folders and their stage hashes written again for the new paths) and run the
 routed repair, the new detailed route of every net, the last threshold
@@ -261,4 +261,4 @@ bus steps (one delay buffer at the bus port, six in front of bus branches),
 so the bus misses follow the new detailed route of every net rather than
 the change under trial; a repair of the routed database itself is what the
 last few endpoints need. The routed repair is returned to R9c's again
-(commit after 4b46dd1), and R9c stays the base of the records.
+(commit ae2d243), and R9c stays the base of the records.

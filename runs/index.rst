@@ -212,6 +212,16 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 11,332 um2 cells
      - `closure_r9.rst`
+   * - R9e split groups at the widest gap, 12 ps hold margin (not kept)
+     - R9b to detailed route, routed repair of 4b46dd1
+     - sign-off
+     - +0.2 (sign-off)
+     - 0 (sign-off)
+     - -11.2 FF (7 endpoints), -19.8 SS
+     - 0
+     - 0 router, 0 deck
+     - 11,104 um2 cells
+     - `closure_r9.rst`
    * - E8 pin ECO on R8
      - ECO scripts of 3c5fda8
      - sign-off

@@ -49,7 +49,8 @@ reads slack and electrical OPEN and clocks PASS. Every stage
 hash of R9c's build matches the flow of this checkout: its synthesis,
 floorplan and placement are R8's, its tree, global and detailed route R9b's
 (7 threads), and its routed repair, new detailed route and finish ran with
-the routed repair of commit 47a6c10, which commit 8a1d51c restored.
+the routed repair of commit 47a6c10, which commits 8a1d51c and ae2d243
+restored after the trials R9d and R9e.
 
 ECO revision, run E9c: `signoff run signoff/ste_eco.toml -D build=build/r9c
 -D eco=build/r9c_eco` passes equivalence with the base netlist, the frozen
@@ -67,9 +68,9 @@ its 55% budgets from the northern pins (+15.2 ps in, +22.9 ps out at SS).
 The runs after release 1.0 keep R8's synthesis, floorplan and placement.
 R8c and R8d change only the stages after R8's detailed route; R9b runs a new
 tree stage (gated leaves dealt out by place and split) through the whole
-back end; R9c and R9d change only the routed repair on R9b's detailed
+back end; R9c, R9d and R9e change only the routed repair on R9b's detailed
 route. Records: `runs/closure_r8.rst` (R8c to R9b), `runs/closure_r9.rst`
-(R9c, R9d), `runs/eco_r8b.rst` (E8c, E8d).
+(R9c to R9e, E9c), `runs/eco_r8b.rst` (E8c, E8d).
 
 | Sign-off figure | R8d (b5552ed) | R9b (b5552ed from the tree stage) | R9c (47a6c10 routed repair) | R9d (14a6958, not kept) | E9c (ECO on R9c) |
 |---|---|---|---|---|---|
@@ -96,7 +97,12 @@ route. Records: `runs/closure_r8.rst` (R8c to R9b), `runs/closure_r9.rst`
   80 um from its buffer routed 25 ps slower than the repair's estimate:
   that is R9c's worst hold miss. R9d cut at the widest gap with a 20 ps
   hold margin; it bought 2,980 more hold buffers and was worse at SS, so
-  R9c's routed repair was restored (commit 8a1d51c).
+  R9c's routed repair was restored (commit 8a1d51c). R9e took the cut
+  alone with R9c's margin (commit 4b46dd1): -11.2 ps at FF on another hop,
+  and, as in R9d, the bus reset synchroniser's scan input (-19.8 ps at SS)
+  and `bf_out_valid_reg` (bus port skew 53.5 ps) came out worse than in
+  R9c, with the same bus steps in all three runs; R9c's routed repair was
+  restored again (commit ae2d243).
 - R9b's final database was overwritten when the ECO on it ran `make
   eco-views` with `BUILD` equal to `BASE` after the routed repair had
   changed (see `runs/closure_r9.rst`); its figures above are from its
