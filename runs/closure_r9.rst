@@ -39,7 +39,7 @@ routed repair had brought under 320 ps on its estimates before the next
 stage laid them again.
 
 R9c: clock nets sized and split in the routed repair (commit 47a6c10)
---------------------------------------------------------------------
+---------------------------------------------------------------------
 
 The routed repair (``flow/route_repair.tcl``) gained three steps:
 

@@ -132,8 +132,9 @@ ECO. Release 1.0's figures (R8b, E8b) are in `doc/release_1.0.rst`.
 | mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | same RTL |
 | ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 458 of 66,974 standard cells touched (0.68%; sign-off reads 0.71%), no clock cell, SRAM or other pin changed, no register moved (own check and sign-off frozen and goals pass) |
 
-`.ci/run` passed on a clean clone of commit 3a6d3ce (the flow of R9c; later
-commits change only records and docs) with an empty HOME: 6 passed, 0
+`.ci/run` passed on a clean clone of commit 3a6d3ce (the flow of R9c; the
+later commits change records and docs, and the routed repair for R9e and
+back, so the flow, constraints, RTL and tests are as there) with an empty HOME: 6 passed, 0
 failed, in 35 minutes at the lowest priority beside sign-off runs. Earlier
 clean clones of ff9e337, df86201 and c4d9ff5 passed as well. CI runs the
 bench, coverage and mutant checks, the flow to placement, the floorplan
