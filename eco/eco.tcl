@@ -188,6 +188,65 @@ dict for {name slack} $targets {
 }
 
 lassign [clock_network $block] clock_cells clock_nets
+
+# BUFFERS OFF THE WORST ECO PATHS
+# On R9c the budget repair took tile_tready_reg/D from -63.7 to -25.2 ps and stopped there (E9c). Its paths from
+# tile_tdata[0..8] each pass a buffer between the port and the port's input buffer (BUFx2 to BUFx6f, put in by
+# the base's hold repair and later sized for setup) and one more before the register's D pin, about 40 ps in
+# all, and the repair does not remove buffers. On E9c's final parasitics every hold path through the input-side
+# buffers kept 30.6 to 103 ps at FF, and the one through the D-pin buffer (from cfg_valid) 18.9 ps. So before the
+# repair, each buffer on the 50 worst paths of an ECO setup endpoint under 0 ps is taken out where every hold
+# path through it keeps the hold margin plus the buffer's own delay at SS (more than at FF). The ports' own input
+# and output buffers, clock cells and the cells placed above stay; the surviving net is routed again.
+set removal {}
+dict for {name slack} $targets {
+    if {$slack >= 0} continue
+    foreach path [find_timing_paths -path_delay max -to [endpoint_object $name] -group_path_count 50 \
+            -endpoint_path_count 50 -unique_paths_to_endpoint] {
+        set arrivals {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            dict set arrivals [get_full_name $pin] [get_property $point arrival]
+        }
+        dict for {pin_name arrival} $arrivals {
+            if {![regexp {^(.+)/Y$} $pin_name -> cell_name]} continue
+            if {[dict exists $removal $cell_name] || ![dict exists $arrivals $cell_name/A]} continue
+            set inst [$block findInst $cell_name]
+            if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+            if {[regexp {^(input|output)\d+$} $cell_name] || [dict exists $clock_cells $cell_name]
+                    || $cell_name in $inserted || $cell_name in $resized || [$inst isDoNotTouch]} continue
+            dict set removal $cell_name [expr {$arrival - [dict get $arrivals $cell_name/A]}]
+        }
+    }
+}
+set removed_buffers {}
+dict for {cell_name delay} $removal {
+    set hold 1e9
+    foreach path [find_timing_paths -path_delay min -through [get_pins $cell_name/Y] -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        set hold [expr {min($hold, [get_property $path slack])}]
+    }
+    if {$hold < $hold_repair_margin + $delay} {
+        puts [format "buffer %s kept: %.1f ps of hold through it, %.1f ps of delay" $cell_name $hold $delay]
+        continue
+    }
+    # One at a time, so that the next buffer's hold is read without this one.
+    set input_net [[[$block findInst $cell_name] findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    set port [lindex [$input_net getBTerms] 0]
+    remove_buffers [get_cells $cell_name]
+    if {[$block findInst $cell_name] ne "NULL"} {
+        puts "buffer $cell_name kept: the resizer does not remove it"
+        continue
+    }
+    set net [expr {$driver ne "NULL" ? [$driver getNet] : [$port getNet]}]
+    lappend changed_nets [$net getName]
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    lappend removed_buffers $cell_name
+    puts [format "buffer %s removed: %.1f ps of hold through it, %.1f ps of delay" $cell_name $hold $delay]
+}
+puts "buffers removed from the worst ECO paths: [llength $removed_buffers]"
+
 set kept {}
 foreach object [concat [dict values $clock_cells] [dict values $clock_nets]] {
     if {[$object isDoNotTouch]} {

@@ -15,7 +15,8 @@ cts: place
 		$(OPENROAD) flow/cts.tcl
 
 # Global route with repair rounds, antennas and fill, then detailed route, then repair on extracted parasitics,
-# and a new detailed route of every net in a session of its own, each with its own database.
+# and a new detailed route of every net in a session of its own, then a patch of the last hold and slew misses
+# that lays only its own nets, each with its own database.
 route: cts
 	$(STAGE) $(BUILD)/5_1_grt.odb $(LOGS)/5_1_grt.log "$(TOOLS)" \
 		$(BUILD)/4_cts.odb flow/route.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
@@ -29,9 +30,16 @@ route: cts
 	$(STAGE) $(BUILD)/5_4_swaps.txt $(LOGS)/5_4_reroute.log "$(TOOLS)" \
 		$(BUILD)/5_3_repaired.odb flow/reroute.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/reroute.tcl
-	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_5_swap.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_5_swapped.odb $(LOGS)/5_5_swap.log "$(TOOLS)" \
 		$(BUILD)/5_4_routed.odb $(BUILD)/5_4_swaps.txt flow/swap.tcl flow/$(BLOCK)/setup.tcl -- \
 		$(OPENROAD) flow/swap.tcl
+	$(STAGE) $(BUILD)/5_6_patch.txt $(LOGS)/5_6_patch.log "$(TOOLS)" \
+		$(BUILD)/5_5_swapped.odb flow/patch.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(OPENROAD) flow/patch.tcl
+	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_7_patch_route.log "$(TOOLS)" \
+		$(BUILD)/5_5_swapped.odb $(BUILD)/5_6_patch.txt flow/patch_route.tcl flow/$(BLOCK)/setup.tcl \
+		flow/lib/routing.tcl -- \
+		$(OPENROAD) flow/patch_route.tcl
 
 # The SRAM has no layout in the platform, so it stays an empty cell in the GDS.
 finish: route

@@ -33,4 +33,4 @@ foreach net [$block getNets] {
 if {$open > 0} {
     utl::error FLW 56 "$open nets without wires"
 }
-write_db $build_dir/5_route.odb
+write_db $build_dir/5_5_swapped.odb
