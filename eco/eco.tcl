@@ -195,9 +195,10 @@ lassign [clock_network $block] clock_cells clock_nets
 # the base's hold repair and later sized for setup) and one more before the register's D pin, about 40 ps in
 # all, and the repair does not remove buffers. On E9c's final parasitics every hold path through the input-side
 # buffers kept 30.6 to 103 ps at FF, and the one through the D-pin buffer (from cfg_valid) 18.9 ps. So before the
-# repair, each buffer on the 50 worst paths of an ECO setup endpoint under 0 ps is taken out where every hold
-# path through it keeps the hold margin plus the buffer's own delay at SS (more than at FF). The ports' own input
-# and output buffers, clock cells and the cells placed above stay; the surviving net is routed again.
+# repair, each hold buffer of the base (named hold*) on the 50 worst paths of an ECO setup endpoint under 0 ps is
+# taken out where every hold path through it keeps the hold margin plus the buffer's own delay on the worst of
+# those paths. Repeaters of long wires stay (a first try removed them too, which leaves their wires undriven), and so do
+# clock cells and the cells placed above; the surviving net is routed again.
 set removal {}
 dict for {name slack} $targets {
     if {$slack >= 0} continue
@@ -213,7 +214,7 @@ dict for {name slack} $targets {
             if {[dict exists $removal $cell_name] || ![dict exists $arrivals $cell_name/A]} continue
             set inst [$block findInst $cell_name]
             if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
-            if {[regexp {^(input|output)\d+$} $cell_name] || [dict exists $clock_cells $cell_name]
+            if {![regexp {^hold\d+$} $cell_name] || [dict exists $clock_cells $cell_name]
                     || $cell_name in $inserted || $cell_name in $resized || [$inst isDoNotTouch]} continue
             dict set removal $cell_name [expr {$arrival - [dict get $arrivals $cell_name/A]}]
         }
@@ -221,13 +222,22 @@ dict for {name slack} $targets {
 }
 set removed_buffers {}
 dict for {cell_name delay} $removal {
-    set hold 1e9
-    foreach path [find_timing_paths -path_delay min -through [get_pins $cell_name/Y] -group_path_count 1000 \
-            -endpoint_path_count 1] {
-        set hold [expr {min($hold, [get_property $path slack])}]
+    # The buffer's delay at the earliest arrivals (at FF, where hold binds), read from pin properties: a search
+    # with -through marks the pin as constrained for the rest of the session, and the resizer then keeps the
+    # buffer (RSZ-0097).
+    set hold [pin_slack $cell_name/Y min]
+    set hold_delay 0
+    foreach edge {rise fall} {
+        set in [get_property [get_pins $cell_name/A] arrival_min_$edge]
+        set out [get_property [get_pins $cell_name/Y] arrival_min_$edge]
+        if {![string is double -strict $in] || ![string is double -strict $out]} {
+            utl::error ECO 9 "no early arrival at $cell_name ($edge: $in, $out)"
+        }
+        set hold_delay [expr {max($hold_delay, $out - $in)}]
     }
-    if {$hold < $hold_repair_margin + $delay} {
-        puts [format "buffer %s kept: %.1f ps of hold through it, %.1f ps of delay" $cell_name $hold $delay]
+    if {$hold < $hold_repair_margin + $hold_delay} {
+        puts [format "buffer %s kept: %.1f ps of hold through it, %.1f ps of delay there (%.1f ps on the setup path)" \
+            $cell_name $hold $hold_delay $delay]
         continue
     }
     # One at a time, so that the next buffer's hold is read without this one.
@@ -243,7 +253,8 @@ dict for {cell_name delay} $removal {
     lappend changed_nets [$net getName]
     est::estimate_parasitic_net [get_nets [$net getName]]
     lappend removed_buffers $cell_name
-    puts [format "buffer %s removed: %.1f ps of hold through it, %.1f ps of delay" $cell_name $hold $delay]
+    puts [format "buffer %s removed: %.1f ps of hold through it, %.1f ps of delay there (%.1f ps on the setup path)" \
+        $cell_name $hold $hold_delay $delay]
 }
 puts "buffers removed from the worst ECO paths: [llength $removed_buffers]"
 

@@ -16,7 +16,7 @@ cts: place
 
 # Global route with repair rounds, antennas and fill, then detailed route, then repair on extracted parasitics,
 # and a new detailed route of every net in a session of its own, then a patch of the last hold and slew misses
-# that lays only its own nets, each with its own database.
+# with a route of its own and threshold swaps after it, each with its own database.
 route: cts
 	$(STAGE) $(BUILD)/5_1_grt.odb $(LOGS)/5_1_grt.log "$(TOOLS)" \
 		$(BUILD)/4_cts.odb flow/route.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
@@ -36,10 +36,16 @@ route: cts
 	$(STAGE) $(BUILD)/5_6_patch.txt $(LOGS)/5_6_patch.log "$(TOOLS)" \
 		$(BUILD)/5_5_swapped.odb flow/patch.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/patch.tcl
-	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_7_patch_route.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_7_patched.odb $(LOGS)/5_7_patch_route.log "$(TOOLS)" \
 		$(BUILD)/5_5_swapped.odb $(BUILD)/5_6_patch.txt flow/patch_route.tcl flow/$(BLOCK)/setup.tcl \
 		flow/lib/routing.tcl -- \
 		$(OPENROAD) flow/patch_route.tcl
+	$(STAGE) $(BUILD)/5_8_swaps.txt $(LOGS)/5_8_patch_swaps.log "$(TOOLS)" \
+		$(BUILD)/5_7_patched.odb flow/patch_swaps.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(OPENROAD) flow/patch_swaps.tcl
+	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_9_patch_swap.log "$(TOOLS)" \
+		$(BUILD)/5_7_patched.odb $(BUILD)/5_8_swaps.txt flow/patch_swap.tcl flow/$(BLOCK)/setup.tcl -- \
+		$(OPENROAD) flow/patch_swap.tcl
 
 # The SRAM has no layout in the platform, so it stays an empty cell in the GDS.
 finish: route

@@ -19,9 +19,8 @@ source flow/lib/routing.tcl
 #  - slew: every net with a pin over the aim gets a repeater halfway between its driver and the pins over the
 #    aim, and those pins move to the repeater.
 # Each new cell takes a free stretch of row beside its target with two free sites on each side, so no other
-# cell moves and the pins of the neighbours keep their access (R8e's patch legalised among its neighbours and
-# filled the whole die again, and the router then found two untouched pins without an access point, DRT-1231).
-# The patch is written to 5_6_patch.txt, one Tcl list per new cell.
+# cell moves and the pins of the neighbours keep their access. The patch is written to 5_6_patch.txt, one Tcl
+# list per new cell, and flow/patch_route.tcl lays it.
 set hold_margin 5.0                  ;# ps at SS and FF, which flat timing of the chip can lose
 set setup_guard 10.0                 ;# ps at SS kept on an endpoint that is slowed for hold
 set hold_cell BUFx2_ASAP7_75t_R

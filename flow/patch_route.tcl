@@ -196,4 +196,4 @@ foreach net [$block getNets] {
 if {$open > 0} {
     utl::error FLW 89 "$open nets without wires after the patch"
 }
-write_db $build_dir/5_route.odb
+write_db $build_dir/5_7_patched.odb

@@ -241,7 +241,7 @@ KLayout and Python 3 (standard library), with the ASAP7 platform under
 | `make ci` | the landing checks, called by `.ci/run`: vectors, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan targets check and its failing case, and `signoff --early` on the placed database; it ends with a line `ci: N passed, N failed` |
 | `make` or `make place` | synthesis, floorplan and placement into `build/ste/` |
 | `make cts` | clock trees, SRAM clock buffers, branch and domain balancing, repair of slew, setup and hold |
-| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (slew repair 20% under the limit, clock-net sizing and root-net splitting, bus latency, threshold swaps, port-register branch balance for each clock, sizing, hold buffers), a new detailed route of every net along its guide, last threshold swaps (the hold patch scripts `flow/hold_patch.tcl` and `flow/hold_route.tcl` are not part of it; see R8e) |
+| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (slew repair 20% under the limit, clock-net sizing and root-net splitting, bus latency, threshold swaps, port-register branch balance for each clock, sizing, hold buffers), a new detailed route of every net along its guide, last threshold swaps, then the patch: hold buffers for every endpoint under 5 ps at SS or FF and a repeater on each net with a pin over 90% of the slew limit, each on a free row stretch so that no other cell moves (`flow/patch.tcl`), laid with a new detailed route of every net along its guide (`flow/patch_route.tcl`), and threshold swaps chosen after it (`flow/patch_swaps.tcl`, `flow/patch_swap.tcl`) |
 | `make finish` | final database, DEF, netlist and GDS |
 | `make views` | GDS, abstract LEF, netlist, SDC of each mode, SPEF and timing model (one corner a session), then their read-back (`views-check-bad` must fail) |
 | `make eco`, `make eco-views` | the pin ECO from the base's final database into `build/ste_eco/`, and its views |
