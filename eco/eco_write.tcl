@@ -88,6 +88,17 @@ if {[llength $holds] > 0} {
     global_connect
     check_placement -verbose
 
+    # Routed among the wires of every other net, the base flow's patch (R9f's first try) and R8e's stopped on an
+    # untouched pin without an access point (DRT-1231), so every signal wire is removed and each net is laid
+    # again along its guide, as in eco.tcl; only the hold buffers' nets have new guides.
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    puts "hold buffer route: wires removed from $unrouted nets"
     detailed_route -output_drc $report_dir/eco_hold.drc.rpt -drc_report_iter_step 10 -verbose 1
     utl::teeStringBegin
     check_antennas -report_file $report_dir/eco_hold.antenna.rpt

@@ -262,3 +262,84 @@ so the bus misses follow the new detailed route of every net rather than
 the change under trial; a repair of the routed database itself is what the
 last few endpoints need. The routed repair is returned to R9c's again
 (commit ae2d243), and R9c stays the base of the records.
+
+R9f: a patch on the routed database (commits 7750591 and 847447b)
+-----------------------------------------------------------------
+
+R9c, R9d and R9e showed that the last hold and slew misses move with every
+new detailed route of every net, so they must be mended after it. R9f
+takes R9c's stages up to the last threshold swaps unchanged (the same
+inputs; stage hashes rewritten for the new folder) and adds three stages
+after them:
+
+- ``flow/patch.tcl`` reads the swapped database on extracted parasitics
+  and, with sign-off's port budgets at each corner, gives every endpoint
+  under 5 ps of hold at SS or FF BUFx2 hold buffers in front of its pin
+  (setup at SS keeps 10 ps), and every net with a pin over 90% of the
+  320 ps slew limit a BUFx12f repeater halfway between its driver and
+  those pins. Each new cell takes a free stretch of row nearest its target
+  with two free sites each side, so no other cell moves::
+
+     patch: 17 endpoints under 5.0 ps of hold at SS or FF
+     patch: hold u_search.u_kbuf.g_buffer[0].g_row[4].g_part[0].slice[0]/SI, SS 28.5 -> 77.0, FF -13.2 -> 10.0 ps with 2 buffers, setup at SS 701.2 ps
+     patch: hold u_pass.u_bus_rst_sync.stage1_q/SI, SS -1.6 -> 50.4, FF 0.6 -> 11.7 ps with 3 buffers, setup at SS 287.5 ps
+     patch: 14 pins over 90.0% of the 320 ps slew limit at SS
+     patch: repeater patch_21 on net11267 for 3 pins, target 133.78 59.22 um (driver 162.09 53.59)
+     patch: 27 cells chosen
+
+  (20 hold buffers on 17 endpoints, 7 repeaters; the worst slew net,
+  net11267, gets its repeater at x 139.1 um, beside the pass-through
+  fence in the centre gap.)
+- ``flow/patch_route.tcl`` places them, takes out only the fill and decap
+  under them (34 cells; 326 single-site fills put back), routes their 51
+  nets globally and then every net again along its guide. The first try
+  kept every other wire and let the router lay only the new nets; it
+  stopped 2 minutes into the first pass on an untouched scan-enable pin,
+  ``u_search.u_kbuf.g_buffer[1].g_row[15].g_part[1].slice[22]/SE``, 5 um
+  from the nearest new cell, without an access point (DRT-1231), as R8e's
+  did. With every net laid again the route ended with 0 violations and no
+  antenna violation after 27 minutes on 8 threads.
+- ``flow/patch_swaps.tcl`` and ``flow/patch_swap.tcl`` (847447b): the first
+  sign-off of R9f read setup -4.9 ps at SS on 3 endpoints
+  (``str_pt_half`` to ``u_streamer.read_last/D``, through RVT cells) after
+  the new route. Threshold swaps chosen on extracted parasitics mend it
+  without touching a wire::
+
+     worst slack max -4.9   (before)
+     [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+     worst slack max 1.1
+     worst slack min 4.8    (FF, sign-off's FF port budgets)
+     worst slack min 4.0    (SS)
+     patch swaps: 3 threshold swaps chosen
+
+First sign-off of R9f (before the swaps, R9c's pending rows): every hold
+item passed (FF +4.8 ps, TT +12.3 ps, SS +19.7 ps, both modes), every slew
+item passed (worst 290.4 ps at SS, ``bf_out_data[63]_reg/D``), clocks
+passed (clock-pin slew 43.4 ps at TT; port skew core 39.3 ps, bus 42.7 ps,
+fab 2.9 ps); setup -4.9 ps at SS on 3 endpoints.
+
+R9f sign-off: ``SIGNOFF PASS``
+------------------------------
+
+After the swaps, ``make views`` and ``signoff run signoff/ste.toml -D
+build=build/r9f --record`` with ``ste:slack`` and ``ste:electrical``
+taken out of ``signoff/pending`` (nothing failed under them on the first
+sign-off of the swapped database, which ran with R9c's rows)::
+
+   SIGNOFF PASS ste: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (sign-off of R9f, flow of commit 847447b)::
+
+   setup/func/SS             +1.1 ps                          (R9c +0.8 ps)
+   hold/func/FF              +4.8 ps, slice[4] to slice[3]/SI  (R9c -13.2 ps, 6 endpoints)
+   hold/func/TT, SS          +12.3 ps, +19.7 ps               (R9c +0.5 ps, -1.6 ps)
+   slew/func/SS              0 pins over, worst 290.4 ps       (R9c 3 pins, 384.4 ps)
+   clock-pin slew at TT      43.4 ps                           (R9c 45.1 ps)
+   port skew at SS           core 39.3 ps, bus 42.7 ps, fab 2.9 ps
+   drop                      1.77% (VDD); power 151.7 mW
+   placed cells              67,001, cell area 11,086 um2
+
+Own checks on R9f: skew FAIL (core_clk 121.4 ps at SS and 90.5 ps at FF
+against 80 ps; bus_clk 44.2 ps and fab_clk 4.2 ps pass; pending row
+``clock_skew``), SLVT 5.73% PASS, layers and floorplan PASS, scan shift
+PASS on every chain, four-state reset PASS.

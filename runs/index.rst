@@ -222,6 +222,16 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 11,104 um2 cells
      - `closure_r9.rst`
+   * - R9f patch on the routed database (hold buffers, repeaters, swaps)
+     - R9c to the last swaps, patch of 7750591 and 847447b
+     - sign-off
+     - +1.1 (sign-off)
+     - 0 (sign-off)
+     - +4.8 func and shift FF
+     - 0
+     - 0 router, 0 deck
+     - 11,086 um2 cells
+     - `closure_r9.rst`
    * - E8 pin ECO on R8
      - ECO scripts of 3c5fda8
      - sign-off

@@ -2,20 +2,20 @@ name,figure,value
 ste,bench_cycles_per_point,217.71
 ste,bench_grid_cycles_per_point,191.81
 ste,bench_lanes,16
-ste,cell_area_um2,11082.7
+ste,cell_area_um2,11086
 ste,core_area_um2,35004.2
 ste,die_area_um2,36742.2
 ste,excepted_endpoints,286
 ste,exceptions,9
 ste,frames_per_s_at_16_lanes,315.395
-ste,hold_slack_ns,-0.013205
+ste,hold_slack_ns,0.004783
 ste,max_delays_ns,3.888
 ste,period_ns,0.888
-ste,power_mw,151.666
-ste,setup_slack_ns,0.000849
+ste,power_mw,151.667
+ste,setup_slack_ns,0.001128
 ste,synth_cells,48887
 ste,timed_endpoints,50550
-ste,wire_length_um,753121
+ste,wire_length_um,752759
 ste_eco,bench_cycles_per_point,217.71
 ste_eco,bench_grid_cycles_per_point,191.81
 ste_eco,bench_lanes,16
