@@ -216,6 +216,17 @@ dict for {name slack} $targets {
             if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
             if {![regexp {^hold\d+$} $cell_name] || [dict exists $clock_cells $cell_name]
                     || $cell_name in $inserted || $cell_name in $resized || [$inst isDoNotTouch]} continue
+            # A buffer at an input port stays unless only buffers follow it: E9f's removal of tile_tvalid's
+            # (hold24233) left the port meeting logic, and sign-off wants a buffer at every port.
+            if {[llength [[[$inst findITerm A] getNet] getBTerms]] > 0} {
+                set port_buffer 0
+                foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                    if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+                        set port_buffer 1
+                    }
+                }
+                if {$port_buffer} continue
+            }
             dict set removal $cell_name [expr {$arrival - [dict get $arrivals $cell_name/A]}]
         }
     }
@@ -276,6 +287,30 @@ if {[dict size $targets] > 0} {
         unset_path_exceptions -setup -to $masked
     }
 }
+
+# PORT INPUT BUFFERS ON THE ECO PATHS
+# E9f's sign-off (on R9f) read tile_tdata[4] to tile_tready_reg/D -8.1 ps at SS, where this repair had left
+# +0.2 ps on its estimates: the port's input buffer, a BUFx3, drove its three loads (26 fF) with 90 ps of slew,
+# and the OR5x1 behind it took 117 ps; the repair had not resized it. The first buffer behind the input port on
+# the worst path of each ECO setup endpoint still under the margin becomes a BUFx6f of its threshold where that
+# is larger.
+set port_sized 0
+dict for {name slack} [endpoint_slacks max $setup_repair_margin] {
+    if {![dict exists $targets $name]} continue
+    set path [lindex [find_timing_paths -path_delay max -to [endpoint_object $name]] 0]
+    set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+    if {[string first / [lindex $pins 0]] >= 0} continue
+    if {![regexp {^(.+)/A$} [lindex $pins 1] -> cell_name]} continue
+    set inst [$block findInst $cell_name]
+    if {$inst ne "NULL" && [regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]
+            && $drive < 6 && ![dict exists $clock_cells $cell_name]} {
+        if {[replace_cell $cell_name BUFx6f_ASAP7_75t_$vt]} {
+            incr port_sized
+            puts [format "port buffer %s sized up to BUFx6f for %s (%.1f ps)" $cell_name $name $slack]
+        }
+    }
+}
+puts "port input buffers sized up: $port_sized"
 
 foreach object [concat [dict values $clock_cells] [dict values $clock_nets]] {
     if {$object ni $kept} {
