@@ -298,9 +298,12 @@ set port_sized 0
 dict for {name slack} [endpoint_slacks max $setup_repair_margin] {
     if {![dict exists $targets $name]} continue
     set path [lindex [find_timing_paths -path_delay max -to [endpoint_object $name]] 0]
+    # The points begin with the launch clock's network; the data path starts at the startpoint.
+    set start [get_full_name [get_property $path startpoint]]
+    if {[string first / $start] >= 0} continue
     set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
-    if {[string first / [lindex $pins 0]] >= 0} continue
-    if {![regexp {^(.+)/A$} [lindex $pins 1] -> cell_name]} continue
+    set index [lsearch -exact $pins $start]
+    if {$index < 0 || ![regexp {^(.+)/A$} [lindex $pins [expr {$index + 1}]] -> cell_name]} continue
     set inst [$block findInst $cell_name]
     if {$inst ne "NULL" && [regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]
             && $drive < 6 && ![dict exists $clock_cells $cell_name]} {
