@@ -295,21 +295,32 @@ if {[dict size $targets] > 0} {
 # the worst path of each ECO setup endpoint still under the margin becomes a BUFx6f of its threshold where that
 # is larger.
 set port_sized 0
+set data_inputs [all_inputs -no_clocks]
 dict for {name slack} [endpoint_slacks max $setup_repair_margin] {
     if {![dict exists $targets $name]} continue
-    set path [lindex [find_timing_paths -path_delay max -to [endpoint_object $name]] 0]
-    # The points begin with the launch clock's network; the data path starts at the startpoint.
-    set start [get_full_name [get_property $path startpoint]]
-    if {[string first / $start] >= 0} continue
-    set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
-    set index [lsearch -exact $pins $start]
-    if {$index < 0 || ![regexp {^(.+)/A$} [lindex $pins [expr {$index + 1}]] -> cell_name]} continue
-    set inst [$block findInst $cell_name]
-    if {$inst ne "NULL" && [regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]
-            && $drive < 6 && ![dict exists $clock_cells $cell_name]} {
-        if {[replace_cell $cell_name BUFx6f_ASAP7_75t_$vt]} {
-            incr port_sized
-            puts [format "port buffer %s sized up to BUFx6f for %s (%.1f ps)" $cell_name $name $slack]
+    foreach path [find_timing_paths -path_delay max -from $data_inputs -to [endpoint_object $name] \
+            -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+        if {[get_property $path slack] >= $setup_repair_margin} continue
+        # The points begin with the launch clock's network, and the port may be listed twice.
+        set start [get_full_name [get_property $path startpoint]]
+        set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+        set index [lsearch -exact $pins $start]
+        while {$index >= 0 && [lindex $pins [expr {$index + 1}]] eq $start} {
+            incr index
+        }
+        set first [lindex $pins [expr {$index + 1}]]
+        if {$index < 0 || ![regexp {^(.+)/A$} $first -> cell_name]} {
+            puts "port buffer: none found after $start on the path to $name (next point $first)"
+            continue
+        }
+        set inst [$block findInst $cell_name]
+        if {$inst ne "NULL" && [regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]
+                && $drive < 6 && ![dict exists $clock_cells $cell_name]} {
+            if {[replace_cell $cell_name BUFx6f_ASAP7_75t_$vt]} {
+                incr port_sized
+                puts [format "port buffer %s sized up to BUFx6f for %s from %s (%.1f ps)" $cell_name $name $start \
+                    [get_property $path slack]]
+            }
         }
     }
 }
