@@ -343,3 +343,63 @@ Own checks on R9f: skew FAIL (core_clk 121.4 ps at SS and 90.5 ps at FF
 against 80 ps; bus_clk 44.2 ps and fab_clk 4.2 ps pass; pending row
 ``clock_skew``), SLVT 5.73% PASS, layers and floorplan PASS, scan shift
 PASS on every chain, four-state reset PASS.
+
+E9f: the pin ECO on R9f, with base hold buffers taken off the ECO paths
+-----------------------------------------------------------------------
+
+The budget repair of E9c stopped at -25.2 ps on ``tile_tready_reg/D`` on
+its estimates and the sign-off read -26.5 ps. Its paths from
+``tile_tdata[0..8]`` each passed a base hold buffer between the port and
+the port's input buffer and one more before the register's D pin, about
+40 ps at SS, and on E9c's final parasitics every hold path through those
+buffers kept 18.9 to 103 ps at FF (an analysis session on E9c's database
+and sign-off's SPEF). ``eco/eco.tcl`` (commit b911751) now takes every
+base hold buffer (``hold*``) off the 50 worst paths of each ECO setup
+endpoint under 0 ps, one at a time, where the hold slack through it keeps
+the 6 ps margin plus its own delay at the earliest arrivals. Two tries
+before it went wrong and were stopped: the first also took long-wire
+repeaters, and in both the resizer kept every buffer
+(``RSZ-0097 ... cannot be removed because it is not a buffer, functions as
+a feedthrough port buffer, or is constrained``), because a search with
+``-through`` on a pin marks that pin as constrained for the rest of the
+session; the hold slack and delay are now read from pin properties.
+
+``make eco BUILD=build/none BASE=build/r9f ECO_BUILD=build/r9f_eco``
+(4 threads)::
+
+   ECO setup endpoint tile_tready_reg/D: -68.6 ps, met in the base
+   buffer hold25637 removed: 20.5 ps of hold through it, 12.2 ps of delay there (32.1 ps on the setup path)
+   buffers removed from the worst ECO paths: 297
+   budget repair: 2 cells added, 32 resized
+   ECO setup endpoint tile_tready_reg/D: 0.2 ps after the repair
+   detailed route: 0 violations, 0 nets breaking antenna rules
+   setup endpoints of the ECO: 1, threshold swaps for them: 1
+   hold endpoints of the ECO: 0, threshold swaps for them: 0
+
+Sign-off (``signoff run signoff/ste_eco.toml -D build=build/r9f -D
+eco=build/r9f_eco``, with E9c's pending rows): ``SIGNOFF FAIL``, 26
+passed; failed: clocks (nothing failed under E9c's row), record; open:
+slack, electrical. Equivalence, the frozen base (0 changes in ports,
+logic, clock tree, outline, pins, pin order) and the goals (0.52% of
+standard cells touched by sign-off's count) pass::
+
+   setup/func/SS             -8.1 ps, tile_tdata[4] to tile_tready_reg/D; 1 endpoint   (E9c -26.5 ps)
+   hold/func/FF, TT, SS      +5.4 ps, +9.6 ps, +11.3 ps                                (E9c -14.2 ps at FF)
+   port_skew/func/SS         core 43.5 ps (at most 44.4), bus 42.5 ps                  (E9c 44.5 ps, fail)
+   clock-pin slew at TT      45.7 ps
+   slew/func/SS              0 pins over, worst 293.9 ps                               (E9c 3 pins)
+   port_buffers              tile_tvalid meets logic with no buffer
+
+The removal of ``hold24233`` left ``tile_tvalid`` without a buffer: it was
+that port's only buffer. On the remaining tile path, the port's input
+buffer ``input10682`` (a BUFx3) drove its three loads (26 fF) with 90 ps of
+slew, and the OR5x1 behind it took 117 ps. Own disturbance check::
+
+   INFO standard cells: 67001 in the base, 260 added, 86 resized, 3 moved, 297 removed
+   PASS standard cells touched: 643 of 67001 (0.96%, at most 3.0%)
+   PASS clock cells: 4051 in the base, 0 changed
+   PASS moved registers: 0 moved, 0 of them off their leaf, 0 sinks on another leaf
+   PASS pins: 777 in the base, 514 bf_* moved, 0 others changed
+
+The own check counts removed cells as touched and sign-off's goal does not
+(0.96% against 0.52%). The scan shift check passes on E9f's netlist.

@@ -282,6 +282,16 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 0.71% of cells touched
      - `closure_r9.rst`
+   * - E9f pin ECO on R9f, base hold buffers off the ECO paths
+     - ECO scripts of b911751, started from R9f
+     - sign-off
+     - -8.1 (sign-off, 1 endpoint)
+     - -0.008 (sign-off)
+     - +5.4 func and shift FF
+     - n/a
+     - 0 router, 0 deck
+     - 0.52% of cells touched (own check 0.96%)
+     - `closure_r9.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a
