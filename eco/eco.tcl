@@ -291,16 +291,19 @@ if {[dict size $targets] > 0} {
 # PORT INPUT BUFFERS ON THE ECO PATHS
 # E9f's sign-off (on R9f) read tile_tdata[4] to tile_tready_reg/D -8.1 ps at SS, where this repair had left
 # +0.2 ps on its estimates: the port's input buffer, a BUFx3, drove its three loads (26 fF) with 90 ps of slew,
-# and the OR5x1 behind it took 117 ps; the repair had not resized it. The first buffer behind the input port on
-# the worst path of each ECO setup endpoint still under the margin becomes a BUFx6f of its threshold where that
-# is larger.
+# and the OR5x1 behind it took 117 ps; the repair had not resized it. On each path from an input port to an ECO
+# setup endpoint still under the margin (up to 20 paths an endpoint), the first buffer behind the port becomes a
+# BUFx6f of its threshold where that is larger.
 set port_sized 0
+# E9g sized only the buffers on paths under the repair margin and left tile_tdata[4]'s, whose path the routed
+# sign-off reads about 10 ps worse than these estimates, so every path from a port within twice the margin counts.
+set port_buffer_margin [expr {2 * $setup_repair_margin}]
 set data_inputs [all_inputs -no_clocks]
 dict for {name slack} [endpoint_slacks max $setup_repair_margin] {
     if {![dict exists $targets $name]} continue
     foreach path [find_timing_paths -path_delay max -from $data_inputs -to [endpoint_object $name] \
             -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint] {
-        if {[get_property $path slack] >= $setup_repair_margin} continue
+        if {[get_property $path slack] >= $port_buffer_margin} continue
         # The points begin with the launch clock's network, and the port may be listed twice.
         set start [get_full_name [get_property $path startpoint]]
         set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
