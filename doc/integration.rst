@@ -9,10 +9,11 @@ revisions come from the same RTL, the ECO netlist is equivalent to the base,
 and the SRAMs, the clock tree and all other pins stay where they are.
 
 Figures measured on a layout are collected in the table of run figures near
-the end and name their run. The base figures are from run R9c and the ECO
-figures from run E9c, the pin ECO on R9c's routed database (release 1.0 gave
-R8b's and E8b's). Neither revision is signed off; what is open is listed
-with the table.
+the end and name their run. The base figures are from run R9f and the ECO
+figures from run E9h, the pin ECO on R9f's routed database (release 1.0 gave
+R8b's and E8b's). The base revision is signed off (R9f, ``SIGNOFF PASS``);
+the ECO revision is not (E9h misses setup by 5.2 ps on one endpoint). What
+is open is listed with the table.
 
 
 Hand-off views
@@ -227,17 +228,17 @@ Run figures
 -----------
 
 Each layout figure in these notes is given here once. The base column is
-run R9c (the routed repair of commit 47a6c10 on R9b's detailed route) and
-its sign-off, the ECO column run E9c (the ECO scripts of commit 3c5fda8 on
-R9c) and its sign-off, unless a row names its own source.
+run R9f (R9c's route with the patch stages of commit 847447b) and its
+sign-off, the ECO column run E9h (the ECO scripts of commit e8bf9bb on R9f)
+and its sign-off, unless a row names its own source.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Base (R9c)
-     - ECO (E9c)
+     - Base (R9f)
+     - ECO (E9h)
    * - Die outline (um)
      - 271.08 by 135.54
      - 271.08 by 135.54
@@ -245,46 +246,42 @@ R9c) and its sign-off, unless a row names its own source.
      - 52.22 to 85.02
      - 96.51 to 129.31
    * - Mean register clock arrival, ``core_clk`` at SS, TT, FF (ps)
-     - 468.7, 351.3, 285.2
-     - 467.3, 350.4, 284.4
+     - 466.7, 349.8, 283.8
+     - 469.4, 351.7, 285.4
    * - Mean register clock arrival, ``bus_clk`` at SS, TT, FF (ps)
-     - 432.4, 331.5, 273.0
-     - 435.8, 334.5, 275.8
+     - 432.0, 331.0, 272.3
+     - 434.1, 333.0, 274.3
    * - Mean register clock arrival, ``fab_clk`` at SS, TT, FF (ps)
-     - 416.8, 308.1, 243.8
-     - 416.9, 308.1, 243.8
+     - 416.9, 308.2, 243.8
+     - 417.1, 308.3, 243.9
    * - Worst setup slack, functional at SS (ps)
-     - +0.8, from an SRAM read port (estimate)
-     - -26.5, ``tile_tdata`` to ``tile_tready_reg``
+     - +1.1, from an SRAM read port (estimate)
+     - -5.2, ``tile_tdata[0]`` to ``tile_tready_reg``
    * - Worst hold slack at FF, functional and shift (ps)
-     - -13.2, -13.2
-     - -14.2, -14.2
+     - +4.8, +4.8
+     - +4.3, +4.3
    * - Hold margin kept in the block's repairs (ps)
-     - 16 at global route, 12 in the routed repair
+     - 16 at global route, 12 in the routed repair, 5 in the patch (+4.8 left at FF)
      - 6 in the ECO repair
    * - Power at TT on the ``+test=workload`` activity (mW)
      - 151.7 (estimate)
-     - 152.1 (estimate)
+     - 151.9 (estimate)
    * - Static drop on ``VDD`` and ``VSS``
-     - 1.77% and 1.76%, worst 12.4 mV (estimate)
-     - 1.77% and 1.75%, worst 12.4 mV (estimate)
+     - 1.77% and 1.77%, worst 12.4 mV (estimate)
+     - 1.78% and 1.75%, worst 12.4 mV (estimate)
    * - Scan chain lengths, chains 0 to 15 and chain 16 (flops, own scan check)
      - 725 or 726, 259
      - same netlist and chains
    * - Placed standard cells, of them SLVT
-     - 66,974, 5.72%
-     - 67,237 (263 added), 5.89%
+     - 67,001, 5.73%
+     - 66,965 (260 added, 296 removed), 5.77%
 
-Neither revision signs off. Open in both: hold at FF by up to 14.2 ps on 6
-scan inputs of kernel-buffer slices below one slice clock gate, whose
-capture clock runs through a split clock buffer 80 um from its leaf, and by
-up to 1.6 ps at SS on ``scan_in[16]`` into the bus reset synchroniser;
-signal slew over 320 ps on one net round the SRAM row (3 pins); and core
-skew of 124.7 ps against the project's 80 ps (own check). The ECO also
-misses setup by 26.5 ps on ``tile_tready_reg`` under its 50% tile input
-budget, and its core port-register skew reads 44.5 ps against 44.4 ps. The
-chip can take the hold misses into its own margin only with care: the block
-keeps no hold margin on those endpoints. The run records give the causes.
+The base revision signs off (R9f). Open in the base: only the project's
+own skew check (core_clk 121.4 ps at SS against 80 ps). The ECO misses
+setup by 5.2 ps on ``tile_tready_reg`` under its 50% tile input budget
+(E9h); everything else passes in both, hold included. The block keeps
+about 4 to 5 ps of hold margin at FF for the chip (4.8 ps in R9f, 4.3 ps
+in E9h), not more. The run records give the causes.
 
 
 Estimates and known limits
@@ -293,8 +290,8 @@ Estimates and known limits
 - The ``fakeram_256x64`` has a typical Liberty view only (0.7 V, 25 C). SS
   and FF timing of paths through the SRAMs uses that view with a 10% derate,
   so every slack on such a path and every model arc that rests on one is an
-  estimate. In R9c the worst setup path at SS starts at an SRAM read port
-  (+0.8 ps). The port budget sheet marks a port figure whose worst path
+  estimate. In R9f the worst setup path at SS starts at an SRAM read port
+  (+1.1 ps). The port budget sheet marks a port figure whose worst path
   passes an SRAM, and neither revision has one.
 - Sign-off takes each SRAM at 8.2 mW for power and drop, 3.2 mW from its
   typical view on the workload activity and the specified 5 mW on top, so

@@ -403,3 +403,67 @@ slew, and the OR5x1 behind it took 117 ps. Own disturbance check::
 
 The own check counts removed cells as touched and sign-off's goal does not
 (0.96% against 0.52%). The scan shift check passes on E9f's netlist.
+
+E9g: void
+---------
+
+E9g ran ``eco/eco.tcl`` of commit ee34732 (the port input buffer on each
+path from a tile port under the 10 ps repair margin). While it was
+routing, the working copy of ``eco/eco.tcl`` was overwritten twice for the
+next try; OpenROAD reads its script as it runs, so E9g carried on in the
+new text and stopped after its detailed route
+(``Error: eco.tcl, 461 can not find channel named "file4"``, a line that
+only the new text has). Its results are not used. The same trap stands for
+every flow script: none may be edited while a session runs it.
+
+E9h: port input buffers within twice the margin (commit e8bf9bb)
+----------------------------------------------------------------
+
+E9h keeps a port's buffer unless only buffers follow it, and sizes up to
+BUFx6f the first buffer behind a tile port on every path within 20 ps of
+the ECO endpoint that is still under the margin after the budget repair::
+
+   buffers removed from the worst ECO paths: 296
+   port buffer input10698 sized up to BUFx6f for tile_tready_reg/D from tile_tdata[6] (6.1 ps)
+   port buffer input10682 sized up to BUFx6f for tile_tready_reg/D from tile_tdata[4] (11.2 ps)
+   port buffer input10699 sized up to BUFx6f for tile_tready_reg/D from tile_tdata[7] (11.7 ps)
+   port buffer input10693 sized up to BUFx6f for tile_tready_reg/D from tile_tdata[5] (15.3 ps)
+   ECO setup endpoint tile_tready_reg/D: 0.7 ps after the repair
+   detailed route: 0 violations, 0 nets breaking antenna rules
+   setup endpoints of the ECO: 2, threshold swaps for them: 2
+   hold endpoints of the ECO: 0, threshold swaps for them: 0
+   threshold swaps applied: 58
+
+The stage hashes of E9h's build match the ECO scripts of e8bf9bb.
+
+Sign-off of E9h (``signoff run signoff/ste_eco.toml -D build=build/r9f -D
+eco=build/r9f_eco3 --record``, the ECO rows out of ``signoff/pending``)::
+
+   SIGNOFF FAIL ste_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+   setup/func/SS             -5.2 ps, tile_tdata[0] to tile_tready_reg/D; 1 endpoint   (E9f -8.1 ps, E9c -26.5 ps)
+   setup/func/TT, FF         +92.3 ps, +141.2 ps (the same path)
+   hold/func/FF, TT, SS      +4.3 ps, +8.6 ps, +12.5 ps; shift as func
+   port_skew/func/SS         core 44.1 ps (at most 44.4), bus 40.9 ps, fab 2.8 ps
+   clock-pin slew at TT      45.3 ps
+   slew/func/SS              0 pins over, worst 299.6 ps; port_buffers pass
+   drop                      1.78% VDD, 1.75% VSS; power 151.9 mW
+   frozen                    0 changes in ports, logic, clock tree, outline, pins, pin order
+   goals                     0.54% of standard cells touched (sign-off's count)
+
+Own disturbance check: 650 of 67,001 standard cells touched (0.97%; 260
+added, 94 resized, 6 moved, 296 removed), no clock cell, SRAM or other pin
+changed, no register moved: PASS. Scan shift through E9h's netlist: PASS on
+every chain. SLVT 5.77%.
+
+The tile input path into ``tile_tready_reg`` has now missed the ECO's 50%
+budget in three different attempts (E9c's budget repair, E9f's removal of
+base hold buffers from its paths, E9h's port buffers), each nearer: E9h's
+miss of 5.2 ps is from ``tile_tdata[0]``, whose port buffer was not sized
+because that path read 20 ps or more on the ECO's estimates. Two causes
+stand: the ECO's estimates read this path about 10 ps better than the
+routed sign-off, and the ECO's post-route step (``eco/eco_finish.tcl``)
+reads its port budgets before the extracted parasitics, so it sees no miss
+to mend (its report: 0 ECO endpoints still missing). The item is in
+``signoff/pending`` as ``ste_eco:slack``; with that row, ``--only slack``
+reads the slack check OPEN.

@@ -292,6 +292,16 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 0.52% of cells touched (own check 0.96%)
      - `closure_r9.rst`
+   * - E9h pin ECO on R9f, port input buffers sized
+     - ECO scripts of e8bf9bb, started from R9f
+     - sign-off
+     - -5.2 (sign-off, 1 endpoint)
+     - -0.005 (sign-off)
+     - +4.3 func and shift FF
+     - n/a
+     - 0 router, 0 deck
+     - 0.54% of cells touched (own check 0.97%)
+     - `closure_r9.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a
@@ -300,7 +310,7 @@ plain grid, and is kept because it located the first long paths.
 R1 and R6 ran the committed flow to the end (``make route``, ``make
 finish``) and the whole ``signoff run``, and R7 the whole ``signoff run``
 on a database finished as ``closure_base.rst`` describes. R2 to R5 were stopped once a later
-run carried what they tested. ``signoff.csv`` holds the main figures of R9c's
-sign-off (row ``ste``) and of E9c's (row ``ste_eco``), written by
+run carried what they tested. ``signoff.csv`` holds the main figures of R9f's
+sign-off (row ``ste``) and of E9h's (row ``ste_eco``), written by
 ``signoff run --record`` (R8b's and E8b's until then). R8 and R8b ran the committed routing stages of
 their commits through ``make finish``; their earlier stages are R8's.

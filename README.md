@@ -10,58 +10,71 @@ on the fabric clock holds configuration and status, and the receive
 beamformer's 256-bit bus passes through one register stage on its own clock.
 It is one flat ASAP7 block with fourteen `fakeram_256x64` SRAMs.
 
-![Final layout of the base revision, run R9c](runs/img/final_r9c.png)
+![Final layout of the base revision, run R9f](runs/img/final_r9f.png)
 
-Final layout of the base revision (run R9c), fill hidden: the search row of
+Final layout of the base revision (run R9f), fill hidden: the search row of
 four facing SRAM pairs in the middle third with the pass-through register
 fenced in its centre gap, kernel pairs in the south corners, the point table
 at the south centre. M6 (light blue) carries the pass-through bus and the
 east-west nets over the SRAMs.
 
-![Final layout of the ECO revision, run E9c](runs/img/final_eco_e9c.png)
+![Final layout of the ECO revision, run E9h](runs/img/final_eco_e9h.png)
 
-Final layout of the ECO revision (run E9c, the pin ECO on R9c's routed
+Final layout of the ECO revision (run E9h, the pin ECO on R9f's routed
 database): the same placement with the 514 pass-through pins in the northern
 third of the west and east edges.
 
 ## Status
 
-The block is **not signed off** in either revision. Release 1.0
-(`doc/release_1.0.rst`, runs R8b and E8b) delivered both revisions with
-what was open then. The base runs since are better in every class but
-hold, and the ECO's one setup miss, on `tile_tready_reg`, has grown.
+The base revision is **signed off**: run R9f ends `SIGNOFF PASS`. The ECO
+revision is **not signed off**: run E9h misses setup by 5.2 ps on one
+endpoint of its own, under the ECO's tighter tile input budget.
+Release 1.0 (`doc/release_1.0.rst`, runs R8b and E8b) delivered both
+revisions with what was open then. The project's own skew check still
+misses in the base (core_clk 121.4 ps at SS against 80 ps), and the ECO
+keeps the base's clock tree.
 
-Base revision, run R9c: `signoff run signoff/ste.toml -D build=build/r9c`
-passes setup (+0.8 ps at SS), every clock item (clock-pin slew 45.1 ps at
-TT against 60, port-register skew 39.4 ps on core_clk against 44.4 and 42.6
-ps on bus_clk against 50), IR drop (1.77%), DRC, LVS, routing, power,
-crossings, equivalence and every function check. Open, each in
-`signoff/pending` with its figure and cause: hold by 13.2 ps at FF on 6
-scan-input endpoints below one kernel-buffer slice gate and by 1.6 ps at SS
-on one (`scan_in[16]`), 3 pins over the slew limit at SS on one net that
-detours round the SRAM row, and the project's own skew check (124.7 ps for
-core_clk at SS against 80 ps), which every attempt has missed. R9c's full
-sign-off ran with R9b's pending rows and ended `SIGNOFF FAIL` with 26
-passed, on hold (no slack row then) and on the pending rule of the clock
-check (no clock item left failing); with the rows as they now stand, `signoff
-run signoff/ste.toml -D build=build/r9c --only slack,clocks,electrical`
-reads slack and electrical OPEN and clocks PASS. Every stage
-hash of R9c's build matches the flow of this checkout: its synthesis,
-floorplan and placement are R8's, its tree, global and detailed route R9b's
-(7 threads), and its routed repair, new detailed route and finish ran with
-the routed repair of commit 47a6c10, which commits 8a1d51c and ae2d243
-restored after the trials R9d and R9e.
+Base revision, run R9f: `signoff run signoff/ste.toml -D build=build/r9f
+--record` ends `SIGNOFF PASS ste: 28 passed` (not applicable: frozen,
+antenna, rebuilt, levels, faults, record). Setup +1.1 ps at SS (from an
+SRAM read port, an estimate on the typical-only SRAM view), hold +4.8 ps
+at FF, +12.3 ps at TT and +19.7 ps at SS in both modes, clock-pin slew
+43.4 ps at TT against 60, port-register skew 39.3 ps on core_clk against
+44.4, 42.7 ps on bus_clk against 50 and 2.9 ps on fab_clk, no pin over the
+320 ps slew limit (worst 290.4 ps), every port buffered, IR drop 1.77% on
+VDD and VSS, DRC, LVS, routing, power (151.7 mW on the workload),
+crossings, equivalence and every function check pass. Own checks on R9f:
+SLVT (5.73%), layers and floorplan, scan shift through every chain and
+four-state reset pass; the skew check fails (core_clk 121.4 ps at SS and
+90.5 ps at FF; bus_clk 44.2 ps, fab_clk 4.2 ps pass), listed in
+`signoff/pending` as `clock_skew`. R9f is R9c's build up to the last
+threshold swaps (the same stage inputs as this checkout's flow; stage
+hashes rewritten for the new folder) followed by the patch stages of
+commit 847447b: hold buffers for the 17 endpoints under 5 ps, a repeater on
+each of 7 nets near the slew limit, a new detailed route of every net along
+its guide and 3 threshold swaps after it. No single `make signoff` from a
+clean checkout has run through (about seven hours on this machine).
 
-ECO revision, run E9c: `signoff run signoff/ste_eco.toml -D build=build/r9c
--D eco=build/r9c_eco` passes equivalence with the base netlist, the frozen
-base (clock tree, logic, outline, pins but `bf_*`) and the disturbance
-goal (0.71% of standard cells touched); the own disturbance check passes
-(0.68%). It ends `SIGNOFF OPEN` with 26 passed. Open: the base's hold and slew
-misses, which the frozen tree keeps (hold -14.2 ps at FF), the core
-port-register skew at SS, 44.5 ps against 44.4 ps on 2 of 213 registers,
-and setup on `tile_tready_reg`, 26.5 ps short under the 50% tile input
-budget (the base has +25.1 ps under its 40%). The pass-through bus meets
-its 55% budgets from the northern pins (+15.2 ps in, +22.9 ps out at SS).
+ECO revision, run E9h (the ECO scripts of commit e8bf9bb on R9f's final
+database; its stage hashes match them): `signoff run signoff/ste_eco.toml
+-D build=build/r9f -D eco=build/r9f_eco3 --record` passes equivalence with
+the base netlist, the frozen base (ports, logic, clock tree, outline, pins
+but `bf_*`, pin order: 0 changes), the disturbance goal, hold at every
+corner, every clock item (the tree is the base's), every slew pin and port
+buffer, and the other checks listed in `runs/closure_r9.rst`. It fails on
+one setup endpoint: `tile_tdata[0]` to `tile_tready_reg/D`, -5.2 ps at SS
+under the ECO's 50% tile input budget, a tile input path of about nine
+cells that keeps +20.2 ps in the base under its 40%. Three different
+attempts have missed it (E9c -26.5 ps, E9f -8.1 ps, E9h -5.2 ps), so it
+stays in `signoff/pending` as `ste_eco:slack` with its figure and what
+limits it. The full run, made before that row was written, ends
+`SIGNOFF FAIL ste_eco: 28 passed; failed: slack`; with the row, `--only
+slack` reads the slack check OPEN (`SIGNOFF PARTIAL`), so a full run now
+ends `SIGNOFF OPEN`, which was not run again. The own disturbance
+check passes (650 of 67,001 standard cells touched, 0.97%, removed cells
+counted; no clock cell, SRAM or other pin changed, no register moved), and
+every scan chain shifts through E9h's netlist. The pass-through bus meets
+its 55% budgets from the northern pins (+28.1 ps in, +20.0 ps out at SS).
 
 ### Since release 1.0
 
@@ -69,17 +82,19 @@ The runs after release 1.0 keep R8's synthesis, floorplan and placement.
 R8c and R8d change only the stages after R8's detailed route; R9b runs a new
 tree stage (gated leaves dealt out by place and split) through the whole
 back end; R9c, R9d and R9e change only the routed repair on R9b's detailed
-route. Records: `runs/closure_r8.rst` (R8c to R9b), `runs/closure_r9.rst`
-(R9c to R9e, E9c), `runs/eco_r8b.rst` (E8c, E8d).
+route; R9f adds the patch stages after R9c's last swaps. Records:
+`runs/closure_r8.rst` (R8c to R9b), `runs/closure_r9.rst` (R9c to R9f,
+E9c to E9h), `runs/eco_r8b.rst` (E8c, E8d).
 
-| Sign-off figure | R8d (b5552ed) | R9b (b5552ed from the tree stage) | R9c (47a6c10 routed repair) | R9d (14a6958, not kept) | E9c (ECO on R9c) |
-|---|---|---|---|---|---|
-| setup at SS | +0.3 ps | +1.9 ps | +0.8 ps | +0.7 ps | -26.5 ps, 2 endpoints (`tile_tready_reg`) |
-| hold at FF; at SS | -3.3 ps, 2 endpoints; pass | +1.5 ps; pass | -13.2 ps, 6 endpoints; -1.6 ps, 1 | -6.3 ps, 11; -22.1 ps, 1 | -14.2 ps, 6; -0.4 ps, 1 |
-| clock-pin slew at TT (60 ps) | 329.6 ps, 45 pins | 93.0 ps, 5 pins | 45.1 ps (pass) | 48.7 ps (pass) | pass (tree frozen) |
-| port-register skew at SS (44.4 ps core, 50 ps bus) | 65.0 ps, 2 of 213 | 55.7 ps, 4 of 213; bus 56.8 ps, 1 | 39.4 ps; bus 42.6 ps (pass) | 52.8 ps bus, 1 of 258 | 44.5 ps, 2 of 213 |
-| slew at SS (320 ps) | 33 pins, worst 339 ps | 52 pins, worst 454 ps | 3 pins, worst 384 ps (one net) | 3 pins, 365 ps (the same net) | 3 pins, 362 ps (the same net) |
-| own skew, core_clk at SS (80 ps) | 185.5 ps | 193.7 ps | 124.7 ps | not run | tree frozen |
+| Sign-off figure | R9b (b5552ed from the tree stage) | R9c (47a6c10 routed repair) | R9f (847447b patch) | E9c (ECO on R9c) | E9f (ECO of b911751 on R9f) | E9h (ECO of e8bf9bb on R9f) |
+|---|---|---|---|---|---|---|
+| verdict | FAIL | FAIL (OPEN with its rows) | PASS, 28 passed | OPEN, 26 passed | FAIL, 26 passed (its rows were R9c's) | FAIL, 28 passed; slack OPEN with the row `ste_eco:slack` (`--only slack`) |
+| setup at SS | +1.9 ps | +0.8 ps | +1.1 ps | -26.5 ps, 2 endpoints (`tile_tready_reg`) | -8.1 ps, 1 endpoint (`tile_tready_reg`) | -5.2 ps, 1 endpoint (`tile_tready_reg`) |
+| hold at FF; at SS | +1.5 ps; pass | -13.2 ps, 6 endpoints; -1.6 ps, 1 | +4.8 ps; +19.7 ps | -14.2 ps, 6; -0.4 ps, 1 | +5.4 ps; +11.3 ps | +4.3 ps; +12.5 ps |
+| clock-pin slew at TT (60 ps) | 93.0 ps, 5 pins | 45.1 ps | 43.4 ps | 45.6 ps | 45.7 ps | 45.3 ps |
+| port-register skew at SS (44.4 ps core, 50 ps bus) | 55.7 ps, 4 of 213; bus 56.8 ps, 1 | 39.4 ps; bus 42.6 ps | 39.3 ps; bus 42.7 ps | 44.5 ps, 2 of 213 | 43.5 ps; bus 42.5 ps | 44.1 ps; bus 40.9 ps |
+| slew at SS (320 ps); ports buffered | 52 pins, worst 454 ps | 3 pins, worst 384 ps (one net) | 0 pins, worst 290 ps | 3 pins, 362 ps (the base's net) | 0 pins, worst 294 ps; `tile_tvalid` unbuffered | 0 pins, worst 300 ps; every port buffered |
+| own skew, core_clk at SS (80 ps) | 193.7 ps | 124.7 ps | 121.4 ps | tree frozen | tree frozen | tree frozen |
 
 - The clock-pin slew misses came from the leaves below the kernel buffer's
   slice clock gates, which the tree builder does not cluster by place. R9b
@@ -103,41 +118,57 @@ route. Records: `runs/closure_r8.rst` (R8c to R9b), `runs/closure_r9.rst`
   and `bf_out_valid_reg` (bus port skew 53.5 ps) came out worse than in
   R9c, with the same bus steps in all three runs; R9c's routed repair was
   restored again (commit ae2d243).
+- R9f (commits 7750591 and 847447b) mends the last misses on the routed
+  database instead: `flow/patch.tcl` gives the 17 endpoints under 5 ps of
+  hold at SS or FF 20 hold buffers and 7 nets near the slew limit a
+  repeater each, every new cell on a free row stretch so that nothing else
+  moves; `flow/patch_route.tcl` lays every net again along its guide, and
+  3 threshold swaps after it take setup from -4.9 to +1.1 ps. Sign-off
+  then passes every check (28 passed).
+- The ECO on R9f (E9f) takes base hold buffers off the worst ECO paths
+  where hold keeps its margin without them (297 removed): `tile_tready_reg`
+  went from -26.5 ps (E9c) to -8.1 ps, but one of the removed buffers was
+  `tile_tvalid`'s only buffer at the port. E9h keeps a port's only buffer
+  and sizes up to BUFx6f the input buffer of every tile port whose path to
+  an ECO endpoint is within twice the repair margin (4 buffers). E9g, a
+  try between them, is void: its script was overwritten while the session
+  was reading it (OpenROAD reads its script as it runs).
 - R9b's final database was overwritten when the ECO on it ran `make
   eco-views` with `BUILD` equal to `BASE` after the routed repair had
   changed (see `runs/closure_r9.rst`); its figures above are from its
   sign-off, and the ECO on it was not judged.
 
-The table below gives the current figures: R9c for the base and E9c for the
+The table below gives the current figures: R9f for the base and E9h for the
 ECO. Release 1.0's figures (R8b, E8b) are in `doc/release_1.0.rst`.
 
-| Target (specification) | Base, R9c | ECO, E9c |
+| Target (specification) | Base, R9f | ECO, E9h |
 |---|---|---|
-| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup +0.8 ps at SS (pass); +129.1 ps at TT, +197.6 ps at FF | -26.5 ps at SS, 2 endpoints: `tile_tdata` to `tile_tready_reg` under the 50% tile budget (open) |
-| hold with 8 ps uncertainty, every corner and mode | -13.2 ps at FF in func and shift, 6 endpoints; -1.6 ps at SS, 1 endpoint; +0.5 ps at TT (open) | -14.2 ps at FF, 6 endpoints; -0.4 ps at SS and TT, 1 endpoint each (open) |
+| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup +1.1 ps at SS (pass); +126.4 ps at TT, +194.5 ps at FF | -5.2 ps at SS, 1 endpoint: `tile_tdata[0]` to `tile_tready_reg` under the 50% tile budget (open, three attempts); +92.3 ps at TT, +141.2 ps at FF |
+| hold with 8 ps uncertainty, every corner and mode | +4.8 ps at FF, +12.3 ps at TT, +19.7 ps at SS, in func and shift (pass) | +4.3 ps at FF, +8.6 ps at TT, +12.5 ps at SS, in func and shift (pass) |
 | at least 280 frames/s (cycles per point at most 244 at 16 lanes) | 217.71 cycles, 315 frames/s (LANES 16, bench) | same netlist (equiv pass) |
-| about 50,000 placed cells, LANES 12 to 16 | 66,974 standard cells placed (48,887 synthesized) at LANES 16; 7,466 of them are hold buffers (instances named `hold*`, counted in its final netlist) | 67,237 placed (263 added) |
-| utilization 53% at the floorplan, outline 2:1, long side east-west | 52.99% at the floorplan, 60.2% final; die 271.08 x 135.54 um (36,742 um2) | same outline (frozen) |
-| SLVT at most 25% of cells | 5.72% (3,834 of 66,974) | 5.89% (3,961 of 67,237) |
+| about 50,000 placed cells, LANES 12 to 16 | 67,001 standard cells placed (48,887 synthesized) at LANES 16; 7,486 of them are hold buffers (7,466 named `hold*` and 20 of the patch, counted in its final netlist) | 66,965 placed (260 added, 296 removed) |
+| utilization 53% at the floorplan, outline 2:1, long side east-west | 52.99% at the floorplan, 60.2% final (sign-off), 59.8% (own layers check); die 271.08 x 135.54 um (36,742 um2) | same outline (frozen) |
+| SLVT at most 25% of cells | 5.73% (3,837 of 67,001) | 5.77% (3,861 of 66,965) |
 | signals on M1 to M7, M8 and M9 for power only | no signal or clock wire or pin above M7 (own layers check) | no signal or clock wire or pin above M7 (sign-off routing check) |
-| skew within 80 ps in each domain, SRAM clock pins included (own check) | core_clk 124.7 ps at SS, 92.3 ps at FF (open); bus_clk 44.3 ps, fab_clk 4.2 ps | clock tree frozen |
-| clock-pin slew at most 60 ps at TT | 45.1 ps, 0 of 11,863 pins over (pass) | 45.6 ps, 0 pins over (pass, tree frozen) |
-| port registers within 5% of the period of the mean | core_clk 39.4 ps at SS against 44.4 ps, bus_clk 42.6 ps against 50 ps, fab_clk 2.8 ps (pass) | core_clk 44.5 ps at SS, 2 of 213 over (open, tree frozen) |
-| slew at most 320 ps (Liberty limit) and a buffer at every port | 3 pins over at SS, worst 384.4 ps at `_79064_/B`, one net round the SRAM row (open); every port buffered | 3 pins over at SS, worst 361.9 ps, the same net (open); every port buffered |
-| port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | in the ECO SDC; at SS bf inputs +15.2 ps and outputs +22.9 ps at 55%, tile inputs -26.4 ps at 50% (sheet) |
-| static IR drop within 2.5% per rail, 5 mW per SRAM | 1.77% on VDD, 1.76% on VSS (pass); 151.7 mW on the workload at TT | 1.77% on VDD, 1.75% on VSS (pass); 152.1 mW |
+| skew within 80 ps in each domain, SRAM clock pins included (own check) | core_clk 121.4 ps at SS, 90.5 ps at FF (open); bus_clk 44.2 ps, fab_clk 4.2 ps | clock tree frozen |
+| clock-pin slew at most 60 ps at TT | 43.4 ps, 0 of 11,863 pins over (pass) | 45.3 ps, 0 pins over (pass, tree frozen) |
+| port registers within 5% of the period of the mean | core_clk 39.3 ps at SS against 44.4 ps, bus_clk 42.7 ps against 50 ps, fab_clk 2.9 ps (pass) | core_clk 44.1 ps at SS against 44.4 ps, bus_clk 40.9 ps, fab_clk 2.8 ps (pass, tree frozen) |
+| slew at most 320 ps (Liberty limit) and a buffer at every port | 0 pins over, worst 290.4 ps at SS (pass); every port buffered | 0 pins over, worst 299.6 ps at SS (pass); every port buffered |
+| port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | in the ECO SDC; at SS bf inputs +28.1 ps and outputs +20.0 ps at 55%, tile inputs -5.2 ps at 50% (sheet) |
+| static IR drop within 2.5% per rail, 5 mW per SRAM | 1.77% on VDD, 1.77% on VSS (pass); 151.7 mW on the workload at TT | 1.78% on VDD, 1.75% on VSS (pass); 151.9 mW |
 | routing clean, DRC and LVS | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass |
-| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; every chain shifts through E9c's routed netlist (own scan check) |
+| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; every chain shifts through E9h's routed netlist (own scan check) |
 | bench coverage 90% of lines and branches | 100% lines, 99.57% branches | same RTL |
 | mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | same RTL |
-| ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 458 of 66,974 standard cells touched (0.68%; sign-off reads 0.71%), no clock cell, SRAM or other pin changed, no register moved (own check and sign-off frozen and goals pass) |
+| ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 650 of 67,001 standard cells touched (0.97%, removed cells counted; sign-off's goal, which leaves them out, reads 0.54%), no clock cell, SRAM or other pin changed, no register moved (own check; sign-off frozen and goals pass) |
 
-`.ci/run` passed on a clean clone of commit 3a6d3ce (the flow of R9c; the
-later commits change records and docs, and the routed repair for R9e and
-back, so the flow, constraints, RTL and tests are as there) with an empty HOME: 6 passed, 0
-failed, in 35 minutes at the lowest priority beside sign-off runs. Earlier
-clean clones of ff9e337, df86201 and c4d9ff5 passed as well. CI runs the
-bench, coverage and mutant checks, the flow to placement, the floorplan
+`.ci/run` passed on a clean clone of commit 847447b (the flow of R9f; the
+later commits change the ECO scripts, records, docs and `signoff/pending`,
+none of which CI reads but the pending rows, which its early checks do not
+judge) with an empty HOME: 6 passed, 0 failed, in 1,664 s at low priority
+beside sign-off runs. Earlier clean clones of 3a6d3ce, ff9e337, df86201
+and c4d9ff5 passed as well. CI runs the bench, coverage and mutant checks,
+the flow to placement, the floorplan
 checks and the early sign-off. It does not route.
 
 The run records are in `runs/` (`runs/index.rst` lists them).
@@ -146,7 +177,7 @@ The run records are in `runs/` (`runs/index.rst` lists them).
 
 Five mutants of sign-off's draw survive the bench, and no port sequence
 within the specified clocks and reset lengths can tell them from the design
-(R9c sign-off: 28 of 30 and 17 of 20 caught).
+(R9f sign-off: 28 of 30 and 17 of 20 caught).
 
 | Mutant | Change | Why no test can see it |
 |---|---|---|
@@ -167,41 +198,53 @@ Weaknesses of the layout and the flow, found by the runs and not mended:
   again by place and splits gated leaves wider than 40 um (commits 8b40465,
   14f81e0), and the routed repair sizes and splits the gates' root nets on
   extracted parasitics (commit 47a6c10): every clock item of sign-off
-  passes on R9c, but the core registers still spread from -63.1 to +55.8
-  ps around their mean at SS and the SRAM clock pins sit 53.0 ps ahead on
-  average against the aim of 30, so the own skew check reads 124.7 ps
-  against 80.
+  passes on R9c and R9f, but the core registers still spread from -62.4 to
+  +53.2 ps around their mean at SS (R9f) and the SRAM clock pins sit 52.5
+  ps ahead on average against the aim of 30, so the own skew check reads
+  121.4 ps against 80.
 - The routed repair judges every net that it changes on placement
-  estimates, and the new detailed route of those nets can read quite
-  different: R9c's repair read hold +12.0 ps at FF and the route left
-  -13.2 ps on a scan hop whose capture leaf hangs on a split clock buffer
-  80 um away (its groups are cut at the middle pin), and the bus reset
-  synchroniser's scan input moved to -1.6 ps at SS. A repair of the last
-  hold misses on the routed database was tried once (R8e) and did not
-  route clean; it is not in the flow.
-- The last slew misses (3 pins, R9c) are all on one net, `net11267`, that
-  runs from a buffer east of a search SRAM pair to three loads west of it
-  and is routed round the row's north end on M2 and M3 (36.8 fF, 7.4
-  kohm). The slew repair aims 20% under the limit, but on estimates that
-  see no detour.
+  estimates, and the new detailed route of every net moves the last hold
+  and slew figures (R9c: hold -13.2 ps at FF on a scan hop whose capture
+  leaf hangs on a split clock buffer 80 um away, -1.6 ps at SS on
+  `scan_in[16]`; 3 slew pins on one net routed round the search row's north
+  end). The patch stage after it (R9f) mends those on extracted parasitics
+  with hold buffers and repeaters placed without moving any other cell, but
+  its own route must lay every net again along its guide: routed among the
+  old wires, the router stopped on an untouched pin without an access point
+  (DRT-1231, in R8e and in R9f's first try). That new route moved setup to
+  -4.9 ps on 3 endpoints, which threshold swaps after it mended; hold after
+  the patch is +4.8 ps at FF, so the block keeps about 5 ps of hold margin
+  for the chip, not more.
 - The tree stage's and the global-route stage's branch balancing
   (`balance_branches` in `flow/lib/clocks.tcl`) put delay in front of a
   branch's input buffer for an early register that hangs directly on an
   inner tree net, which delays every leaf below that buffer. The routed
   repair's port balance had the same flaw and no longer has it (commit
   b5552ed); the two earlier stages keep it.
-- The hold buffers (7,466 in R9c's final netlist, most of them from the
-  global-route stage; where they sit was not broken down) take the placed
-  count from about 60,000 to 66,974 and make that stage run over two hours.
+- The hold buffers (7,466 named `hold*` in R9f's final netlist, most of
+  them from the global-route stage, and 20 of the patch; where they sit was
+  not broken down) take the placed count from about 60,000 to 67,001 and
+  make the global-route stage run over two hours.
 - `make eco` and `make eco-views` with `BUILD` equal to `BASE` check the
   base's stages first and rebuild them if the flow has changed since; that
   overwrote R9b's final database. Name another `BUILD` to run the ECO on a
   kept base.
 - The tile input path into `tile_tready_reg` runs through about nine cells
-  from the port. It meets the base budget (R8b +44.8 ps, R9c +25.1 ps at SS)
-  since the routed repair delays that register's branch toward the mean
-  (R8, without that step: -12.4 ps), and it is the one path to miss under
-  the ECO's 50% tile budget (E8b -13.2 ps, E9c -26.5 ps).
+  from the port. It meets the base budget (R8b +44.8 ps, R9c +25.1 ps, R9f
+  +20.2 ps at SS) since the routed repair delays that register's branch
+  toward the mean (R8, without that step: -12.4 ps), and it is the one path
+  to miss under the ECO's 50% tile budget (E8b -13.2 ps, E9c -26.5 ps, E9f
+  -8.1 ps, E9h -5.2 ps). The ECO's estimates read it about 10 ps better
+  than the routed sign-off, and the ECO's post-route step
+  (`eco/eco_finish.tcl`) reads its port budgets before the extracted
+  parasitics, so it finds nothing left to mend there; reading the
+  constraints again after the parasitics, as the base flow does, is the
+  next step.
+- The own disturbance check counts removed cells as touched and sign-off's
+  goal does not (E9h: 0.97% against 0.54%); both are under 3%.
+- OpenROAD reads its script as it runs: an ECO script overwritten during a
+  run spoiled that run (E9g). No flow or ECO script may be edited while a
+  session uses it.
 - Every SRAM path figure rests on the typical-only SRAM view, derated 10%.
 
 ## Sign-off
@@ -250,7 +293,7 @@ KLayout and Python 3 (standard library), with the ASAP7 platform under
 | `make groute` | global-route check of the placed database |
 | `make images` | pictures of the placed layout, and of the final one where it exists |
 | `make bench` | the function checks of `signoff` alone |
-| `BUDGET_STEP=measure openroad -exit flow/port_budgets.tcl` (once a revision), then `BUDGET_STEP=sheet` | the port budget sheet `doc/port_budgets.rst`; the variables each step reads are at the top of `measure` and `sheet` in the script (R9c and E9c were measured on sign-off's SS SPEF) |
+| `BUDGET_STEP=measure openroad -exit flow/port_budgets.tcl` (once a revision), then `BUDGET_STEP=sheet` | the port budget sheet `doc/port_budgets.rst`; the variables each step reads are at the top of `measure` and `sheet` in the script (R9f and E9h were measured on sign-off's SS SPEF) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make model-cycles` | the schedule's cycles per point for LANES 12 to 16 |
 | `make reset-x`, `make scan` | four-state reset simulation, scan shift through every chain (each has a `-bad` target that must fail) |
