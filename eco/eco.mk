@@ -10,7 +10,7 @@ ECO_RUN := openroad -no_init -exit -threads 4
 eco-route: $(if $(filter $(BUILD),$(BASE)),views)
 	$(STAGE) $(ECO_BUILD)/5_route.odb $(ECO_LOGS)/eco.log "$(TOOLS)" \
 		$(BASE)/6_final.odb $(BASE)/views/$(BLOCK)_SS.spef $(BASE)/views/$(BLOCK)_FF.spef \
-		eco/eco.tcl eco/beam.tcl eco/endpoints.tcl eco/drop_nets.py $(SETUP) $(ECO_SDC) /opt/signoff/sdc.tcl -- \
+		eco/eco.tcl eco/path_fix.tcl eco/beam.tcl eco/endpoints.tcl eco/drop_nets.py $(SETUP) $(ECO_SDC) /opt/signoff/sdc.tcl -- \
 		env BASE_DIR=$(BASE) ECO_DIR=$(ECO_BUILD) $(ECO_RUN) eco/eco.tcl
 
 # Threshold swaps chosen on extracted parasitics, then final views and GDS

@@ -5,6 +5,7 @@ source flow/lib/routing.tcl
 source flow/lib/reports.tcl
 source eco/beam.tcl
 source eco/endpoints.tcl
+source eco/path_fix.tcl
 
 set base_dir $::env(BASE_DIR)
 set eco_dir $::env(ECO_DIR)
@@ -328,6 +329,38 @@ dict for {name slack} [endpoint_slacks max $setup_repair_margin] {
     }
 }
 puts "port input buffers sized up: $port_sized"
+
+# PIN SWAPS AND REPEATERS ON THE ECO PATHS
+# E9h (on R9f) read tile_tdata[0] to tile_tready_reg/D -5.2 ps at SS after routing, where the repair above had
+# left +0.7 ps on its estimates and could do no more: every cell on the path was SLVT, and each larger size
+# read slower. The port's input buffer drives 114 um to the OR4x1 (108 ps of slew there), and the path enters
+# each OR and AND gate by a slower pin than its other inputs. Tried on E9h's routed database with its sign-off
+# parasitics, swaps of like pins (the Liberty function unchanged) and a BUFx6f at 60% of the port wire took the
+# endpoint from -5.2 to +5.8 ps. On each ECO setup endpoint still under the margin, the worst path gets swaps of
+# like pins and a repeater on each net over 50 um, each kept only where it gains on the estimates, in up to
+# three rounds.
+set swap_count 0
+set repeaters {}
+set skip_nets [lmap name $inserted {string map {_buffer _inner} $name}]
+dict for {name slack} [endpoint_slacks max $setup_repair_margin] {
+    if {![dict exists $targets $name]} continue
+    set endpoint [endpoint_object $name]
+    for {set round 0} {$round < 3} {incr round} {
+        set start [endpoint_slack_now $endpoint]
+        if {$start >= $setup_repair_margin} break
+        lassign [swap_pins_on_path $endpoint $hold_repair_margin $inserted] kept nets
+        incr swap_count $kept
+        lappend changed_nets {*}[lmap net $nets {$net getName}]
+        lassign [repeat_long_nets $endpoint {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} 50 \
+            $hold_repair_margin $skip_nets eco_repeat[llength $repeaters]] added nets
+        lappend repeaters {*}$added
+        lappend changed_nets {*}$nets
+        set end [endpoint_slack_now $endpoint]
+        puts [format "ECO setup endpoint %s, round %d: %.1f -> %.1f ps" $name $round $start $end]
+        if {$end < $start + 0.1} break
+    }
+}
+puts "pin swaps on the ECO paths: $swap_count, repeaters: [llength $repeaters]"
 
 foreach object [concat [dict values $clock_cells] [dict values $clock_nets]] {
     if {$object ni $kept} {

@@ -26,6 +26,11 @@ write_spef $eco_dir/5_route.spef
 foreach corner $corners {
     read_spef -corner $corner $eco_dir/5_route.spef
 }
+# The port budgets follow the register nearest the clock's mean, so they are read again on the extracted
+# parasitics: at SS for setup, at FF for hold, as sign-off's sessions do. Read on loading, before any
+# parasitics, they left E9h's report here with no setup endpoint missing, where sign-off read -5.2 ps on
+# tile_tready_reg/D.
+read_constraints_at SS
 report_beam eco_route
 
 proc slew_at {pin} {
@@ -220,6 +225,7 @@ foreach entry [sorted_by_slack $setup_targets] {
 puts "setup endpoints of the ECO: [dict size $setup_targets], threshold swaps for them: $setup_swaps"
 
 # HOLD SWAPS
+read_constraints_at FF
 # Cells on the shortest path to each ECO hold endpoint take the next slower flavour while the endpoint gains
 # and the setup slack through the cell stays above the guard or where it was.
 set hold_targets [eco_endpoints [endpoint_slacks min 0] $base_hold 0 $tolerance]
@@ -297,7 +303,8 @@ report_beam eco_final
 # ENDPOINT REPORT
 # Every ECO endpoint of the two lists with its slack now, then the inherited misses that are left.
 utl::redirectFileBegin $report_dir/eco_endpoints.rpt
-foreach {side targets base delay} [list setup $setup_targets $base_setup max hold $hold_targets $base_hold min] {
+foreach {side targets base delay corner} [list setup $setup_targets $base_setup max SS hold $hold_targets $base_hold min FF] {
+    read_constraints_at $corner
     foreach entry [sorted_by_slack $targets] {
         lassign $entry name before
         puts [format "%s %-50s base %8s  routed %8.1f  final %8.1f" $side $name \
