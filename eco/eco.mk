@@ -16,7 +16,7 @@ eco-route: $(if $(filter $(BUILD),$(BASE)),views)
 # Threshold swaps chosen on extracted parasitics, then final views and GDS
 eco: eco-route
 	$(STAGE) $(ECO_BUILD)/6_final.odb $(ECO_LOGS)/eco_finish.log "$(TOOLS)" \
-		$(ECO_BUILD)/5_route.odb eco/eco_finish.tcl eco/eco_write.tcl eco/beam.tcl eco/endpoints.tcl eco/route_lengths.py \
+		$(ECO_BUILD)/5_route.odb eco/eco_finish.tcl eco/eco_write.tcl eco/path_fix.tcl eco/route_fix.tcl eco/beam.tcl eco/endpoints.tcl eco/route_lengths.py \
 		$(SETUP) $(ECO_SDC) /opt/signoff/sdc.tcl -- \
 		sh -c "ECO_DIR=$(ECO_BUILD) $(ECO_RUN) eco/eco_finish.tcl && ECO_DIR=$(ECO_BUILD) $(ECO_RUN) eco/eco_write.tcl"
 	$(STAGE) $(ECO_BUILD)/6_final.gds $(ECO_LOGS)/6_final_gds.log "$(KLAYOUT_VERSION)" \

@@ -3,6 +3,8 @@ source flow/lib/design.tcl
 source flow/lib/corners.tcl
 source eco/beam.tcl
 source eco/endpoints.tcl
+source eco/path_fix.tcl
+source eco/route_fix.tcl
 
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
@@ -224,6 +226,70 @@ foreach entry [sorted_by_slack $setup_targets] {
 }
 puts "setup endpoints of the ECO: [dict size $setup_targets], threshold swaps for them: $setup_swaps"
 
+# PATH FIXES
+# An ECO setup endpoint still under the goal on the extracted parasitics gets the pin swaps and repeaters of
+# eco.tcl on its worst path, in up to three rounds, judged with the changed nets estimated. eco_write.tcl makes
+# the same changes from the list and routes them. eco.tcl chooses its fixes on estimates before routing, and
+# E9h's routed sign-off read its worst path 5.9 ps below them.
+set path_goal 10                      ;# ps, the margin of eco.tcl's budget repair
+set path_targets [eco_endpoints [endpoint_slacks max $path_goal] $base_setup $path_goal $tolerance]
+set path_cells {}
+set path_pins {}
+if {[dict size $path_targets] > 0} {
+    set before_connections [connections $block]
+    set skip_nets {}
+    foreach net [$block getNets] {
+        if {[string match eco_*_inner [$net getName]]} {
+            lappend skip_nets [$net getName]
+        }
+    }
+    set started 0
+    set round_count 0
+    foreach entry [sorted_by_slack $path_targets] {
+        lassign $entry name slack
+        set endpoint [endpoint_object $name]
+        if {!$started} {
+            set first [lindex [lindex [path_entries $endpoint {}] 0] 0]
+            if {$first eq ""} {
+                utl::error ECO 42 "no cell on the path to $name to start the estimates"
+            }
+            set first_net ""
+            foreach iterm [$first getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]] == 0} {
+                    set first_net [$net getName]
+                }
+            }
+            if {$first_net eq ""} {
+                utl::error ECO 41 "no net to start the estimates on the path to $name"
+            }
+            start_estimates $first_net
+            set started 1
+        }
+        for {set round 0} {$round < 3} {incr round} {
+            set start [endpoint_slack_now $endpoint]
+            if {$start >= $path_goal} break
+            lassign [swap_pins_on_path $endpoint $hold_repair_margin {}] kept nets
+            lassign [repeat_long_nets $endpoint {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} 50 \
+                $hold_repair_margin $skip_nets eco_route_repeat$round_count] added nets
+            incr round_count
+            set end [endpoint_slack_now $endpoint]
+            puts [format "routed ECO setup endpoint %s, round %d: %.1f -> %.1f ps" $name $round $start $end]
+            if {$end < $start + 0.1} break
+        }
+    }
+    lassign [connection_changes $block $before_connections] path_cells path_pins
+}
+puts "path fixes after routing: [llength $path_cells] new cells, [llength $path_pins] pins on other nets"
+set channel [open $eco_dir/eco_paths.txt w]
+foreach line $path_cells {
+    puts $channel [concat cell $line]
+}
+foreach line $path_pins {
+    puts $channel [concat pin $line]
+}
+close $channel
+
 # HOLD SWAPS
 read_constraints_at FF
 # Cells on the shortest path to each ECO hold endpoint take the next slower flavour while the endpoint gains
@@ -301,13 +367,14 @@ puts "hold buffers: [llength $hold_buffers]"
 report_beam eco_final
 
 # ENDPOINT REPORT
-# Every ECO endpoint of the two lists with its slack now, then the inherited misses that are left.
-utl::redirectFileBegin $report_dir/eco_endpoints.rpt
+# Every ECO endpoint of the two lists with its slack now, then the inherited misses that are left, also in the
+# log. The constraints are read for each side outside the report file, since reading them captures the log.
+set report {}
 foreach {side targets base delay corner} [list setup $setup_targets $base_setup max SS hold $hold_targets $base_hold min FF] {
     read_constraints_at $corner
     foreach entry [sorted_by_slack $targets] {
         lassign $entry name before
-        puts [format "%s %-50s base %8s  routed %8.1f  final %8.1f" $side $name \
+        lappend report [format "%s %-50s base %8s  routed %8.1f  final %8.1f" $side $name \
             [expr {[dict exists $base $name] ? [format %.1f [dict get $base $name]] : "met"}] $before [endpoint_slack $name $delay]]
     }
     set missing [endpoint_slacks $delay 0]
@@ -320,9 +387,12 @@ foreach {side targets base delay corner} [list setup $setup_targets $base_setup 
             incr own
         }
     }
-    puts "$side: $own ECO endpoints still missing, $inherited inherited misses"
+    lappend report "$side: $own ECO endpoints still missing, $inherited inherited misses"
+    puts [lindex $report end]
 }
-utl::redirectFileEnd
+set channel [open $report_dir/eco_endpoints.rpt w]
+puts $channel [join $report \n]
+close $channel
 
 # SWAP AND BUFFER LISTS
 # The swaps and buffers are applied to the routed database in a session of their own. Extraction reorders the

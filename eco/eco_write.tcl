@@ -21,19 +21,67 @@ foreach line $swaps {
 }
 puts "threshold swaps applied: [llength $swaps]"
 
-# HOLD BUFFERS
-# Each buffer goes in front of its load pin as eco_finish.tcl placed it, in the same order, so that a second
-# buffer of one endpoint finds the net of the first.
+# PATH FIXES
+# The repeaters and pin swaps that eco_finish.tcl chose after routing: new cells at their places, then every
+# pin that changed net. They come before the hold buffers, whose nets eco_finish.tcl named after them.
+set channel [open $eco_dir/eco_paths.txt]
+set path_lines [split [string trim [read $channel]] \n]
+close $channel
 set channel [open $eco_dir/eco_hold.txt]
 set holds [split [string trim [read $channel]] \n]
 close $channel
-if {[llength $holds] > 0} {
+set buffers {}
+set touched_nets {}
+if {[llength $path_lines] > 0 || [llength $holds] > 0} {
     source flow/lib/routing.tcl
     set_routing_rules
     remove_fillers
+}
+set path_pins 0
+foreach line $path_lines {
+    switch -- [lindex $line 0] {
+        cell {
+            lassign $line kind name master_name x y
+            set master [$database findMaster $master_name]
+            if {$master eq "NULL" || [$block findInst $name] ne "NULL"} {
+                utl::error ECO 25 "cannot add $name as a $master_name"
+            }
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend buffers $inst
+        }
+        pin {
+            lassign $line kind inst_name pin_name net_name
+            set inst [$block findInst $inst_name]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+            if {$iterm eq "NULL"} {
+                utl::error ECO 26 "no pin $inst_name/$pin_name"
+            }
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $net_name]
+            }
+            set old [$iterm getNet]
+            if {$old ne "NULL"} {
+                lappend touched_nets $old
+                $iterm disconnect
+            }
+            $iterm connect $net
+            lappend touched_nets $net
+            incr path_pins
+        }
+        default {
+            utl::error ECO 27 "eco_paths.txt: cannot read '$line'"
+        }
+    }
+}
+puts "path fixes applied: [llength $buffers] new cells, $path_pins pins on other nets"
 
-    set buffers {}
-    set touched_nets {}
+# HOLD BUFFERS
+# Each buffer goes in front of its load pin as eco_finish.tcl placed it, in the same order, so that a second
+# buffer of one endpoint finds the net of the first.
+if {[llength $path_lines] > 0 || [llength $holds] > 0} {
     foreach line $holds {
         lassign $line name master_name x y input_name output_name load_name pin_name
         set load [[$block findInst $load_name] findITerm $pin_name]
@@ -52,7 +100,7 @@ if {[llength $holds] > 0} {
         lappend buffers $buffer
         lappend touched_nets $input_net $output_net
     }
-    puts "hold buffers added: [llength $buffers]"
+    puts "hold buffers added: [llength $holds]"
 
     # Only the new buffers may move.
     set status {}

@@ -1,0 +1,78 @@
+# PATH FIXES ON THE ROUTED ECO DATABASE
+# Sourced by eco_finish.tcl after eco/path_fix.tcl. The pin swaps and repeaters of path_fix.tcl are chosen on
+# the extracted parasitics, with estimates for the nets that they change, and written as a list of new cells
+# and changed connections that eco_write.tcl makes on the routed database.
+
+# The estimator stops the session (signal 11 in computeAverageCutResistance) until the resizer has put a buffer
+# in, so one goes onto the net and comes out again: its loads return to the net, and the buffer and its new net
+# are deleted. No name in the netlist changes.
+proc start_estimates {net_name} {
+    global block
+    set net [$block findNet $net_name]
+    set buffer [sta::sta_to_db_inst [insert_buffer -net [sta::find_net $net_name] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name eco_estimate_start -net_name eco_estimate_start_net]]
+    set inner ""
+    foreach pin {A Y} {
+        set side [[$buffer findITerm $pin] getNet]
+        if {[$side getName] ne $net_name} {
+            set inner $side
+        }
+    }
+    if {$inner eq "" || [llength [$inner getBTerms]] > 0} {
+        utl::error ECO 40 "start_estimates: no new net without a port beside $net_name"
+    }
+    foreach iterm [$inner getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $inner
+    est::set_parasitics_src placement
+    est::estimate_parasitic_net [sta::find_net $net_name]
+}
+
+# Every instance pin's net, by instance name, so that the changes can be listed afterwards
+proc connections {block} {
+    set table {}
+    foreach inst [$block getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set table [$inst getName] $pins
+    }
+    return $table
+}
+
+# New cells (name, master, place) and every pin whose net changed (instance, pin, net), against the table
+proc connection_changes {block before} {
+    set cells {}
+    set pins {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set now [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        if {![dict exists $before $name]} {
+            lassign [$inst getLocation] x y
+            lappend cells [list $name [[$inst getMaster] getName] $x $y]
+            set old {}
+        } else {
+            set old [dict get $before $name]
+        }
+        dict for {pin net} $now {
+            if {![dict exists $old $pin] || [dict get $old $pin] ne $net} {
+                lappend pins [list $name $pin $net]
+            }
+        }
+    }
+    return [list $cells $pins]
+}
