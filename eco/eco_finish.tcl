@@ -227,11 +227,13 @@ foreach entry [sorted_by_slack $setup_targets] {
 puts "setup endpoints of the ECO: [dict size $setup_targets], threshold swaps for them: $setup_swaps"
 
 # PATH FIXES
-# An ECO setup endpoint still under the goal on the extracted parasitics gets the pin swaps and repeaters of
-# eco.tcl on its worst path, in up to three rounds, judged with the changed nets estimated. eco_write.tcl makes
-# the same changes from the list and routes them. eco.tcl chooses its fixes on estimates before routing, and
-# E9h's routed sign-off read its worst path 5.9 ps below them.
-set path_goal 10                      ;# ps, the margin of eco.tcl's budget repair
+# An ECO setup endpoint still missing after the threshold swaps, on the extracted parasitics, gets the pin
+# swaps and repeaters of eco.tcl on its worst path, in up to three rounds, judged with the changed nets
+# estimated. eco_write.tcl makes the same changes from the list and routes them, and that route lays every net
+# again, which moves slack by several ps (E9h's routed sign-off read its worst path 5.9 ps below eco.tcl's
+# estimates). So they are made only for a miss, and an endpoint that the threshold swaps bring to zero or
+# better keeps its routes.
+set path_goal 0                       ;# ps
 set path_targets [eco_endpoints [endpoint_slacks max $path_goal] $base_setup $path_goal $tolerance]
 set path_cells {}
 set path_pins {}
