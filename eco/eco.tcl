@@ -294,7 +294,9 @@ if {[dict size $targets] > 0} {
 # +0.2 ps on its estimates: the port's input buffer, a BUFx3, drove its three loads (26 fF) with 90 ps of slew,
 # and the OR5x1 behind it took 117 ps; the repair had not resized it. On each path from an input port to an ECO
 # setup endpoint still under the margin (up to 20 paths an endpoint), the first buffer behind the port becomes a
-# BUFx6f of its threshold where that is larger.
+# BUFx12f in SLVT where it is smaller. (E9h to E9k made it a BUFx6f of its threshold; E9k's sign-off then read
+# tile_tdata[1], whose BUFx6f drives 21.9 fF of 114-um wire, -2.9 ps into tile_tready_reg/D, and on E9k's
+# parasitics a BUFx12f there read +0.6 ps, a BUFx16f -1.2 ps and a BUFx24 -5.2 ps.)
 set port_sized 0
 # E9g sized only the buffers on paths under the repair margin and left tile_tdata[4]'s, whose path the routed
 # sign-off reads about 10 ps worse than these estimates, so every path from a port within twice the margin counts.
@@ -319,10 +321,10 @@ dict for {name slack} [endpoint_slacks max $setup_repair_margin] {
         }
         set inst [$block findInst $cell_name]
         if {$inst ne "NULL" && [regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]
-                && $drive < 6 && ![dict exists $clock_cells $cell_name]} {
-            if {[replace_cell $cell_name BUFx6f_ASAP7_75t_$vt]} {
+                && $drive < 12 && ![dict exists $clock_cells $cell_name]} {
+            if {[replace_cell $cell_name BUFx12f_ASAP7_75t_SL]} {
                 incr port_sized
-                puts [format "port buffer %s sized up to BUFx6f for %s from %s (%.1f ps)" $cell_name $name $start \
+                puts [format "port buffer %s sized up to BUFx12f for %s from %s (%.1f ps)" $cell_name $name $start \
                     [get_property $path slack]]
             }
         }
@@ -336,18 +338,20 @@ puts "port input buffers sized up: $port_sized"
 # read slower. The port's input buffer drives 114 um to the OR4x1 (108 ps of slew there), and the path enters
 # each OR and AND gate by a slower pin than its other inputs. Tried on E9h's routed database with its sign-off
 # parasitics, swaps of like pins (the Liberty function unchanged) and a BUFx6f at 60% of the port wire took the
-# endpoint from -5.2 to +5.8 ps. On each ECO setup endpoint still under the margin, the worst path gets swaps of
-# like pins and a repeater on each net over 50 um, each kept only where it gains on the estimates, in up to
-# three rounds.
+# endpoint from -5.2 to +5.8 ps. On each ECO setup endpoint still under twice the margin, the worst path gets
+# swaps of like pins and a repeater on each net over 50 um, each kept only where it gains on the estimates, in
+# up to six rounds while a round gains. (E9i's three rounds to the margin left +6.9 ps on the estimates, and its
+# route read -2.9 ps: the estimates leave out the coupling of the routed wires.)
+set path_fix_margin [expr {2 * $setup_repair_margin}]
 set swap_count 0
 set repeaters {}
 set skip_nets [lmap name $inserted {string map {_buffer _inner} $name}]
-dict for {name slack} [endpoint_slacks max $setup_repair_margin] {
+dict for {name slack} [endpoint_slacks max $path_fix_margin] {
     if {![dict exists $targets $name]} continue
     set endpoint [endpoint_object $name]
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {$round < 6} {incr round} {
         set start [endpoint_slack_now $endpoint]
-        if {$start >= $setup_repair_margin} break
+        if {$start >= $path_fix_margin} break
         lassign [swap_pins_on_path $endpoint $hold_repair_margin $inserted] kept nets
         incr swap_count $kept
         lappend changed_nets {*}[lmap net $nets {$net getName}]

@@ -245,11 +245,16 @@ if {[dict size $path_targets] > 0} {
             lappend skip_nets [$net getName]
         }
     }
+    # The estimates read a long net several ps better than its extracted parasitics (E9k: tile_tdata[1] to
+    # tile_tready_reg/D -2.9 ps extracted, +3.3 ps with its 114-um port wire estimated), so each endpoint's
+    # slack is kept on the extracted figure, and only the gains of the fixes, each judged on estimates before
+    # and after, are added to it.
     set started 0
     set round_count 0
     foreach entry [sorted_by_slack $path_targets] {
         lassign $entry name slack
         set endpoint [endpoint_object $name]
+        set extracted [endpoint_slack_now $endpoint]
         if {!$started} {
             set first [lindex [lindex [path_entries $endpoint {}] 0] 0]
             if {$first eq ""} {
@@ -269,15 +274,18 @@ if {[dict size $path_targets] > 0} {
             set started 1
         }
         for {set round 0} {$round < 3} {incr round} {
+            if {$extracted >= $path_goal} break
             set start [endpoint_slack_now $endpoint]
-            if {$start >= $path_goal} break
             lassign [swap_pins_on_path $endpoint $hold_repair_margin {}] kept nets
             lassign [repeat_long_nets $endpoint {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} 50 \
                 $hold_repair_margin $skip_nets eco_route_repeat$round_count] added nets
             incr round_count
             set end [endpoint_slack_now $endpoint]
-            puts [format "routed ECO setup endpoint %s, round %d: %.1f -> %.1f ps" $name $round $start $end]
-            if {$end < $start + 0.1} break
+            set gain [expr {$end - $start}]
+            puts [format "routed ECO setup endpoint %s, round %d: %.1f -> %.1f ps extracted with the estimated gain" \
+                $name $round $extracted [expr {$extracted + $gain}]]
+            set extracted [expr {$extracted + $gain}]
+            if {$gain < 0.1} break
         }
     }
     lassign [connection_changes $block $before_connections] path_cells path_pins

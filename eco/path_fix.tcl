@@ -238,6 +238,8 @@ proc repeat_long_nets {endpoint cells min_length hold_margin skip prefix} {
         lassign [$load_pin getAvgXY] ok x1 y1
         set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
         if {$length < $min_length} continue
+        # The net is read on estimates before and after, so that the repeater is judged alone.
+        estimate_nets [list $net]
         set driver_name [get_full_name $driver]
         set before [worst_through $driver_name max]
         set best_slack $before
