@@ -234,6 +234,15 @@ proc repeat_long_nets {endpoint cells min_length hold_margin skip prefix} {
         set load_pin [sta::sta_to_db_pin $load]
         set net [$driver_pin getNet]
         if {$net eq "NULL" || [$net getName] in $skip || [llength [$net getBTerms]] > 0} continue
+        # A repeater takes over every load, and a dont_touch load (E9l: the pass-through clock gate's enable,
+        # while the clock network is dont_touch for the repair) can't be moved.
+        set fixed 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+                set fixed 1
+            }
+        }
+        if {$fixed} continue
         lassign [$driver_pin getAvgXY] ok x0 y0
         lassign [$load_pin getAvgXY] ok x1 y1
         set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
