@@ -16,9 +16,9 @@ eco-route: $(if $(filter $(BUILD),$(BASE)),views)
 # Threshold swaps chosen on extracted parasitics, then final views and GDS
 eco: eco-route
 	$(STAGE) $(ECO_BUILD)/6_final.odb $(ECO_LOGS)/eco_finish.log "$(TOOLS)" \
-		$(ECO_BUILD)/5_route.odb eco/eco_finish.tcl eco/eco_write.tcl eco/path_fix.tcl eco/route_fix.tcl eco/beam.tcl eco/endpoints.tcl eco/route_lengths.py \
+		$(ECO_BUILD)/5_route.odb eco/eco_finish.tcl eco/eco_write.tcl eco/write_retry.sh eco/path_fix.tcl eco/route_fix.tcl eco/beam.tcl eco/endpoints.tcl eco/route_lengths.py \
 		$(SETUP) $(ECO_SDC) /opt/signoff/sdc.tcl -- \
-		sh -c "ECO_DIR=$(ECO_BUILD) $(ECO_RUN) eco/eco_finish.tcl && ECO_DIR=$(ECO_BUILD) $(ECO_RUN) eco/eco_write.tcl"
+		sh -c "ECO_DIR=$(ECO_BUILD) $(ECO_RUN) eco/eco_finish.tcl && eco/write_retry.sh $(ECO_BUILD) $(ECO_RUN)"
 	$(STAGE) $(ECO_BUILD)/6_final.gds $(ECO_LOGS)/6_final_gds.log "$(KLAYOUT_VERSION)" \
 		$(ECO_BUILD)/6_final.def flow/stream.py $(STREAM_LEFS) $(STREAM_GDS) -- \
 		klayout -zz -r flow/stream.py -rd def_file=$(ECO_BUILD)/6_final.def -rd gds_file=$(ECO_BUILD)/6_final.gds \

@@ -227,16 +227,16 @@ foreach entry [sorted_by_slack $setup_targets] {
 puts "setup endpoints of the ECO: [dict size $setup_targets], threshold swaps for them: $setup_swaps"
 
 # PATH FIXES
-# An ECO setup endpoint still missing after the threshold swaps, on the extracted parasitics, gets the pin
-# swaps and repeaters of eco.tcl on its worst path, in up to three rounds, judged with the changed nets
-# estimated. eco_write.tcl makes the same changes from the list and routes them, and that route lays every net
-# again, which moves slack by several ps (E9h's routed sign-off read its worst path 5.9 ps below eco.tcl's
-# estimates). So they are made only for a miss, and an endpoint that the threshold swaps bring to zero or
-# better keeps its routes.
+# An ECO setup endpoint still missing after the threshold swaps, on the extracted parasitics, first gets its
+# port input buffer sized up (judged on the extracted parasitics, which a resized cell keeps), then the pin
+# swaps and repeaters of eco.tcl on its worst path, judged with the changed nets estimated, in up to three
+# rounds. eco_write.tcl makes the same changes from the list and routes the changed nets among the kept wires
+# of all others. The fixes are made only for a miss, so that a met ECO keeps its routes.
 set path_goal 0                       ;# ps
 set path_targets [eco_endpoints [endpoint_slacks max $path_goal] $base_setup $path_goal $tolerance]
 set path_cells {}
 set path_pins {}
+set path_sizes {}
 if {[dict size $path_targets] > 0} {
     set before_connections [connections $block]
     set skip_nets {}
@@ -255,26 +255,36 @@ if {[dict size $path_targets] > 0} {
         lassign $entry name slack
         set endpoint [endpoint_object $name]
         set extracted [endpoint_slack_now $endpoint]
-        if {!$started} {
-            set first [lindex [lindex [path_entries $endpoint {}] 0] 0]
-            if {$first eq ""} {
-                utl::error ECO 42 "no cell on the path to $name to start the estimates"
-            }
-            set first_net ""
-            foreach iterm [$first getITerms] {
-                set net [$iterm getNet]
-                if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]] == 0} {
-                    set first_net [$net getName]
-                }
-            }
-            if {$first_net eq ""} {
-                utl::error ECO 41 "no net to start the estimates on the path to $name"
-            }
-            start_estimates $first_net
-            set started 1
-        }
         for {set round 0} {$round < 3} {incr round} {
             if {$extracted >= $path_goal} break
+            # First the port's input buffer, read on the extracted parasitics
+            set before [endpoint_slack_now $endpoint]
+            foreach size [size_port_buffers $endpoint $clock_cells] {
+                dict set path_sizes {*}$size
+            }
+            set extracted [expr {$extracted + [endpoint_slack_now $endpoint] - $before}]
+            if {$extracted >= $path_goal} {
+                puts [format "routed ECO setup endpoint %s, round %d: %.1f ps extracted" $name $round $extracted]
+                break
+            }
+            if {!$started} {
+                set first [lindex [lindex [path_entries $endpoint {}] 0] 0]
+                if {$first eq ""} {
+                    utl::error ECO 42 "no cell on the path to $name to start the estimates"
+                }
+                set first_net ""
+                foreach iterm [$first getITerms] {
+                    set net [$iterm getNet]
+                    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]] == 0} {
+                        set first_net [$net getName]
+                    }
+                }
+                if {$first_net eq ""} {
+                    utl::error ECO 41 "no net to start the estimates on the path to $name"
+                }
+                start_estimates $first_net
+                set started 1
+            }
             set start [endpoint_slack_now $endpoint]
             lassign [swap_pins_on_path $endpoint $hold_repair_margin {}] kept nets
             lassign [repeat_long_nets $endpoint {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} 50 \
@@ -290,8 +300,11 @@ if {[dict size $path_targets] > 0} {
     }
     lassign [connection_changes $block $before_connections] path_cells path_pins
 }
-puts "path fixes after routing: [llength $path_cells] new cells, [llength $path_pins] pins on other nets"
+puts "path fixes after routing: [dict size $path_sizes] cells resized, [llength $path_cells] new cells, [llength $path_pins] pins on other nets"
 set channel [open $eco_dir/eco_paths.txt w]
+dict for {name master} $path_sizes {
+    puts $channel [list size $name $master]
+}
 foreach line $path_cells {
     puts $channel [concat cell $line]
 }

@@ -71,12 +71,26 @@ foreach line $path_lines {
             lappend touched_nets $net
             incr path_pins
         }
+        size {
+            lassign $line kind inst_name master_name
+            set inst [$block findInst $inst_name]
+            set master [$database findMaster $master_name]
+            if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+                utl::error ECO 28 "cannot make $inst_name a $master_name"
+            }
+            lappend buffers $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    lappend touched_nets [$iterm getNet]
+                }
+            }
+        }
         default {
             utl::error ECO 27 "eco_paths.txt: cannot read '$line'"
         }
     }
 }
-puts "path fixes applied: [llength $buffers] new cells, $path_pins pins on other nets"
+puts "path fixes applied: [llength $buffers] new or resized cells, $path_pins pins on other nets"
 
 # HOLD BUFFERS
 # Each buffer goes in front of its load pin as eco_finish.tcl placed it, in the same order, so that a second
@@ -119,6 +133,23 @@ if {[llength $path_lines] > 0 || [llength $holds] > 0} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    set reroute_file $eco_dir/eco_reroute_pins.txt
+    if {[file exists $reroute_file]} {
+        set channel [open $reroute_file]
+        foreach pin [split [string trim [read $channel]] \n] {
+            if {$pin eq ""} continue
+            if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name] || [$block findInst $inst_name] eq "NULL"
+                    || [[$block findInst $inst_name] findITerm $pin_name] eq "NULL"} {
+                utl::error ECO 29 "eco_reroute_pins.txt: no pin $pin"
+            }
+            set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "net [$net getName] routed again for $pin"
+        }
+        close $channel
+    }
     utl::teeStringBegin
     global_route -verbose
     set log [utl::teeStringEnd]
@@ -136,17 +167,19 @@ if {[llength $path_lines] > 0 || [llength $holds] > 0} {
     global_connect
     check_placement -verbose
 
-    # Routed among the wires of every other net, the base flow's patch (R9f's first try) and R8e's stopped on an
-    # untouched pin without an access point (DRT-1231), so every signal wire is removed and each net is laid
-    # again along its guide, as in eco.tcl; only the hold buffers' nets have new guides.
+    # Only the changed nets are routed again, among the wires of every other net. Laying every net again (E9j)
+    # moved slack by several ps on paths that the ECO never touched (an SRAM read path of the base from +1.1 to
+    # -2.3 ps). Such a route can stop on DRT-1231 at an untouched pin that has lost its access point (R8e, the
+    # base flow's first patch try, and a trial on E9k at a scan enable pin); eco/write_retry.sh then runs this
+    # script again with each such pin's net in eco_reroute_pins.txt, whose wires are removed too. On E9k, one
+    # such net and a second try routed clean.
     set unrouted 0
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             incr unrouted
         }
     }
-    puts "hold buffer route: wires removed from $unrouted nets"
+    puts "hold buffer and path fix route: $unrouted nets to route"
     detailed_route -output_drc $report_dir/eco_hold.drc.rpt -drc_report_iter_step 10 -verbose 1
     utl::teeStringBegin
     check_antennas -report_file $report_dir/eco_hold.antenna.rpt

@@ -76,3 +76,39 @@ proc connection_changes {block before} {
     }
     return [list $cells $pins]
 }
+
+# Port input buffers on the worst path: the first buffer behind an input port becomes a BUFx12f in SLVT where
+# it is smaller and the endpoint gains at least 0.1 ps. A resized cell keeps its nets' extracted parasitics, so
+# the gain is read on them. Returns the cells resized, each with its new master.
+proc size_port_buffers {endpoint clock_cells} {
+    global block
+    set sized {}
+    set path [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
+    if {$path eq ""} {
+        return {}
+    }
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} {
+        return {}
+    }
+    set net [[$block findBTerm [get_full_name $start]] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $clock_cells $name] || [$inst isDoNotTouch]} continue
+        if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive vt] || $drive >= 12} continue
+        set before [endpoint_slack_now $endpoint]
+        replace_cell $name BUFx12f_ASAP7_75t_SL
+        set after [endpoint_slack_now $endpoint]
+        if {$after < $before + 0.1} {
+            replace_cell $name $master
+            continue
+        }
+        puts [format "port buffer %s sized up to BUFx12f for %s: %.1f -> %.1f ps" $name [get_full_name $endpoint] \
+            $before $after]
+        lappend sized [list $name BUFx12f_ASAP7_75t_SL]
+    }
+    return $sized
+}
