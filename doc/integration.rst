@@ -10,10 +10,9 @@ and the SRAMs, the clock tree and all other pins stay where they are.
 
 Figures measured on a layout are collected in the table of run figures near
 the end and name their run. The base figures are from run R9f and the ECO
-figures from run E9h, the pin ECO on R9f's routed database (release 1.0 gave
-R8b's and E8b's). The base revision is signed off (R9f, ``SIGNOFF PASS``);
-the ECO revision is not (E9h misses setup by 5.2 ps on one endpoint). What
-is open is listed with the table.
+figures from run E9n, the pin ECO on R9f's routed database (release 1.0 gave
+R8b's and E8b's). Both revisions are signed off (R9f and E9n, ``SIGNOFF
+PASS``). What is open is listed with the table.
 
 
 Hand-off views
@@ -229,7 +228,7 @@ Run figures
 
 Each layout figure in these notes is given here once. The base column is
 run R9f (R9c's route with the patch stages of commit 847447b) and its
-sign-off, the ECO column run E9h (the ECO scripts of commit e8bf9bb on R9f)
+sign-off, the ECO column run E9n (the ECO scripts of commit f50c957 on R9f)
 and its sign-off, unless a row names its own source.
 
 .. list-table::
@@ -238,28 +237,28 @@ and its sign-off, unless a row names its own source.
 
    * - Figure
      - Base (R9f)
-     - ECO (E9h)
+     - ECO (E9n)
    * - Die outline (um)
      - 271.08 by 135.54
      - 271.08 by 135.54
    * - ``bf_in`` and ``bf_out`` pin span from the south edge (um, R8b and E8b abstracts; pins unchanged since)
      - 52.22 to 85.02
      - 96.51 to 129.31
-   * - Mean register clock arrival, ``core_clk`` at SS, TT, FF (ps)
+   * - Mean register clock arrival, ``core_clk`` at SS, TT, FF (ps; ECO from run E9h, the same frozen tree)
      - 466.7, 349.8, 283.8
      - 469.4, 351.7, 285.4
-   * - Mean register clock arrival, ``bus_clk`` at SS, TT, FF (ps)
+   * - Mean register clock arrival, ``bus_clk`` at SS, TT, FF (ps; ECO from run E9h)
      - 432.0, 331.0, 272.3
      - 434.1, 333.0, 274.3
-   * - Mean register clock arrival, ``fab_clk`` at SS, TT, FF (ps)
+   * - Mean register clock arrival, ``fab_clk`` at SS, TT, FF (ps; ECO from run E9h)
      - 416.9, 308.2, 243.8
      - 417.1, 308.3, 243.9
    * - Worst setup slack, functional at SS (ps)
      - +1.1, from an SRAM read port (estimate)
-     - -5.2, ``tile_tdata[0]`` to ``tile_tready_reg``
+     - +0.2, ``u_search.row_high[104]`` to a search-array register (``tile_tready_reg`` +7.4)
    * - Worst hold slack at FF, functional and shift (ps)
      - +4.8, +4.8
-     - +4.3, +4.3
+     - +4.0, +4.0
    * - Hold margin kept in the block's repairs (ps)
      - 16 at global route, 12 in the routed repair, 5 in the patch (+4.8 left at FF)
      - 6 in the ECO repair
@@ -268,20 +267,19 @@ and its sign-off, unless a row names its own source.
      - 151.9 (estimate)
    * - Static drop on ``VDD`` and ``VSS``
      - 1.77% and 1.77%, worst 12.4 mV (estimate)
-     - 1.78% and 1.75%, worst 12.4 mV (estimate)
+     - 1.77% and 1.75%, worst 12.4 mV (estimate)
    * - Scan chain lengths, chains 0 to 15 and chain 16 (flops, own scan check)
      - 725 or 726, 259
      - same netlist and chains
    * - Placed standard cells, of them SLVT
      - 67,001, 5.73%
-     - 66,965 (260 added, 296 removed), 5.77%
+     - 66,967 (262 added, 296 removed), 5.77%
 
-The base revision signs off (R9f). Open in the base: only the project's
-own skew check (core_clk 121.4 ps at SS against 80 ps). The ECO misses
-setup by 5.2 ps on ``tile_tready_reg`` under its 50% tile input budget
-(E9h); everything else passes in both, hold included. The block keeps
-about 4 to 5 ps of hold margin at FF for the chip (4.8 ps in R9f, 4.3 ps
-in E9h), not more. The run records give the causes.
+Both revisions sign off (R9f, E9n). Open in both: only the project's own
+skew check (core_clk 121.4 ps at SS against 80 ps; the ECO keeps the
+base's tree). The block keeps about 4 to 5 ps of hold margin at FF for the
+chip (4.8 ps in R9f, 4.0 ps in E9n), not more, and the ECO's setup margin
+at SS is +0.2 ps. The run records give the causes.
 
 
 Estimates and known limits

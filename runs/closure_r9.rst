@@ -467,3 +467,175 @@ reads its port budgets before the extracted parasitics, so it sees no miss
 to mend (its report: 0 ECO endpoints still missing). The item is in
 ``signoff/pending`` as ``ste_eco:slack``; with that row, ``--only slack``
 reads the slack check OPEN.
+
+E9i: swaps of like pins and repeaters on the ECO paths (commit 87243bf)
+-----------------------------------------------------------------------
+
+A probe on E9h's routed database with its sign-off parasitics found two
+things. First, ``eco/eco_finish.tcl`` read its port budgets on loading,
+before the extracted parasitics, so its report showed no setup miss where
+sign-off read -5.2 ps; it now reads them at SS for setup and at FF for
+hold, as sign-off's sessions do. Second, every cell on the path was SLVT
+and each larger size read slower, but the path enters each OR and AND
+gate by a slower pin than its other inputs, and its port buffer drives
+114 um of wire to the OR4x1 (108 ps of slew there). On that database,
+swaps of like pins (the Liberty function checked for every pair) and a
+BUFx6f at 60% of the port wire took the endpoint from -5.2 to +5.8 ps.
+
+E9i adds that step to ``eco/eco.tcl`` (``eco/path_fix.tcl``): on each ECO
+setup endpoint still under the margin after the budget repair, the worst
+path gets swaps of like pins and a repeater on each net over 50 um, each
+kept only where it gains on the estimates::
+
+   ECO setup endpoint tile_tready_reg/D, round 0: 0.7 -> 4.7 ps
+   ECO setup endpoint tile_tready_reg/D, round 1: 4.7 -> 6.4 ps
+   ECO setup endpoint tile_tready_reg/D, round 2: 6.4 -> 6.9 ps
+   pin swaps on the ECO paths: 6, repeaters: 2
+   detailed route: 0 violations, 0 nets breaking antenna rules
+
+Routed, the flow's own extraction read the endpoint at -2.9 ps (now from
+``tile_tdata[1]``, whose port buffer is a BUFx6f): 9.8 ps below the
+estimates. E9i's finishing step then stopped on UTL-0102 (the constraints
+were read inside a log redirect of the endpoint report), so E9i has no
+final database; its routed database is the start of E9j and E9k, whose
+``eco-route`` stage hashes match it.
+
+E9j: path fixes after routing, every net routed again (commit effa9a9)
+----------------------------------------------------------------------
+
+E9j repeats the swaps and repeaters on the extracted parasitics of E9i's
+route for every ECO endpoint under 10 ps (3 repeaters, 147 pins on other
+nets; swaps of the carry pin of MAJx2 ripple chains gained most), and
+``eco/eco_write.tcl`` routes every net again. ``signoff run
+signoff/ste_eco.toml -D build=build/r9f -D eco=build/r9f_eco5``::
+
+   SIGNOFF OPEN ste_eco (not signed off): 27 passed; open: slack
+   setup/func/SS      -2.3 ps, u_banks.u_search_h1_b3.u_macro/rd_out[60] to u_search.row_low[148]/D; 1 endpoint
+   setup/func/TT, FF  +98.8 ps, +148.0 ps (tile_tdata[1] to tile_tready_reg/D)
+   hold/func/FF       +4.6 ps; port skew core 43.3 ps (at most 44.4); slew 0 pins (worst 299.7 ps)
+   frozen             0 changes (the pin swaps pass as swaps of like pins)
+
+The tile path met, but the new route of every net took an SRAM read path
+of the base from +1.1 to -2.3 ps. Own disturbance check PASS (650 of
+67,001 standard cells, 0.97%), scan shift PASS.
+
+E9k: threshold swaps only after routing (commit 7935200)
+--------------------------------------------------------
+
+E9k keeps E9i's routes: path fixes only for endpoints that still miss
+after the threshold swaps. Sign-off (``-D eco=build/r9f_eco6``)::
+
+   SIGNOFF OPEN ste_eco (not signed off): 27 passed; open: slack
+   setup/func/SS      -2.9 ps, tile_tdata[1] to tile_tready_reg/D; 1 endpoint
+   hold/func/FF       +3.5 ps; port skew core 43.6 ps; slew 0 pins (worst 296.4 ps)
+
+The post-route step made no fix: it had estimated the path's first net
+(the 114-um port wire) to start the estimator, and read +3.3 ps on that
+estimate. The estimates read a long routed net several ps better than its
+extraction, which holds the coupling capacitance. Own disturbance check
+PASS (647 cells, 0.97%), scan shift PASS.
+
+A trial on E9k (scratch script, not a run of record): ``tile_tdata[1]``'s
+port buffer made a BUFx12f (on E9k's parasitics +0.6 ps; BUFx16f -1.2 ps,
+BUFx24 -5.2 ps), its two nets routed again among the kept wires of every
+other net. The first detailed route stopped on DRT-1231 at an untouched
+scan enable pin (``u_search.u_array.g_lane[10].u_lane.folded[26]/SE``);
+with that pin's net routed again too, the second routed clean, and its
+extraction read the endpoint at +7.4 ps and the worst setup at +1.2 ps.
+
+E9l and E9n: BUFx12f port buffers; routed fixes that keep the routes (commits 2be30b1 and f50c957)
+--------------------------------------------------------------------------------------------------
+
+E9l's ``eco/eco.tcl`` (commit 2be30b1) sizes the input buffer of each
+tile port on an ECO path within twice the margin to a BUFx12f in SLVT
+(6 buffers), and runs the swaps and repeaters to twice the margin in up to
+six rounds, each repeater judged with its net estimated before and after.
+A first start stopped on ODB-0370: a repeater tried to take over the
+enable of the pass-through clock gate, which is dont_touch during the
+repair; nets with a dont_touch load now get none (commit 2be30b1)::
+
+   port buffer input10649 sized up to BUFx12f for tile_tready_reg/D from tile_tdata[1] (9.2 ps)
+   ECO setup endpoint tile_tready_reg/D, round 0: 0.8 -> 6.6 ps
+   pin swaps on the ECO paths: 12, repeaters: 2
+   ECO setup endpoint tile_tready_reg/D: 6.7 ps after the repair
+   detailed route: 0 violations, 0 nets breaking antenna rules
+   setup endpoints of the ECO: 0, threshold swaps for them: 0
+   path fixes after routing: 0 new cells, 0 pins on other nets
+
+After routing, no ECO endpoint missed on the flow's extraction, so the
+finishing step made only the pass-through bus's LVT swaps (54) and laid no
+wire. E9n (commit f50c957) is E9l's routed database (its ``eco-route``
+hash matches) finished by the scripts that also size port buffers after
+routing and route changed nets among the kept wires (through
+``eco/write_retry.sh``); with nothing to fix it made the same changes,
+and its DEF equals E9l's.
+
+Sign-off of E9l (``-D eco=build/r9f_eco7``), run while the row
+``ste_eco:slack`` was still in ``signoff/pending``::
+
+   SIGNOFF FAIL ste_eco (not signed off): 27 passed; failed: slack
+   fail pending/*: nothing fails under the pending row ste_eco:slack: remove the row
+   setup/func/SS      +0.2 ps, u_search.row_high[104] to u_search.u_array.g_lane[9].u_lane.folded[96]/D
+   setup/func/TT, FF  +104.5 ps, +152.2 ps (tile_tdata[2] to tile_tready_reg/D)
+   hold/func          +4.0 ps at FF, +8.1 ps at TT, +15.0 ps at SS; shift as func
+   port_skew/func/SS  core 43.6 ps (at most 44.4), bus 42.9 ps, fab 2.9 ps
+   clock-pin slew TT  44.2 ps; slew/func/SS 0 pins over (worst 298.1 ps); every port buffered
+   drop               1.77% VDD, 1.75% VSS
+   goals              0.54% of standard cells touched (sign-off's count)
+
+On sign-off's SS parasitics, ``tile_tdata[1]`` to ``tile_tready_reg/D``
+reads +7.4 ps (E9h -5.2 ps). The row was removed (commit 4c450a7) and
+E9n was judged again with ``--record``; that run is the ECO's record
+(below).
+
+E9n sign-off: ``SIGNOFF PASS``
+------------------------------
+
+With the row out of ``signoff/pending`` (commit 4c450a7), ``signoff run
+signoff/ste_eco.toml -D build=build/r9f -D eco=build/r9f_eco8 --record``
+on E9n::
+
+   SIGNOFF PASS ste_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.000158 hold_slack_ns=0.004014 eco_touched_pct=0.54328 power_mw=151.92
+
+E9n's figures are E9l's above (the same layout). Own disturbance check on
+E9n: 650 of 67,001 standard cells touched (0.97%; 262 added, 92 resized,
+10 moved, 296 removed), no clock cell changed, 11,877 clock sinks in both,
+no register moved, no SRAM and no pin but the 514 ``bf_*`` changed: PASS.
+Scan shift through E9n's netlist: PASS on every chain. SLVT 5.77% (3,864
+of 66,967). ``runs/signoff.csv`` holds R9f's figures (row ``ste``) and
+E9n's (row ``ste_eco``).
+
+R10: ``make signoff`` from a clean checkout
+-------------------------------------------
+
+R10 is ``make signoff THREADS=8`` on a clean clone of commit ef903b0 with
+an empty HOME and an empty build folder (``/var/cache`` on this machine).
+Stage times (``flow/stage.sh``): synthesis 32 s, floorplan 56 s,
+placement 419 s, clock tree 659 s, global-route stage 5,221 s, detailed
+route 1,258 s, routed repair 303 s, its new detailed route and swaps
+1,306 s, patch 254 s, patch route 1,204 s, patch swaps 177 s; 3 hours
+4 minutes to the base views, with other runs beside it.
+
+Every database from the global-route stage to the last swaps
+(``5_1_grt.odb`` to ``5_5_swapped.odb``) is byte for byte R9f's, and the
+final DEF and netlist equal R9f's (the final database differs in its byte
+order only, and the clock tree database in a few bytes ahead of them).
+Base sign-off::
+
+   SIGNOFF PASS ste: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+(``lock`` is not applicable because the clone has no copy of the locked
+limits beside it; ``signoff lock`` passes in the project.) Own checks: skew
+FAIL (core_clk 121.4 ps at SS, 90.5 ps at FF; bus_clk and fab_clk pass),
+SLVT PASS (5.73%), layers PASS, scan shift PASS, four-state reset PASS,
+views read back PASS.
+
+The ECO scripts were changed while R10 ran (commits 87243bf to f50c957,
+``eco/`` only, and 4c450a7, ``signoff/pending`` only). The clone was
+brought up to f50c957 before ``make`` started the ECO (at 3 hours 24
+minutes) and to 4c450a7 before its ECO sign-off, so R10's ECO part is the
+ECO of this checkout on a base equal to R9f::
+
+   (R10's ECO had routed when this record was written; its verdict follows
+   when the run ends.)

@@ -302,6 +302,66 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 0.54% of cells touched (own check 0.97%)
      - `closure_r9.rst`
+   * - E9i pin ECO on R9f, swaps of like pins and repeaters before the route
+     - ECO scripts of 87243bf, started from R9f
+     - detailed route (finishing step stopped, UTL-0102)
+     - -2.9 (flow extraction, 1 endpoint)
+     - n/a
+     - n/a
+     - 0
+     - 0 router
+     - n/a
+     - `closure_r9.rst`
+   * - E9j E9i's route, fixes after routing, every net routed again
+     - ECO finishing scripts of effa9a9
+     - sign-off
+     - -2.3 (sign-off, 1 endpoint, an SRAM read path)
+     - -0.002 (sign-off)
+     - +4.6 func and shift FF
+     - n/a
+     - 0 router, 0 deck
+     - 0.54% of cells touched (own check 0.97%)
+     - `closure_r9.rst`
+   * - E9k E9i's route, threshold swaps only
+     - ECO finishing scripts of 7935200
+     - sign-off
+     - -2.9 (sign-off, 1 endpoint)
+     - -0.003 (sign-off)
+     - +3.5 func and shift FF
+     - n/a
+     - 0 router, 0 deck
+     - 0.53% of cells touched (own check 0.97%)
+     - `closure_r9.rst`
+   * - E9l pin ECO on R9f, BUFx12f tile port buffers, swaps to twice the margin
+     - ECO scripts of 2be30b1, started from R9f
+     - sign-off (with the stale row ``ste_eco:slack``)
+     - +0.2 (sign-off)
+     - 0 (sign-off)
+     - +4.0 func and shift FF
+     - n/a
+     - 0 router, 0 deck
+     - 0.54% of cells touched
+     - `closure_r9.rst`
+   * - E9n E9l's route, finished by the scripts of f50c957
+     - ECO scripts of f50c957
+     - sign-off, ``SIGNOFF PASS``
+     - +0.2 (sign-off)
+     - 0 (sign-off)
+     - +4.0 func and shift FF
+     - n/a
+     - 0 router, 0 deck
+     - 0.54% of cells touched (own check 0.97%)
+     - `closure_r9.rst`
+   * - R10 ``make signoff`` on a clean checkout
+     - ef903b0, ECO of f50c957
+     - sign-off of both revisions
+     - +1.1 (sign-off, base equal to R9f)
+     - 0 (sign-off)
+     - +4.8 func and shift FF
+     - 0
+     - 0 router, 0 deck
+     - 11,086 um2 cells
+     - `closure_r9.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a
@@ -311,6 +371,6 @@ R1 and R6 ran the committed flow to the end (``make route``, ``make
 finish``) and the whole ``signoff run``, and R7 the whole ``signoff run``
 on a database finished as ``closure_base.rst`` describes. R2 to R5 were stopped once a later
 run carried what they tested. ``signoff.csv`` holds the main figures of R9f's
-sign-off (row ``ste``) and of E9h's (row ``ste_eco``), written by
+sign-off (row ``ste``) and of E9n's (row ``ste_eco``), written by
 ``signoff run --record`` (R8b's and E8b's until then). R8 and R8b ran the committed routing stages of
 their commits through ``make finish``; their earlier stages are R8's.

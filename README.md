@@ -18,21 +18,23 @@ fenced in its centre gap, kernel pairs in the south corners, the point table
 at the south centre. M6 (light blue) carries the pass-through bus and the
 east-west nets over the SRAMs.
 
-![Final layout of the ECO revision, run E9h](runs/img/final_eco_e9h.png)
+![Final layout of the ECO revision, run E9n](runs/img/final_eco_e9n.png)
 
-Final layout of the ECO revision (run E9h, the pin ECO on R9f's routed
+Final layout of the ECO revision (run E9n, the pin ECO on R9f's routed
 database): the same placement with the 514 pass-through pins in the northern
 third of the west and east edges.
 
 ## Status
 
-The base revision is **signed off**: run R9f ends `SIGNOFF PASS`. The ECO
-revision is **not signed off**: run E9h misses setup by 5.2 ps on one
-endpoint of its own, under the ECO's tighter tile input budget.
+Both revisions are **signed off**: the base by run R9f (`SIGNOFF PASS ste:
+28 passed`), the ECO revision by run E9n (`SIGNOFF PASS ste_eco: 29
+passed`). A `make signoff` from a clean checkout (run R10, below) rebuilt the
+base to a layout equal to R9f's and ended `SIGNOFF PASS ste: 28 passed`.
 Release 1.0 (`doc/release_1.0.rst`, runs R8b and E8b) delivered both
 revisions with what was open then. The project's own skew check still
 misses in the base (core_clk 121.4 ps at SS against 80 ps), and the ECO
-keeps the base's clock tree.
+keeps the base's clock tree; that is the one open item
+(`signoff/pending`, `clock_skew`).
 
 Base revision, run R9f: `signoff run signoff/ste.toml -D build=build/r9f
 --record` ends `SIGNOFF PASS ste: 28 passed` (not applicable: frozen,
@@ -48,33 +50,45 @@ SLVT (5.73%), layers and floorplan, scan shift through every chain and
 four-state reset pass; the skew check fails (core_clk 121.4 ps at SS and
 90.5 ps at FF; bus_clk 44.2 ps, fab_clk 4.2 ps pass), listed in
 `signoff/pending` as `clock_skew`. R9f is R9c's build up to the last
-threshold swaps (the same stage inputs as this checkout's flow; stage
-hashes rewritten for the new folder) followed by the patch stages of
-commit 847447b: hold buffers for the 17 endpoints under 5 ps, a repeater on
-each of 7 nets near the slew limit, a new detailed route of every net along
-its guide and 3 threshold swaps after it. No single `make signoff` from a
-clean checkout has run through (about seven hours on this machine).
+threshold swaps followed by the patch stages of commit 847447b.
 
-ECO revision, run E9h (the ECO scripts of commit e8bf9bb on R9f's final
-database; its stage hashes match them): `signoff run signoff/ste_eco.toml
--D build=build/r9f -D eco=build/r9f_eco3 --record` passes equivalence with
+Run R10 is `make signoff THREADS=8` on a clean clone of commit ef903b0,
+with an empty HOME and an empty build folder. Its stages from the global
+route to the final database wrote databases byte for byte equal to R9f's,
+and its final DEF and netlist equal R9f's, so R9f's records stand for the
+flow of this checkout. Its base sign-off ended `SIGNOFF PASS ste: 28
+passed` (the clone has no copy of the locked limits beside it, so `lock`
+read not applicable; `signoff lock` passes in this checkout), and its own
+checks read as R9f's: skew FAIL (121.4 ps), SLVT, layers, scan shift and
+four-state reset PASS. The base took 3 hours 4 minutes to its views on 8
+threads, with other runs beside it. The ECO scripts changed while R10 ran
+(commits 87243bf to f50c957, only `eco/` and `signoff/pending`), and the
+clone was brought up to them before `make` reached them, so R10's ECO part
+is that of this checkout; its figures are in `runs/closure_r9.rst`.
+
+ECO revision, run E9n (the ECO scripts of commit f50c957 on R9f's final
+database; its routed database is E9l's, whose stage hashes match those
+scripts): `signoff run signoff/ste_eco.toml -D build=build/r9f -D
+eco=build/r9f_eco8 --record` ends `SIGNOFF PASS ste_eco: 29 passed` (not
+applicable: antenna, rebuilt, levels, faults, record). Setup +0.2 ps at
+SS (a search-array path of the base, `u_search.row_high[104]` to
+`u_search.u_array.g_lane[9].u_lane.folded[96]/D`, which the ECO's new
+route of every net moved from the base's figure), the tile input path into
+`tile_tready_reg` +7.4 ps under the ECO's 50% budget (E9h -5.2 ps), hold
++4.0 ps at FF, +8.1 ps at TT, +15.0 ps at SS in both modes, clock-pin slew
+44.2 ps, port-register skew 43.6 ps on core_clk against 44.4, 42.9 ps on
+bus_clk and 2.9 ps on fab_clk, no slew pin over (worst 298.1 ps), every
+port buffered, IR drop 1.77% on VDD and 1.75% on VSS, equivalence with
 the base netlist, the frozen base (ports, logic, clock tree, outline, pins
-but `bf_*`, pin order: 0 changes), the disturbance goal, hold at every
-corner, every clock item (the tree is the base's), every slew pin and port
-buffer, and the other checks listed in `runs/closure_r9.rst`. It fails on
-one setup endpoint: `tile_tdata[0]` to `tile_tready_reg/D`, -5.2 ps at SS
-under the ECO's 50% tile input budget, a tile input path of about nine
-cells that keeps +20.2 ps in the base under its 40%. Three different
-attempts have missed it (E9c -26.5 ps, E9f -8.1 ps, E9h -5.2 ps), so it
-stays in `signoff/pending` as `ste_eco:slack` with its figure and what
-limits it. The full run, made before that row was written, ends
-`SIGNOFF FAIL ste_eco: 28 passed; failed: slack`; with the row, `--only
-slack` reads the slack check OPEN (`SIGNOFF PARTIAL`), so a full run now
-ends `SIGNOFF OPEN`, which was not run again. The own disturbance
-check passes (650 of 67,001 standard cells touched, 0.97%, removed cells
-counted; no clock cell, SRAM or other pin changed, no register moved), and
-every scan chain shifts through E9h's netlist. The pass-through bus meets
-its 55% budgets from the northern pins (+28.1 ps in, +20.0 ps out at SS).
+but `bf_*`, pin order: 0 changes) and the disturbance goal (0.54% of
+standard cells) pass. The own disturbance check passes (650 of 67,001
+standard cells touched, 0.97%, removed cells counted; no clock cell, SRAM
+or other pin changed, no register moved), and every scan chain shifts
+through E9n's netlist. The pass-through bus meets its 55% budgets from the
+northern pins (+29.0 ps in, +21.0 ps out at SS). What closed the tile path
+(records in `runs/closure_r9.rst`): swaps of like pins along it (the
+Liberty function checked for each pair) and BUFx12f input buffers on its
+tile ports, both made before the ECO's route.
 
 ### Since release 1.0
 
@@ -82,19 +96,20 @@ The runs after release 1.0 keep R8's synthesis, floorplan and placement.
 R8c and R8d change only the stages after R8's detailed route; R9b runs a new
 tree stage (gated leaves dealt out by place and split) through the whole
 back end; R9c, R9d and R9e change only the routed repair on R9b's detailed
-route; R9f adds the patch stages after R9c's last swaps. Records:
-`runs/closure_r8.rst` (R8c to R9b), `runs/closure_r9.rst` (R9c to R9f,
-E9c to E9h), `runs/eco_r8b.rst` (E8c, E8d).
+route; R9f adds the patch stages after R9c's last swaps; R10 rebuilds all
+of it from a clean checkout. Records: `runs/closure_r8.rst` (R8c to R9b),
+`runs/closure_r9.rst` (R9c to R10, E9c to E9n), `runs/eco_r8b.rst` (E8c,
+E8d).
 
-| Sign-off figure | R9b (b5552ed from the tree stage) | R9c (47a6c10 routed repair) | R9f (847447b patch) | E9c (ECO on R9c) | E9f (ECO of b911751 on R9f) | E9h (ECO of e8bf9bb on R9f) |
-|---|---|---|---|---|---|---|
-| verdict | FAIL | FAIL (OPEN with its rows) | PASS, 28 passed | OPEN, 26 passed | FAIL, 26 passed (its rows were R9c's) | FAIL, 28 passed; slack OPEN with the row `ste_eco:slack` (`--only slack`) |
-| setup at SS | +1.9 ps | +0.8 ps | +1.1 ps | -26.5 ps, 2 endpoints (`tile_tready_reg`) | -8.1 ps, 1 endpoint (`tile_tready_reg`) | -5.2 ps, 1 endpoint (`tile_tready_reg`) |
-| hold at FF; at SS | +1.5 ps; pass | -13.2 ps, 6 endpoints; -1.6 ps, 1 | +4.8 ps; +19.7 ps | -14.2 ps, 6; -0.4 ps, 1 | +5.4 ps; +11.3 ps | +4.3 ps; +12.5 ps |
-| clock-pin slew at TT (60 ps) | 93.0 ps, 5 pins | 45.1 ps | 43.4 ps | 45.6 ps | 45.7 ps | 45.3 ps |
-| port-register skew at SS (44.4 ps core, 50 ps bus) | 55.7 ps, 4 of 213; bus 56.8 ps, 1 | 39.4 ps; bus 42.6 ps | 39.3 ps; bus 42.7 ps | 44.5 ps, 2 of 213 | 43.5 ps; bus 42.5 ps | 44.1 ps; bus 40.9 ps |
-| slew at SS (320 ps); ports buffered | 52 pins, worst 454 ps | 3 pins, worst 384 ps (one net) | 0 pins, worst 290 ps | 3 pins, 362 ps (the base's net) | 0 pins, worst 294 ps; `tile_tvalid` unbuffered | 0 pins, worst 300 ps; every port buffered |
-| own skew, core_clk at SS (80 ps) | 193.7 ps | 124.7 ps | 121.4 ps | tree frozen | tree frozen | tree frozen |
+| Sign-off figure | R9b (b5552ed from the tree stage) | R9c (47a6c10 routed repair) | R9f (847447b patch) | E9c (ECO on R9c) | E9h (ECO of e8bf9bb on R9f) | E9k (ECO of 7935200 on R9f) | E9n (ECO of f50c957 on R9f) |
+|---|---|---|---|---|---|---|---|
+| verdict | FAIL | FAIL (OPEN with its rows) | PASS, 28 passed | OPEN, 26 passed | FAIL, 28 passed; slack OPEN with the row `ste_eco:slack` | OPEN, 27 passed (slack under the row) | PASS |
+| setup at SS | +1.9 ps | +0.8 ps | +1.1 ps | -26.5 ps, 2 endpoints (`tile_tready_reg`) | -5.2 ps, 1 endpoint (`tile_tready_reg`) | -2.9 ps, 1 endpoint (`tile_tready_reg`) | +0.2 ps (`tile_tready_reg` +7.4 ps) |
+| hold at FF; at SS | +1.5 ps; pass | -13.2 ps, 6 endpoints; -1.6 ps, 1 | +4.8 ps; +19.7 ps | -14.2 ps, 6; -0.4 ps, 1 | +4.3 ps; +12.5 ps | +3.5 ps; +12.1 ps | +4.0 ps; +15.0 ps |
+| clock-pin slew at TT (60 ps) | 93.0 ps, 5 pins | 45.1 ps | 43.4 ps | 45.6 ps | 45.3 ps | 43.8 ps | 44.2 ps |
+| port-register skew at SS (44.4 ps core, 50 ps bus) | 55.7 ps, 4 of 213; bus 56.8 ps, 1 | 39.4 ps; bus 42.6 ps | 39.3 ps; bus 42.7 ps | 44.5 ps, 2 of 213 | 44.1 ps; bus 40.9 ps | 43.6 ps; bus 44.3 ps | 43.6 ps; bus 42.9 ps |
+| slew at SS (320 ps); ports buffered | 52 pins, worst 454 ps | 3 pins, worst 384 ps (one net) | 0 pins, worst 290 ps | 3 pins, 362 ps (the base's net) | 0 pins, worst 300 ps; every port buffered | 0 pins, worst 296 ps; every port buffered | 0 pins, worst 298 ps; every port buffered |
+| own skew, core_clk at SS (80 ps) | 193.7 ps | 124.7 ps | 121.4 ps | tree frozen | tree frozen | tree frozen | tree frozen |
 
 - The clock-pin slew misses came from the leaves below the kernel buffer's
   slice clock gates, which the tree builder does not cluster by place. R9b
@@ -130,44 +145,54 @@ E9c to E9h), `runs/eco_r8b.rst` (E8c, E8d).
   went from -26.5 ps (E9c) to -8.1 ps, but one of the removed buffers was
   `tile_tvalid`'s only buffer at the port. E9h keeps a port's only buffer
   and sizes up to BUFx6f the input buffer of every tile port whose path to
-  an ECO endpoint is within twice the repair margin (4 buffers). E9g, a
-  try between them, is void: its script was overwritten while the session
-  was reading it (OpenROAD reads its script as it runs).
+  an ECO endpoint is within twice the repair margin (4 buffers): -5.2 ps.
+  E9g, a try between them, is void: its script was overwritten while the
+  session was reading it (OpenROAD reads its script as it runs).
+- E9i adds swaps of like pins and repeaters on the worst ECO paths before
+  the route; its route read -2.9 ps where its estimates had read +6.9 ps,
+  and its finishing step stopped on an error (UTL-0102). E9j and E9k
+  finish E9i's route: E9j with fixes after routing and a new route of
+  every net, which met the tile path but moved an SRAM read path of the
+  base to -2.3 ps; E9k with threshold swaps alone (-2.9 ps, the tile path
+  from `tile_tdata[1]`, whose input buffer was a BUFx6f). E9l sizes the
+  tile port buffers to BUFx12f and runs the swaps to twice the margin: no
+  ECO endpoint missed after its route. E9n finishes E9l's route with the
+  final scripts (the same result, since nothing was left to fix).
 - R9b's final database was overwritten when the ECO on it ran `make
   eco-views` with `BUILD` equal to `BASE` after the routed repair had
   changed (see `runs/closure_r9.rst`); its figures above are from its
   sign-off, and the ECO on it was not judged.
 
-The table below gives the current figures: R9f for the base and E9h for the
+The table below gives the current figures: R9f for the base and E9n for the
 ECO. Release 1.0's figures (R8b, E8b) are in `doc/release_1.0.rst`.
 
-| Target (specification) | Base, R9f | ECO, E9h |
+| Target (specification) | Base, R9f | ECO, E9n |
 |---|---|---|
-| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup +1.1 ps at SS (pass); +126.4 ps at TT, +194.5 ps at FF | -5.2 ps at SS, 1 endpoint: `tile_tdata[0]` to `tile_tready_reg` under the 50% tile budget (open, three attempts); +92.3 ps at TT, +141.2 ps at FF |
-| hold with 8 ps uncertainty, every corner and mode | +4.8 ps at FF, +12.3 ps at TT, +19.7 ps at SS, in func and shift (pass) | +4.3 ps at FF, +8.6 ps at TT, +12.5 ps at SS, in func and shift (pass) |
+| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup +1.1 ps at SS (pass); +126.4 ps at TT, +194.5 ps at FF | +0.2 ps at SS (pass; `tile_tdata` to `tile_tready_reg` +7.4 ps under the 50% tile budget); +104.5 ps at TT, +152.2 ps at FF |
+| hold with 8 ps uncertainty, every corner and mode | +4.8 ps at FF, +12.3 ps at TT, +19.7 ps at SS, in func and shift (pass) | +4.0 ps at FF, +8.1 ps at TT, +15.0 ps at SS, in func and shift (pass) |
 | at least 280 frames/s (cycles per point at most 244 at 16 lanes) | 217.71 cycles, 315 frames/s (LANES 16, bench) | same netlist (equiv pass) |
-| about 50,000 placed cells, LANES 12 to 16 | 67,001 standard cells placed (48,887 synthesized) at LANES 16; 7,486 of them are hold buffers (7,466 named `hold*` and 20 of the patch, counted in its final netlist) | 66,965 placed (260 added, 296 removed) |
+| about 50,000 placed cells, LANES 12 to 16 | 67,001 standard cells placed (48,887 synthesized) at LANES 16; 7,486 of them are hold buffers (7,466 named `hold*` and 20 of the patch, counted in its final netlist) | 66,967 placed (262 added, 296 removed) |
 | utilization 53% at the floorplan, outline 2:1, long side east-west | 52.99% at the floorplan, 60.2% final (sign-off), 59.8% (own layers check); die 271.08 x 135.54 um (36,742 um2) | same outline (frozen) |
-| SLVT at most 25% of cells | 5.73% (3,837 of 67,001) | 5.77% (3,861 of 66,965) |
+| SLVT at most 25% of cells | 5.73% (3,837 of 67,001) | 5.77% (3,864 of 66,967; own SLVT check) |
 | signals on M1 to M7, M8 and M9 for power only | no signal or clock wire or pin above M7 (own layers check) | no signal or clock wire or pin above M7 (sign-off routing check) |
 | skew within 80 ps in each domain, SRAM clock pins included (own check) | core_clk 121.4 ps at SS, 90.5 ps at FF (open); bus_clk 44.2 ps, fab_clk 4.2 ps | clock tree frozen |
-| clock-pin slew at most 60 ps at TT | 43.4 ps, 0 of 11,863 pins over (pass) | 45.3 ps, 0 pins over (pass, tree frozen) |
-| port registers within 5% of the period of the mean | core_clk 39.3 ps at SS against 44.4 ps, bus_clk 42.7 ps against 50 ps, fab_clk 2.9 ps (pass) | core_clk 44.1 ps at SS against 44.4 ps, bus_clk 40.9 ps, fab_clk 2.8 ps (pass, tree frozen) |
-| slew at most 320 ps (Liberty limit) and a buffer at every port | 0 pins over, worst 290.4 ps at SS (pass); every port buffered | 0 pins over, worst 299.6 ps at SS (pass); every port buffered |
-| port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | in the ECO SDC; at SS bf inputs +28.1 ps and outputs +20.0 ps at 55%, tile inputs -5.2 ps at 50% (sheet) |
-| static IR drop within 2.5% per rail, 5 mW per SRAM | 1.77% on VDD, 1.77% on VSS (pass); 151.7 mW on the workload at TT | 1.78% on VDD, 1.75% on VSS (pass); 151.9 mW |
+| clock-pin slew at most 60 ps at TT | 43.4 ps, 0 of 11,863 pins over (pass) | 44.2 ps, 0 pins over (pass, tree frozen) |
+| port registers within 5% of the period of the mean | core_clk 39.3 ps at SS against 44.4 ps, bus_clk 42.7 ps against 50 ps, fab_clk 2.9 ps (pass) | core_clk 43.6 ps at SS against 44.4 ps, bus_clk 42.9 ps, fab_clk 2.9 ps (pass, tree frozen) |
+| slew at most 320 ps (Liberty limit) and a buffer at every port | 0 pins over, worst 290.4 ps at SS (pass); every port buffered | 0 pins over, worst 298.1 ps at SS (pass); every port buffered |
+| port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | in the ECO SDC; at SS bf inputs +29.0 ps and outputs +21.0 ps at 55%, tile inputs +7.0 ps at 50% (sheet) |
+| static IR drop within 2.5% per rail, 5 mW per SRAM | 1.77% on VDD, 1.77% on VSS (pass); 151.7 mW on the workload at TT | 1.77% on VDD, 1.75% on VSS (pass); 151.9 mW |
 | routing clean, DRC and LVS | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass |
-| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; every chain shifts through E9h's routed netlist (own scan check) |
+| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; every chain shifts through E9n's routed netlist (own scan check) |
 | bench coverage 90% of lines and branches | 100% lines, 99.57% branches | same RTL |
 | mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | same RTL |
 | ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 650 of 67,001 standard cells touched (0.97%, removed cells counted; sign-off's goal, which leaves them out, reads 0.54%), no clock cell, SRAM or other pin changed, no register moved (own check; sign-off frozen and goals pass) |
 
-`.ci/run` passed on a clean clone of commit 5f87e9a (the records of R9f
-and E9h; the flow of R9f and the ECO scripts of E9h) with an empty HOME: 6
-passed, 0 failed, in 772 s. Earlier clean clones of b51e3bd, 847447b,
-3a6d3ce, ff9e337, df86201 and c4d9ff5 passed as well. CI runs the bench, coverage and mutant checks,
-the flow to placement, the floorplan
-checks and the early sign-off. It does not route.
+`.ci/run` passed on a clean clone of commit 4c450a7 (the flow of R9f and
+R10, the ECO scripts of E9n) with an empty HOME: 6 passed, 0 failed, in
+1,157 s, run at low priority beside two sign-off runs. Earlier clean
+clones of 5f87e9a, b51e3bd, 847447b, 3a6d3ce, ff9e337, df86201 and c4d9ff5
+passed as well. CI runs the bench, coverage and mutant checks, the flow to
+placement, the floorplan checks and the early sign-off. It does not route.
 
 The run records are in `runs/` (`runs/index.rst` lists them).
 
@@ -228,18 +253,25 @@ Weaknesses of the layout and the flow, found by the runs and not mended:
   overwrote R9b's final database. Name another `BUILD` to run the ECO on a
   kept base.
 - The tile input path into `tile_tready_reg` runs through about nine cells
-  from the port. It meets the base budget (R8b +44.8 ps, R9c +25.1 ps, R9f
-  +20.2 ps at SS) since the routed repair delays that register's branch
-  toward the mean (R8, without that step: -12.4 ps), and it is the one path
-  to miss under the ECO's 50% tile budget (E8b -13.2 ps, E9c -26.5 ps, E9f
-  -8.1 ps, E9h -5.2 ps). The ECO's estimates read it about 10 ps better
-  than the routed sign-off, and the ECO's post-route step
-  (`eco/eco_finish.tcl`) reads its port budgets before the extracted
-  parasitics, so it finds nothing left to mend there; reading the
-  constraints again after the parasitics, as the base flow does, is the
-  next step.
+  from the port. It meets the base budget (R9f +20.2 ps at SS) and, since
+  E9l, the ECO's 50% tile budget (E9n +7.4 ps), after missing it in E8b,
+  E9c, E9f, E9h and E9k (-13.2 to -2.9 ps). The ECO chooses its fixes on
+  estimates before its route, and the estimates read a long routed net
+  several ps better than its extraction, which holds the coupling
+  capacitance (E9i: +6.9 ps estimated, -2.9 ps routed on the same path).
+- The ECO's worst setup is +0.2 ps at SS, on a search-array path of the
+  base (`u_search.row_high[104]` to `g_lane[9].u_lane.folded[96]/D`) that
+  the ECO's new route of every net moved; the base reads +1.1 ps as its
+  worst. The ECO keeps no setup margin for the chip.
+- The ECO's fixes after routing (port buffer sizing on extracted
+  parasitics, pin swaps and repeaters on estimates, then a route of the
+  changed nets among the kept wires, retried by `eco/write_retry.sh` with
+  the net of each pin that stops the router on DRT-1231) have not run in a
+  run of record: E9n had nothing to fix after its route. The incremental
+  route was tried once on E9k by a scratch script (one DRT-1231, clean on
+  the second try). E9j's version of those fixes laid every net again.
 - The own disturbance check counts removed cells as touched and sign-off's
-  goal does not (E9h: 0.97% against 0.54%); both are under 3%.
+  goal does not (E9n: 0.97% against 0.54%); both are under 3%.
 - OpenROAD reads its script as it runs: an ECO script overwritten during a
   run spoiled that run (E9g). No flow or ECO script may be edited while a
   session uses it.
@@ -301,11 +333,12 @@ with 8 threads (`THREADS`), at which they repeat exactly. `BUILD=build/NAME`
 runs the flow in another folder, and `signoff run signoff/ste.toml -D
 build=build/NAME` judges it. Keep `build/` as a link to a folder outside the
 checkout if you want results kept between checkouts. On 8 threads, with
-other runs beside them, R8 and R8b took 13 minutes to place, 16 for the
-clock tree, 138 for the global-route stage, 33 for the detailed route, 7 for
-the routed repair and 36 for the new detailed route; the ECO about 90
-minutes on 7 threads, and each sign-off run about 30 minutes with `-j 6`.
-A clean `make signoff` therefore takes about six hours.
+other runs beside it, R10 (a clean checkout) took 7 minutes to place, 11
+for the clock tree, 87 for the global-route stage, 21 for the detailed
+route, 27 for the routed repair with its new detailed route and swaps, 27
+for the patch stages, 3 hours 4 minutes to the base views, and about 20
+minutes for the base sign-off; the ECO about 45 minutes on 4 threads to
+its route. A clean `make signoff` takes about five hours.
 
 ## Layout of the repository
 
