@@ -637,5 +637,11 @@ brought up to f50c957 before ``make`` started the ECO (at 3 hours 24
 minutes) and to 4c450a7 before its ECO sign-off, so R10's ECO part is the
 ECO of this checkout on a base equal to R9f::
 
-   (R10's ECO had routed when this record was written; its verdict follows
-   when the run ends.)
+   SIGNOFF PASS ste_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   setup_slack_ns=0.000158 hold_slack_ns=0.004014 eco_touched_pct=0.54328 power_mw=151.92
+   PASS standard cells touched: 650 of 67001 (0.97%, at most 3.0%)
+   PASS disturbance: every check passed
+
+R10's ECO final DEF and netlist equal E9n's. ``make signoff`` exited 2,
+since the own skew check failed; every other own check passed. R10 ran 4
+hours 29 minutes from the clone to the last check.
