@@ -254,7 +254,7 @@ Weaknesses of the layout and the flow, found by the runs and not mended:
 - The hold buffers (7,466 named `hold*` in R9f's final netlist, most of
   them from the global-route stage, and 20 of the patch; where they sit was
   not broken down) take the placed count from about 60,000 to 67,001 and
-  make the global-route stage run over two hours.
+  make the global-route stage the longest (87 minutes in R10).
 - `make eco` and `make eco-views` with `BUILD` equal to `BASE` check the
   base's stages first and rebuild them if the flow has changed since; that
   overwrote R9b's final database. Name another `BUILD` to run the ECO on a
