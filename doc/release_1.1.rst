@@ -59,8 +59,8 @@ In the project (with the locked limits beside it):
 - ``signoff run signoff/ste_eco.toml -D build=build/r9f -D
   eco=build/r9f_eco8 --record``: ``SIGNOFF PASS ste_eco: 29 passed``.
 - ``signoff lock``: PASS.
-- ``.ci/run`` on a clean clone of 4c450a7 with an empty HOME: 6 passed, 0
-  failed, 1,157 s.
+- ``.ci/run`` on clean clones of 4c450a7 and 7bb6375 with an empty HOME:
+  6 passed, 0 failed each (1,157 s and 880 s).
 
 Not run: a top-level integration of the views; the timing views were read
 back into OpenROAD, not used at a top. The DRC deck ran on the 79 of 392

@@ -194,10 +194,10 @@ ECO. Release 1.0's figures (R8b, E8b) are in `doc/release_1.0.rst`.
 | mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | same RTL |
 | ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 650 of 67,001 standard cells touched (0.97%, removed cells counted; sign-off's goal, which leaves them out, reads 0.54%), no clock cell, SRAM or other pin changed, no register moved (own check; sign-off frozen and goals pass) |
 
-`.ci/run` passed on a clean clone of commit 4c450a7 (the flow of R9f and
-R10, the ECO scripts of E9n) with an empty HOME: 6 passed, 0 failed, in
-1,157 s, run at low priority beside two sign-off runs. Earlier clean
-clones of 5f87e9a, b51e3bd, 847447b, 3a6d3ce, ff9e337, df86201 and c4d9ff5
+`.ci/run` passed on a clean clone of commit 7bb6375 (the code of 4c450a7:
+the flow of R9f and R10, the ECO scripts of E9n) with an empty HOME: 6
+passed, 0 failed, in 880 s; and on 4c450a7 in 1,157 s at low priority
+beside two sign-off runs. Earlier clean clones of 5f87e9a, b51e3bd, 847447b, 3a6d3ce, ff9e337, df86201 and c4d9ff5
 passed as well. CI runs the bench, coverage and mutant checks, the flow to
 placement, the floorplan checks and the early sign-off. It does not route.
 
