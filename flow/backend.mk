@@ -16,7 +16,8 @@ cts: place
 
 # Global route with repair rounds, antennas and fill, then detailed route, then repair on extracted parasitics,
 # and a new detailed route of every net in a session of its own, then a patch of the last hold and slew misses
-# with a route of its own and threshold swaps after it, each with its own database.
+# with a route of its own and threshold swaps after it, then a trim of the core clock's skew by threshold swaps
+# of its tree cells, each with its own database.
 route: cts
 	$(STAGE) $(BUILD)/5_1_grt.odb $(LOGS)/5_1_grt.log "$(TOOLS)" \
 		$(BUILD)/4_cts.odb flow/route.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
@@ -43,8 +44,16 @@ route: cts
 	$(STAGE) $(BUILD)/5_8_swaps.txt $(LOGS)/5_8_patch_swaps.log "$(TOOLS)" \
 		$(BUILD)/5_7_patched.odb flow/patch_swaps.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/patch_swaps.tcl
-	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_9_patch_swap.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_9_patch_swapped.odb $(LOGS)/5_9_patch_swap.log "$(TOOLS)" \
 		$(BUILD)/5_7_patched.odb $(BUILD)/5_8_swaps.txt flow/patch_swap.tcl flow/$(BLOCK)/setup.tcl -- \
+		env SWAP_DB=$(BUILD)/5_7_patched.odb SWAP_LIST=$(BUILD)/5_8_swaps.txt SWAP_OUT=$(BUILD)/5_9_patch_swapped.odb \
+		$(OPENROAD) flow/patch_swap.tcl
+	$(STAGE) $(BUILD)/5_10_clock_swaps.txt $(LOGS)/5_10_clock_trim.log "$(TOOLS)" \
+		$(BUILD)/5_9_patch_swapped.odb flow/clock_trim.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(OPENROAD) flow/clock_trim.tcl
+	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_11_clock_swap.log "$(TOOLS)" \
+		$(BUILD)/5_9_patch_swapped.odb $(BUILD)/5_10_clock_swaps.txt flow/patch_swap.tcl flow/$(BLOCK)/setup.tcl -- \
+		env SWAP_DB=$(BUILD)/5_9_patch_swapped.odb SWAP_LIST=$(BUILD)/5_10_clock_swaps.txt SWAP_OUT=$(BUILD)/5_route.odb \
 		$(OPENROAD) flow/patch_swap.tcl
 
 # The SRAM has no layout in the platform, so it stays an empty cell in the GDS.
