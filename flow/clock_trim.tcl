@@ -6,23 +6,28 @@ source flow/lib/routing.tcl
 
 # CLOCK SKEW TRIM BY THRESHOLD SWAPS: CHOICE
 # The tree stage and the routed repair balance core_clk by branches, and what they leave is a spread over every
-# sink: R9f's own skew check read 121.4 ps at SS (80 allowed), with 11 of the 14 SRAM clock pins 53 to 68 ps
-# ahead of the register mean, the registers of one leaf (cmd_kx) 62 ps ahead, and kernel-buffer slices below
-# their slice gates up to 53 ps behind. Neither end is a few odd sinks: 248 registers lay more than 40 ps ahead
-# of the mean and 109 more than 40 ps behind it.
+# sink: R9f's own skew check read 121.4 ps at SS and 90.5 ps at FF (80 allowed), with 11 of the 14 SRAM clock
+# pins 53 to 68 ps ahead of the register mean at SS, the registers of one leaf (cmd_kx) 62 ps ahead, and
+# kernel-buffer slices below their slice gates up to 53 ps behind. Neither end is a few odd sinks: 248 registers
+# lay more than 40 ps ahead of the mean and 109 more than 40 ps behind it.
 # A cell of the tree takes a slower (RVT) or a faster (SLVT) twin of the same footprint, which moves every sink
 # below it and changes no wire. This stage chooses such swaps on extracted parasitics, one at a time:
-#  - the sink farthest from the mean, at either end, names the cells above it that can still move its way;
+#  - the corner whose spread is wider, and there the sink farthest from the mean, at either end, names the cells
+#    above that sink that can still move its way;
 #  - those are tried in the order of the room that the other end of their subtree leaves, and a swap is kept
-#    if the spread over every sink shrinks, or stays and that sink moves in by 0.3 ps or more, and only if
+#    if the wider of the two spreads shrinks, or stays and that sink moves in by 0.3 ps or more, and only if
 #    setup at SS and hold over both corners stay at their floors (their value before the trim, or the
 #    margins below, whichever is lower);
-#  - a cell that does not help, or that timing refuses, is not tried again for that end.
-# It stops at the aim or when no cell helps any more. Arrivals are read with the derates of sign-off's timing
-# on (5% OCV), which stretch the spread by about 5%, so the aim of 74 ps stands for about 70.5 ps nominal, the
-# figure of the own skew check, whose limit is 80. The swaps are written to 5_10_clock_swaps.txt and made by
-# flow/patch_swap.tcl in a session without the router.
-set aim_ps 74.0                      ;# spread over every core_clk sink at SS, with derates
+#  - a cell that does not help, or that timing refuses, is not tried again for that end at that corner.
+# It stops at the aim or when no cell helps any more. Both corners are read in one session, and the latest
+# arrival of each sink at each corner, divided by the late derate (1.05), is the nominal figure of the own skew
+# check, whose limit is 80 ps. The latest arrival counts, not the earliest: at FF on R9f's trial layout the
+# earliest arrivals spread 72.9 ps and the latest 78.7 ps, which the check reads (one sink, u_search.u_array.
+# g_lane[9].u_lane.folded[20], has its earliest and latest 16.4 ps apart at FF; the cause was not traced). A trial on R9f that judged SS alone reached 72.2 ps
+# there and left FF at 78.7 ps: an RVT twin slows a leaf more, relative to the tree, at FF. The swaps are
+# written to 5_10_clock_swaps.txt and made by flow/patch_swap.tcl in a session without the router.
+set aim_ps 70.0                      ;# nominal spread over every core_clk sink, at SS and at FF
+set late_derate 1.05                 ;# of the functional constraints on clock cells and nets
 set setup_margin 0.5                 ;# ps at SS, floor unless setup was already lower
 set hold_margin 4.5                  ;# ps over SS and FF, floor unless hold was already lower
 set min_room 3.0                     ;# ps that a subtree's other end must leave to the opposite end
@@ -94,13 +99,24 @@ if {![llength $sinks]} {
 }
 puts "clock trim: [llength $sinks] sinks of $domain below [array size below] tree cells"
 
+# Arrivals of every sink at SS and at FF, without the late derate. A sink has one latest arrival a corner, the SS
+# one the later.
 proc arrivals {} {
-    global sinks
+    global sinks late_derate
     sta::find_timing
-    set times {}
+    set times [dict create SS {} FF {}]
     foreach sink $sinks {
-        set path [sta::vertex_worst_arrival_path_rf [lindex [[lindex $sink 1] vertices] 0] rise max]
-        lappend times [sta::time_sta_ui [$path arrival]]
+        set iterator [[lindex [[lindex $sink 1] vertices] 0] path_iterator rise max]
+        set found {}
+        while {[$iterator has_next]} {
+            lappend found [sta::time_sta_ui [[$iterator next] arrival]]
+        }
+        $iterator finish
+        if {[llength $found] != 2} {
+            utl::error FLW 82 "[lindex $sink 0] has [llength $found] latest arrivals, not one at each corner"
+        }
+        dict lappend times SS [expr {[tcl::mathfunc::max {*}$found] / $late_derate}]
+        dict lappend times FF [expr {[tcl::mathfunc::min {*}$found] / $late_derate}]
     }
     return $times
 }
@@ -114,34 +130,55 @@ proc mean {times} {
     return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 }
 
+proc spreads {times} {
+    set result {}
+    dict for {corner list} $times {
+        lassign [ends $list] early late
+        dict set result $corner [expr {$late - $early}]
+    }
+    return $result
+}
+proc describe {times} {
+    set text {}
+    dict for {corner list} $times {
+        lassign [ends $list] early late
+        lappend text [format "%s %.1f ps (%.1f to %.1f)" $corner [expr {$late - $early}] $early $late]
+    }
+    return [join $text ", "]
+}
+proc widest {times} {
+    return [tcl::mathfunc::max {*}[dict values [spreads $times]]]
+}
+
 set times [arrivals]
 lassign [worst_slacks] setup_before hold_before
 set setup_floor [expr {min($setup_before, $setup_margin)}]
 set hold_floor [expr {min($hold_before, $hold_margin)}]
-lassign [ends $times] early late
-set spread_before [expr {$late - $early}]
-puts [format "clock trim: before, spread %.1f ps (%.1f to %.1f ps), setup %.1f ps, hold %.1f ps; floors %.1f and %.1f ps" \
-    $spread_before $early $late $setup_before $hold_before $setup_floor $hold_floor]
+puts [format "clock trim: before, spread %s; setup %.1f ps, hold %.1f ps; floors %.1f and %.1f ps" \
+    [describe $times] $setup_before $hold_before $setup_floor $hold_floor]
 
 # SWAPS
 array set tried {}
 set swaps {}
 while {[llength $swaps] < $max_swaps} {
-    lassign [ends $times] early late
-    if {$late - $early <= $aim_ps} break
-    set centre [mean $times]
+    set width [widest $times]
+    if {$width <= $aim_ps} break
+    set corner [expr {[dict get [spreads $times] SS] >= [dict get [spreads $times] FF] ? "SS" : "FF"}]
+    set list [dict get $times $corner]
+    lassign [ends $list] early late
+    set centre [mean $list]
     set sides [expr {$late - $centre >= $centre - $early ? {late early} : {early late}}]
     set kept 0
     foreach side $sides {
-        set index [lsearch -exact -real $times [expr {$side eq "late" ? $late : $early}]]
+        set index [lsearch -exact -real $list [expr {$side eq "late" ? $late : $early}]]
         set candidates {}
         foreach cell [lindex $sinks $index 2] {
-            if {[info exists tried($cell,$side)]} continue
+            if {[info exists tried($cell,$side,$corner)]} continue
             set master [[[$block findInst $cell] getMaster] getName]
             set from [flavour $master]
             set to [dict get [expr {$side eq "late" ? $faster : $slower}] $from]
             if {$to eq $from} continue
-            set subtree [lmap i $below($cell) {lindex $times $i}]
+            set subtree [lmap i $below($cell) {lindex $list $i}]
             if {$side eq "late"} {
                 set room [expr {[tcl::mathfunc::min {*}$subtree] - $early}]
             } else {
@@ -152,21 +189,20 @@ while {[llength $swaps] < $max_swaps} {
         foreach candidate [lsort -real -decreasing -index 0 $candidates] {
             lassign $candidate room cell master new_master
             if {$room < $min_room} break
-            set tried($cell,$side) 1
+            set tried($cell,$side,$corner) 1
             replace_cell $cell $new_master
             set new_times [arrivals]
-            lassign [ends $new_times] new_early new_late
-            set step [expr {$side eq "late" ? [lindex $times $index] - [lindex $new_times $index] \
-                : [lindex $new_times $index] - [lindex $times $index]}]
-            set spread [expr {$late - $early}]
-            set new_spread [expr {$new_late - $new_early}]
-            if {$new_spread < $spread - 0.05 || ($new_spread <= $spread + 0.01 && $step >= $min_step)} {
+            set new_list [dict get $new_times $corner]
+            set step [expr {$side eq "late" ? [lindex $list $index] - [lindex $new_list $index] \
+                : [lindex $new_list $index] - [lindex $list $index]}]
+            set new_width [widest $new_times]
+            if {$new_width < $width - 0.05 || ($new_width <= $width + 0.01 && $step >= $min_step)} {
                 lassign [worst_slacks] setup hold
                 if {$setup >= $setup_floor && $hold >= $hold_floor} {
                     set times $new_times
                     lappend swaps [list $cell $new_master]
-                    puts [format "clock trim: %s %s -> %s for the %s end: spread %.1f ps (%.1f to %.1f), setup %.1f, hold %.1f" \
-                        $cell $master $new_master $side $new_spread $new_early $new_late $setup $hold]
+                    puts [format "clock trim: %s %s -> %s for the %s end at %s: %s; setup %.1f, hold %.1f" \
+                        $cell $master $new_master $side $corner [describe $new_times] $setup $hold]
                     set kept 1
                     break
                 }
@@ -183,10 +219,8 @@ while {[llength $swaps] < $max_swaps} {
 }
 
 # RESULT
-lassign [ends $times] early late
 lassign [worst_slacks] setup hold
-puts [format "clock trim: after %d swaps, spread %.1f ps (%.1f to %.1f ps), setup %.1f ps, hold %.1f ps" \
-    [llength $swaps] [expr {$late - $early}] $early $late $setup $hold]
+puts [format "clock trim: after %d swaps, spread %s; setup %.1f ps, hold %.1f ps" [llength $swaps] [describe $times] $setup $hold]
 foreach corner {FF SS} {
     read_constraints_at $corner
     report_checks -path_delay min -scenes $corner -group_path_count 1 -digits 1 > $report_dir/clock_trim.hold.$corner.rpt
@@ -194,10 +228,6 @@ foreach corner {FF SS} {
 }
 report_checks -path_delay max -scenes SS -group_path_count 1 -digits 1 > $report_dir/clock_trim.setup.SS.rpt
 report_worst_slack -max -digits 1
-unset_timing_derate
-set times [arrivals]
-lassign [ends $times] early late
-puts [format "clock trim: spread without derates %.1f ps at SS" [expr {$late - $early}]]
 set channel [open $build_dir/5_10_clock_swaps.txt w]
 puts $channel [join $swaps \n]
 close $channel
