@@ -8,10 +8,10 @@ ste,die_area_um2,36742.2
 ste,excepted_endpoints,286
 ste,exceptions,9
 ste,frames_per_s_at_16_lanes,315.395
-ste,hold_slack_ns,0.004783
+ste,hold_slack_ns,0.0063
 ste,max_delays_ns,3.888
 ste,period_ns,0.888
-ste,power_mw,151.667
+ste,power_mw,151.664
 ste,setup_slack_ns,0.001128
 ste,synth_cells,48887
 ste,timed_endpoints,50550
