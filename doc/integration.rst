@@ -9,10 +9,13 @@ revisions come from the same RTL, the ECO netlist is equivalent to the base,
 and the SRAMs, the clock tree and all other pins stay where they are.
 
 Figures measured on a layout are collected in the table of run figures near
-the end and name their run. The base figures are from run R9f and the ECO
-figures from run E9n, the pin ECO on R9f's routed database (release 1.0 gave
-R8b's and E8b's). Both revisions are signed off (R9f and E9n, ``SIGNOFF
-PASS``). What is open is listed with the table.
+the end and name their run. The base figures are from run R11b (R9f's
+routed layout with the clock trim's threshold swaps in the core clock tree)
+and the ECO figures from run E11b, the pin ECO on R11b's routed database
+(release 1.1 gave R9f's and E9n's, release 1.0 R8b's and E8b's). Both
+revisions are signed off (R11b and E11b, ``SIGNOFF PASS``), and every own
+check of the project passes on the base. What is open is listed with the
+table.
 
 
 Hand-off views
@@ -227,59 +230,65 @@ Run figures
 -----------
 
 Each layout figure in these notes is given here once. The base column is
-run R9f (R9c's route with the patch stages of commit 847447b) and its
-sign-off, the ECO column run E9n (the ECO scripts of commit f50c957 on R9f)
-and its sign-off, unless a row names its own source.
+run R11b (R9f's route with the clock trim of commit e3c9d4c) and its
+sign-off, the ECO column run E11b (the ECO scripts of commit f50c957,
+unchanged at e3c9d4c, on R11b) and its sign-off, unless a row names its own
+source.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Base (R9f)
-     - ECO (E9n)
+     - Base (R11b)
+     - ECO (E11b)
    * - Die outline (um)
      - 271.08 by 135.54
      - 271.08 by 135.54
    * - ``bf_in`` and ``bf_out`` pin span from the south edge (um, R8b and E8b abstracts; pins unchanged since)
      - 52.22 to 85.02
      - 96.51 to 129.31
-   * - Mean register clock arrival, ``core_clk`` at SS, TT, FF (ps; ECO from run E9h, the same frozen tree)
-     - 466.7, 349.8, 283.8
-     - 469.4, 351.7, 285.4
-   * - Mean register clock arrival, ``bus_clk`` at SS, TT, FF (ps; ECO from run E9h)
+   * - Mean register clock arrival, ``core_clk`` at SS, TT, FF (ps)
+     - 466.9, 349.9, 283.9
+     - 471.1, 352.9, 286.4
+   * - Mean register clock arrival, ``bus_clk`` at SS, TT, FF (ps)
      - 432.0, 331.0, 272.3
-     - 434.1, 333.0, 274.3
-   * - Mean register clock arrival, ``fab_clk`` at SS, TT, FF (ps; ECO from run E9h)
+     - 432.0, 331.1, 272.5
+   * - Mean register clock arrival, ``fab_clk`` at SS, TT, FF (ps)
      - 416.9, 308.2, 243.8
      - 417.1, 308.3, 243.9
+   * - Core clock spread over every sink, SRAM clock pins included, at SS and FF (ps, own skew check)
+     - 72.5, 72.7
+     - 75.1, 73.2
    * - Worst setup slack, functional at SS (ps)
      - +1.1, from an SRAM read port (estimate)
-     - +0.2, ``u_search.row_high[104]`` to a search-array register (``tile_tready_reg`` +7.4)
+     - +2.0, ``tile_tdata[0]`` to ``tile_tready_reg``
    * - Worst hold slack at FF, functional and shift (ps)
-     - +4.8, +4.8
-     - +4.0, +4.0
+     - +6.3, +6.3
+     - +7.1, +7.1
    * - Hold margin kept in the block's repairs (ps)
-     - 16 at global route, 12 in the routed repair, 5 in the patch (+4.8 left at FF)
+     - 16 at global route, 12 in the routed repair, 5 in the patch; the clock trim keeps hold at its value before the trim (+6.3 left at FF)
      - 6 in the ECO repair
    * - Power at TT on the ``+test=workload`` activity (mW)
      - 151.7 (estimate)
-     - 151.9 (estimate)
+     - 152.0 (estimate)
    * - Static drop on ``VDD`` and ``VSS``
      - 1.77% and 1.77%, worst 12.4 mV (estimate)
-     - 1.77% and 1.75%, worst 12.4 mV (estimate)
+     - 1.76% and 1.75%, worst 12.3 mV (estimate)
    * - Scan chain lengths, chains 0 to 15 and chain 16 (flops, own scan check)
      - 725 or 726, 259
      - same netlist and chains
    * - Placed standard cells, of them SLVT
-     - 67,001, 5.73%
-     - 66,967 (262 added, 296 removed), 5.77%
+     - 67,001, 5.81%
+     - 67,117 (262 added, 146 removed), 5.86%
 
-Both revisions sign off (R9f, E9n). Open in both: only the project's own
-skew check (core_clk 121.4 ps at SS against 80 ps; the ECO keeps the
-base's tree). The block keeps about 4 to 5 ps of hold margin at FF for the
-chip (4.8 ps in R9f, 4.0 ps in E9n), not more, and the ECO's setup margin
-at SS is +0.2 ps. The run records give the causes.
+Both revisions sign off (R11b, E11b), and nothing is open. The block keeps
+about 6 to 7 ps of hold margin at FF for the chip (6.3 ps in R11b, 7.1 ps
+in E11b), not more, and a setup margin at SS of +1.1 ps (base) and +2.0 ps
+(ECO). The core clock tree reaches 72.5 to 75.1 ps of spread only through
+the clock trim's threshold swaps (144 tree cells, 87 of them RVT and 57
+SLVT), so the tree's arrivals move with the threshold flavours' spread
+between corners. The run records give the causes.
 
 
 Estimates and known limits
@@ -288,7 +297,7 @@ Estimates and known limits
 - The ``fakeram_256x64`` has a typical Liberty view only (0.7 V, 25 C). SS
   and FF timing of paths through the SRAMs uses that view with a 10% derate,
   so every slack on such a path and every model arc that rests on one is an
-  estimate. In R9f the worst setup path at SS starts at an SRAM read port
+  estimate. In R11b the worst setup path at SS starts at an SRAM read port
   (+1.1 ps). The port budget sheet marks a port figure whose worst path
   passes an SRAM, and neither revision has one.
 - Sign-off takes each SRAM at 8.2 mW for power and drop, 3.2 mW from its

@@ -152,3 +152,56 @@ and fab_clk (4.2 ps) were not trimmed. R11's ECO was stopped in its
 detailed route to leave memory for R11b's; the ECO on R11b is E11b
 (below). R11's build is kept in ``/var/cache/ste-r11`` and R11b's in
 ``/var/cache/ste-r11b`` on this machine.
+
+E11b: the pin ECO on R11b
+-------------------------
+
+E11b is the ECO part of R11b's ``make signoff``: the ECO scripts (``eco/``,
+unchanged since commit f50c957, E9n's) on R11b's final database, with its
+own route of every net, views and read-back, 4 threads. The ECO freezes
+the base's tree, so it keeps the trim's swaps. Its finishing step found
+nothing to fix after the route (``path fixes after routing: 0 cells
+resized, 0 new cells``) and made 51 threshold swaps (49 ``bf_*`` cells to
+LVT, 2 for ECO setup endpoints). In the project,
+``signoff run signoff/ste_eco.toml -D build=build/r11b -D
+eco=build/r11b_eco --record``::
+
+   SIGNOFF PASS ste_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.001976 hold_slack_ns=0.007101 eco_touched_pct=0.55223 power_mw=151.98
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E9n (on R9f)
+     - E11b (on R11b)
+   * - setup at SS
+     - +0.2 ps (a search-array path)
+     - +2.0 ps (``tile_tdata[0]`` to ``tile_tready_reg``, 50% tile budget)
+   * - hold at FF; TT; SS
+     - +4.0; +8.1; +15.0 ps
+     - +7.1; +15.8; +11.8 ps
+   * - clock-pin slew at TT
+     - 44.2 ps
+     - 44.5 ps
+   * - port-register skew at SS, core; bus
+     - 43.6; 42.9 ps
+     - 33.5; 42.7 ps
+   * - slew at SS (320 ps)
+     - 0 pins, worst 298.1 ps
+     - 0 pins, worst 301.2 ps
+   * - IR drop VDD; VSS
+     - 1.77%; 1.75%
+     - 1.76%; 1.75%
+   * - frozen (ports, logic, tree, outline, pins, order)
+     - 0 changes
+     - 0 changes
+   * - disturbance, sign-off goal; own check
+     - 0.54%; 650 cells, 0.97%
+     - 0.55%; 507 cells, 0.76% (262 added, 99 resized, 9 moved, 146 removed)
+
+The own disturbance check on E11b: no clock cell changed (4,051), 11,877
+clock sinks in both, no register moved, no SRAM and no pin but the 514
+``bf_*`` changed: PASS. R11b's ``make signoff`` ended without an error:
+base sign-off, every own check, the ECO's views, the ECO sign-off (in the
+clone, ``lock`` not applicable) and the disturbance check all passed.

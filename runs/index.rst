@@ -362,6 +362,36 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 11,086 um2 cells
      - `closure_r9.rst`
+   * - R11 clock trim on R9f's build, SS only
+     - b22709b
+     - sign-off of the base; ECO stopped in its route
+     - +1.1 (sign-off)
+     - 0 (sign-off)
+     - +6.3 func and shift FF
+     - n/a
+     - 0 router, 0 deck
+     - own skew 70.4 ps SS, 76.2 ps FF
+     - `clock_trim_r11.rst`
+   * - R11b clock trim at SS and FF on R9f's build
+     - e3c9d4c
+     - sign-off of the base, ``SIGNOFF PASS``
+     - +1.1 (sign-off)
+     - 0 (sign-off)
+     - +6.3 func and shift FF
+     - n/a
+     - 0 router, 0 deck
+     - own skew 72.5 ps SS, 72.7 ps FF
+     - `clock_trim_r11.rst`
+   * - E11b ECO scripts of f50c957 on R11b
+     - e3c9d4c
+     - sign-off, ``SIGNOFF PASS``
+     - +2.0 (sign-off)
+     - 0 (sign-off)
+     - +7.1 func and shift FF
+     - n/a
+     - 0 router, 0 deck
+     - 0.55% of cells touched (own check 0.76%)
+     - `clock_trim_r11.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a
@@ -370,7 +400,7 @@ plain grid, and is kept because it located the first long paths.
 R1 and R6 ran the committed flow to the end (``make route``, ``make
 finish``) and the whole ``signoff run``, and R7 the whole ``signoff run``
 on a database finished as ``closure_base.rst`` describes. R2 to R5 were stopped once a later
-run carried what they tested. ``signoff.csv`` holds the main figures of R9f's
-sign-off (row ``ste``) and of E9n's (row ``ste_eco``), written by
-``signoff run --record`` (R8b's and E8b's until then). R8 and R8b ran the committed routing stages of
+run carried what they tested. ``signoff.csv`` holds the main figures of R11b's
+sign-off (row ``ste``; R9f's until then) and of E11b's (row ``ste_eco``; E9n's until then), written by
+``signoff run --record`` (R8b's and E8b's before them). R8 and R8b ran the committed routing stages of
 their commits through ``make finish``; their earlier stages are R8's.

@@ -19,18 +19,18 @@ ste,wire_length_um,752759
 ste_eco,bench_cycles_per_point,217.71
 ste_eco,bench_grid_cycles_per_point,191.81
 ste_eco,bench_lanes,16
-ste_eco,cell_area_um2,11092.4
+ste_eco,cell_area_um2,11103.5
 ste_eco,core_area_um2,35004.2
 ste_eco,die_area_um2,36742.2
-ste_eco,eco_touched_pct,0.543275
+ste_eco,eco_touched_pct,0.552231
 ste_eco,excepted_endpoints,286
 ste_eco,exceptions,9
 ste_eco,frames_per_s_at_16_lanes,315.395
-ste_eco,hold_slack_ns,0.004014
+ste_eco,hold_slack_ns,0.007101
 ste_eco,max_delays_ns,3.888
 ste_eco,period_ns,0.888
-ste_eco,power_mw,151.92
-ste_eco,setup_slack_ns,0.000158
+ste_eco,power_mw,151.982
+ste_eco,setup_slack_ns,0.001976
 ste_eco,synth_cells,67001
 ste_eco,timed_endpoints,50550
-ste_eco,wire_length_um,783586
+ste_eco,wire_length_um,783940

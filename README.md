@@ -10,92 +10,82 @@ on the fabric clock holds configuration and status, and the receive
 beamformer's 256-bit bus passes through one register stage on its own clock.
 It is one flat ASAP7 block with fourteen `fakeram_256x64` SRAMs.
 
-![Final layout of the base revision, run R9f](runs/img/final_r9f.png)
+![Final layout of the base revision, runs R9f and R11b](runs/img/final_r9f.png)
 
-Final layout of the base revision (run R9f), fill hidden: the search row of
+Final layout of the base revision (run R9f; R11b's clock trim changes
+only cell masters, and its final database draws a byte-equal picture),
+fill hidden: the search row of
 four facing SRAM pairs in the middle third with the pass-through register
 fenced in its centre gap, kernel pairs in the south corners, the point table
 at the south centre. M6 (light blue) carries the pass-through bus and the
 east-west nets over the SRAMs.
 
-![Final layout of the ECO revision, run E9n](runs/img/final_eco_e9n.png)
+![Final layout of the ECO revision, run E11b](runs/img/final_eco_e11b.png)
 
-Final layout of the ECO revision (run E9n, the pin ECO on R9f's routed
-database): the same placement with the 514 pass-through pins in the northern
-third of the west and east edges.
+Final layout of the ECO revision (run E11b, the pin ECO on R11b's routed
+database): the same placement with the 514 pass-through pins in the
+northern third of the west and east edges.
 
 ## Status
 
-Both revisions are **signed off**: the base by run R9f (`SIGNOFF PASS ste:
-28 passed`), the ECO revision by run E9n (`SIGNOFF PASS ste_eco: 29
-passed`). A `make signoff` from a clean checkout (run R10, below) rebuilt the
-base to a layout equal to R9f's and ended `SIGNOFF PASS ste: 28 passed`.
-Release 1.1 (`doc/release_1.1.rst`, code of commit 4c450a7, runs R10,
-R9f and E9n) delivers both revisions signed off; release 1.0
-(`doc/release_1.0.rst`, runs R8b and E8b) delivered them with what was
-open then. The project's own skew check still
-misses in the base (core_clk 121.4 ps at SS against 80 ps), and the ECO
-keeps the base's clock tree; that is the one open item
-(`signoff/pending`, `clock_skew`).
+Both revisions are **signed off**, and every check of the project's own
+passes on the base: run R11b for the base (`SIGNOFF PASS ste: 28 passed`)
+and run E11b for the ECO revision (`SIGNOFF PASS ste_eco: 29 passed`).
+R11b is R9f's routed layout with the new last stage of the flow, the clock
+trim (`flow/clock_trim.tcl`, commit e3c9d4c): 144 threshold swaps of
+core_clk tree cells, which change no wire, take the own skew check from
+121.4 to 72.5 ps at SS and from 90.5 to 72.7 ps at FF (limit 80 ps), so
+`signoff/pending` is empty. Release 1.2 (`doc/release_1.2.rst`) delivers
+R11b and E11b; releases 1.1 (R9f, E9n) and 1.0 (R8b, E8b) are in `doc/`.
+Records: `runs/clock_trim_r11.rst`.
 
-Base revision, run R9f: `signoff run signoff/ste.toml -D build=build/r9f
---record` ends `SIGNOFF PASS ste: 28 passed` (not applicable: frozen,
-antenna, rebuilt, levels, faults, record). Setup +1.1 ps at SS (from an
-SRAM read port, an estimate on the typical-only SRAM view), hold +4.8 ps
-at FF, +12.3 ps at TT and +19.7 ps at SS in both modes, clock-pin slew
-43.4 ps at TT against 60, port-register skew 39.3 ps on core_clk against
-44.4, 42.7 ps on bus_clk against 50 and 2.9 ps on fab_clk, no pin over the
-320 ps slew limit (worst 290.4 ps), every port buffered, IR drop 1.77% on
-VDD and VSS, DRC, LVS, routing, power (151.7 mW on the workload),
-crossings, equivalence and every function check pass. Own checks on R9f:
-SLVT (5.73%), layers and floorplan, scan shift through every chain and
-four-state reset pass; the skew check fails (core_clk 121.4 ps at SS and
-90.5 ps at FF; bus_clk 44.2 ps, fab_clk 4.2 ps pass), listed in
-`signoff/pending` as `clock_skew`. R9f is R9c's build up to the last
-threshold swaps followed by the patch stages of commit 847447b.
+Base revision, run R11b (`make signoff THREADS=8` of commit e3c9d4c in a
+clone whose build folder was a copy of R9f's, so the stages up to the
+patch's threshold swaps were skipped by their hashes; R10 had rebuilt
+those from an empty folder byte for byte). `signoff run signoff/ste.toml
+-D build=build/r11b --record` ends `SIGNOFF PASS ste: 28 passed` (not
+applicable: frozen, antenna, rebuilt, levels, faults, record). Setup +1.1
+ps at SS (from an SRAM read port, an estimate on the typical-only SRAM
+view), hold +6.3 ps at FF, +14.8 ps at TT and +19.7 ps at SS in both
+modes, clock-pin slew 43.4 ps at TT against 60, port-register skew 34.6 ps
+on core_clk against 44.4, 42.7 ps on bus_clk against 50 and 2.9 ps on
+fab_clk, no pin over the 320 ps slew limit (worst 290.4 ps), every port
+buffered, IR drop 1.77% on VDD and VSS, DRC, LVS, routing, power (151.7 mW
+on the workload), crossings, equivalence and every function check pass.
+Own checks on R11b: skew (core_clk 72.5 ps at SS and 72.7 ps at FF, the
+SRAM clock pins 30.6 ps ahead of the register mean on average against the
+aim of 30; bus_clk 44.2 ps, fab_clk 4.2 ps), SLVT (5.81%), layers and
+floorplan, scan shift through every chain, four-state reset and the
+views' read-back pass.
 
-Run R10 is `make signoff THREADS=8` on a clean clone of commit ef903b0,
-with an empty HOME and an empty build folder. Its stage databases from the
-global route to the last threshold swaps are byte for byte R9f's, and its
-final DEF and netlist equal R9f's, so R9f's records stand for the flow of
-this checkout. Its base sign-off ended `SIGNOFF PASS ste: 28
-passed` (the clone has no copy of the locked limits beside it, so `lock`
-read not applicable; `signoff lock` passes in this checkout), and its own
-checks read as R9f's: skew FAIL (121.4 ps), SLVT, layers, scan shift and
-four-state reset PASS. The base took 3 hours 4 minutes to its views on 8
-threads, with other runs beside it. The ECO scripts changed while R10 ran
-(commits 87243bf to f50c957 in `eco/`, 4c450a7 in `signoff/pending`), and
-the clone was brought up to them before `make` reached them, so R10's ECO
-part is that of this checkout: its final DEF and netlist equal E9n's.
-R10's ECO sign-off ended `SIGNOFF PASS ste_eco: 29 passed` (not
-applicable: lock, antenna, rebuilt, levels, faults) with E9n's figures,
-and its disturbance check passed (650 cells, 0.97%). `make signoff` then
-exits 2, because the own skew check fails; every other own check passed.
-R10 took 4 hours 29 minutes.
+ECO revision, run E11b (the ECO part of R11b's `make signoff`: the ECO
+scripts, unchanged since commit f50c957, on R11b's final database):
+`signoff run signoff/ste_eco.toml -D build=build/r11b -D
+eco=build/r11b_eco --record` ends `SIGNOFF PASS ste_eco: 29 passed` (not
+applicable: antenna, rebuilt, levels, faults, record). Setup +2.0 ps at SS
+(`tile_tdata[0]` to `tile_tready_reg` under the ECO's 50% tile budget),
+hold +7.1 ps at FF, +15.8 ps at TT, +11.8 ps at SS in both modes,
+clock-pin slew 44.5 ps, port-register skew 33.5 ps on core_clk, 42.7 ps on
+bus_clk and 2.9 ps on fab_clk, no slew pin over (worst 301.2 ps), every
+port buffered, IR drop 1.76% on VDD and 1.75% on VSS, equivalence with the
+base netlist, the frozen base (ports, logic, clock tree, outline, pins but
+`bf_*`, pin order: 0 changes) and the disturbance goal (0.55% of standard
+cells) pass. The own disturbance check passes (507 of 67,001 standard
+cells touched, 0.76%, removed cells counted; no clock cell, SRAM or other
+pin changed, no register moved), and every scan chain shifts through
+E11b's netlist. The pass-through bus meets its 55% budgets from the
+northern pins (sheet in `doc/port_budgets.rst`). R11b's `make signoff`
+ended without an error.
 
-ECO revision, run E9n (the ECO scripts of commit f50c957 on R9f's final
-database; its routed database is E9l's, whose stage hashes match those
-scripts): `signoff run signoff/ste_eco.toml -D build=build/r9f -D
-eco=build/r9f_eco8 --record` ends `SIGNOFF PASS ste_eco: 29 passed` (not
-applicable: antenna, rebuilt, levels, faults, record). Setup +0.2 ps at
-SS (a search-array path of the base, `u_search.row_high[104]` to
-`u_search.u_array.g_lane[9].u_lane.folded[96]/D`, which the ECO's new
-route of every net moved from the base's figure), the tile input path into
-`tile_tready_reg` +7.4 ps under the ECO's 50% budget (E9h -5.2 ps), hold
-+4.0 ps at FF, +8.1 ps at TT, +15.0 ps at SS in both modes, clock-pin slew
-44.2 ps, port-register skew 43.6 ps on core_clk against 44.4, 42.9 ps on
-bus_clk and 2.9 ps on fab_clk, no slew pin over (worst 298.1 ps), every
-port buffered, IR drop 1.77% on VDD and 1.75% on VSS, equivalence with
-the base netlist, the frozen base (ports, logic, clock tree, outline, pins
-but `bf_*`, pin order: 0 changes) and the disturbance goal (0.54% of
-standard cells) pass. The own disturbance check passes (650 of 67,001
-standard cells touched, 0.97%, removed cells counted; no clock cell, SRAM
-or other pin changed, no register moved), and every scan chain shifts
-through E9n's netlist. The pass-through bus meets its 55% budgets from the
-northern pins (+29.0 ps in, +21.0 ps out at SS). What closed the tile path
-(records in `runs/closure_r9.rst`): swaps of like pins along it (the
-Liberty function checked for each pair) and BUFx12f input buffers on its
-tile ports, both made before the ECO's route.
+Run R10 is `make signoff THREADS=8` on a clean clone of commit ef903b0
+(before the clock trim), with an empty HOME and an empty build folder. Its
+stage databases from the global route to the last threshold swaps are
+byte for byte R9f's, and its final DEF and netlist equal R9f's. Its base
+sign-off ended `SIGNOFF PASS ste: 28 passed`, its ECO sign-off `SIGNOFF
+PASS ste_eco: 29 passed`, and its own skew check failed (121.4 ps) as
+R9f's did. R10 took 4 hours 29 minutes. R9f (base) and E9n (ECO) were
+release 1.1's runs; their figures are in `doc/release_1.1.rst` and in the
+table below.
 
 ### Since release 1.0
 
@@ -165,39 +155,46 @@ E8d).
   tile port buffers to BUFx12f and runs the swaps to twice the margin: no
   ECO endpoint missed after its route. E9n finishes E9l's route with the
   final scripts (the same result, since nothing was left to fix).
+- R11 and R11b (commits b22709b and e3c9d4c) add the clock trim after the
+  patch stages on R9f's build: threshold swaps of core_clk tree cells,
+  chosen on extracted parasitics with setup and hold held at their floors.
+  R11 judged SS alone (own skew 70.4 ps at SS, 76.2 ps at FF); R11b judges
+  the wider of SS and FF by each sink's latest arrival (72.5 and 72.7 ps).
+  E11b is the ECO on R11b. Record: `runs/clock_trim_r11.rst`.
 - R9b's final database was overwritten when the ECO on it ran `make
   eco-views` with `BUILD` equal to `BASE` after the routed repair had
   changed (see `runs/closure_r9.rst`); its figures above are from its
   sign-off, and the ECO on it was not judged.
 
-The table below gives the current figures: R9f for the base and E9n for the
-ECO. Release 1.0's figures (R8b, E8b) are in `doc/release_1.0.rst`.
+The table below gives the current figures: R11b for the base and E11b for
+the ECO. Release 1.1's figures (R9f, E9n) are in `doc/release_1.1.rst` and
+release 1.0's (R8b, E8b) in `doc/release_1.0.rst`.
 
-| Target (specification) | Base, R9f | ECO, E9n |
+| Target (specification) | Base, R11b | ECO, E11b |
 |---|---|---|
-| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup +1.1 ps at SS (pass); +126.4 ps at TT, +194.5 ps at FF | +0.2 ps at SS (pass; `tile_tdata` to `tile_tready_reg` +7.4 ps under the 50% tile budget); +104.5 ps at TT, +152.2 ps at FF |
-| hold with 8 ps uncertainty, every corner and mode | +4.8 ps at FF, +12.3 ps at TT, +19.7 ps at SS, in func and shift (pass) | +4.0 ps at FF, +8.1 ps at TT, +15.0 ps at SS, in func and shift (pass) |
+| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup +1.1 ps at SS (pass); +126.4 ps at TT, +194.5 ps at FF | +2.0 ps at SS (pass; `tile_tdata[0]` to `tile_tready_reg` under the 50% tile budget); +98.7 ps at TT, +146.4 ps at FF |
+| hold with 8 ps uncertainty, every corner and mode | +6.3 ps at FF, +14.8 ps at TT, +19.7 ps at SS, in func and shift (pass) | +7.1 ps at FF, +15.8 ps at TT, +11.8 ps at SS, in func and shift (pass) |
 | at least 280 frames/s (cycles per point at most 244 at 16 lanes) | 217.71 cycles, 315 frames/s (LANES 16, bench) | same netlist (equiv pass) |
-| about 50,000 placed cells, LANES 12 to 16 | 67,001 standard cells placed (48,887 synthesized) at LANES 16; 7,486 of them are hold buffers (7,466 named `hold*` and 20 of the patch, counted in its final netlist) | 66,967 placed (262 added, 296 removed) |
+| about 50,000 placed cells, LANES 12 to 16 | 67,001 standard cells placed (48,887 synthesized) at LANES 16; 7,486 of them are hold buffers (7,466 named `hold*` and 20 of the patch, counted in R9f's final netlist, whose cells R11b keeps) | 67,117 placed (262 added, 146 removed) |
 | utilization 53% at the floorplan, outline 2:1, long side east-west | 52.99% at the floorplan, 60.2% final (sign-off), 59.8% (own layers check); die 271.08 x 135.54 um (36,742 um2) | same outline (frozen) |
-| SLVT at most 25% of cells | 5.73% (3,837 of 67,001) | 5.77% (3,864 of 66,967; own SLVT check) |
+| SLVT at most 25% of cells | 5.81% (3,894 of 67,001) | 5.86% (3,930 of 67,117; own SLVT check) |
 | signals on M1 to M7, M8 and M9 for power only | no signal or clock wire or pin above M7 (own layers check) | no signal or clock wire or pin above M7 (sign-off routing check) |
-| skew within 80 ps in each domain, SRAM clock pins included (own check) | core_clk 121.4 ps at SS, 90.5 ps at FF (open); bus_clk 44.2 ps, fab_clk 4.2 ps | clock tree frozen |
-| clock-pin slew at most 60 ps at TT | 43.4 ps, 0 of 11,863 pins over (pass) | 44.2 ps, 0 pins over (pass, tree frozen) |
-| port registers within 5% of the period of the mean | core_clk 39.3 ps at SS against 44.4 ps, bus_clk 42.7 ps against 50 ps, fab_clk 2.9 ps (pass) | core_clk 43.6 ps at SS against 44.4 ps, bus_clk 42.9 ps, fab_clk 2.9 ps (pass, tree frozen) |
-| slew at most 320 ps (Liberty limit) and a buffer at every port | 0 pins over, worst 290.4 ps at SS (pass); every port buffered | 0 pins over, worst 298.1 ps at SS (pass); every port buffered |
-| port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | in the ECO SDC; at SS bf inputs +29.0 ps and outputs +21.0 ps at 55%, tile inputs +7.0 ps at 50% (sheet) |
-| static IR drop within 2.5% per rail, 5 mW per SRAM | 1.77% on VDD, 1.77% on VSS (pass); 151.7 mW on the workload at TT | 1.77% on VDD, 1.75% on VSS (pass); 151.9 mW |
+| skew within 80 ps in each domain, SRAM clock pins included (own check) | core_clk 72.5 ps at SS, 72.7 ps at FF (pass); bus_clk 44.2 ps, fab_clk 4.2 ps | core_clk 75.1 ps at SS, 73.2 ps at FF (pass, tree frozen, nets routed again); bus_clk 44.1 ps, fab_clk 4.2 ps |
+| clock-pin slew at most 60 ps at TT | 43.4 ps, 0 of 11,863 pins over (pass) | 44.5 ps, 0 pins over (pass) |
+| port registers within 5% of the period of the mean | core_clk 34.6 ps at SS against 44.4 ps, bus_clk 42.7 ps against 50 ps, fab_clk 2.9 ps (pass) | core_clk 33.5 ps at SS, bus_clk 42.7 ps, fab_clk 2.9 ps (pass) |
+| slew at most 320 ps (Liberty limit) and a buffer at every port | 0 pins over, worst 290.4 ps at SS (pass); every port buffered | 0 pins over, worst 301.2 ps at SS (pass); every port buffered |
+| port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | in the ECO SDC; at SS bf inputs +26.2 ps and outputs +19.1 ps at 55%, tile inputs +2.0 ps at 50% (sheet) |
+| static IR drop within 2.5% per rail, 5 mW per SRAM | 1.77% on VDD, 1.77% on VSS (pass); 151.7 mW on the workload at TT | 1.76% on VDD, 1.75% on VSS (pass); 152.0 mW |
 | routing clean, DRC and LVS | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass |
-| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; every chain shifts through E9n's routed netlist (own scan check) |
+| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; every chain shifts through E11b's routed netlist (own scan check) |
 | bench coverage 90% of lines and branches | 100% lines, 99.57% branches | same RTL |
 | mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | same RTL |
-| ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 650 of 67,001 standard cells touched (0.97%, removed cells counted; sign-off's goal, which leaves them out, reads 0.54%), no clock cell, SRAM or other pin changed, no register moved (own check; sign-off frozen and goals pass) |
+| ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 507 of 67,001 standard cells touched (0.76%, removed cells counted; sign-off's goal, which leaves them out, reads 0.55%), no clock cell, SRAM or other pin changed, no register moved (own check; sign-off frozen and goals pass) |
 
-`.ci/run` passed on a clean clone of commit 7bb6375 (the code of 4c450a7:
-the flow of R9f and R10, the ECO scripts of E9n) with an empty HOME: 6
-passed, 0 failed, in 880 s; and on 4c450a7 in 1,157 s at low priority
-beside two sign-off runs. Earlier clean clones of 5f87e9a, b51e3bd, 847447b, 3a6d3ce, ff9e337, df86201 and c4d9ff5
+`.ci/run` passed on a clean clone of commit e3c9d4c (the flow of R11b
+and E11b) with an empty HOME: 6 passed, 0 failed, in 1,520 s at low
+priority beside R11b's sign-off and R12. It passed on 7bb6375 (the code of
+release 1.1) in 880 s and on 4c450a7 in 1,157 s. Earlier clean clones of 5f87e9a, b51e3bd, 847447b, 3a6d3ce, ff9e337, df86201 and c4d9ff5
 passed as well. CI runs the bench, coverage and mutant checks, the flow to
 placement, the floorplan checks and the early sign-off. It does not route.
 
@@ -207,7 +204,7 @@ The run records are in `runs/` (`runs/index.rst` lists them).
 
 Five mutants of sign-off's draw survive the bench, and no port sequence
 within the specified clocks and reset lengths can tell them from the design
-(R9f sign-off: 28 of 30 and 17 of 20 caught).
+(R11b sign-off: 28 of 30 and 17 of 20 caught).
 
 | Mutant | Change | Why no test can see it |
 |---|---|---|
@@ -222,16 +219,27 @@ configuration applies.
 
 Weaknesses of the layout and the flow, found by the runs and not mended:
 
-- The kernel-buffer slice registers are the limit of the clock tree. The
-  tree builder makes no sink clusters below a clock gate, and the registers
-  of one slice gate span up to 150 by 60 um. The tree stage deals them out
-  again by place and splits gated leaves wider than 40 um (commits 8b40465,
-  14f81e0), and the routed repair sizes and splits the gates' root nets on
-  extracted parasitics (commit 47a6c10): every clock item of sign-off
-  passes on R9c and R9f, but the core registers still spread from -62.4 to
-  +53.2 ps around their mean at SS (R9f) and the SRAM clock pins sit 52.5
-  ps ahead on average against the aim of 30, so the own skew check reads
-  121.4 ps against 80.
+- The clock tree itself still spreads the core clock over 121.4 ps at SS
+  (90.5 ps at FF) when the routed stages end: the tree builder makes no
+  sink clusters below a clock gate, the registers of one kernel-buffer
+  slice gate span up to 150 by 60 um, and the SRAM clock pins come out
+  52.5 ps ahead of the register mean against the aim of 30. The tree stage
+  deals those registers out by place and splits wide gated leaves (commits
+  8b40465, 14f81e0), and the routed repair sizes and splits the gates' root
+  nets (commit 47a6c10), which brought every clock item of sign-off under
+  its bar. The own skew check is met only by the last stage, the clock trim
+  (`flow/clock_trim.tcl`, run R11b): 144 threshold swaps of tree cells (87
+  to RVT, 57 to SLVT) take it to 72.5 ps at SS and 72.7 ps at FF. That
+  leaves 7.3 ps under the limit, and the trim stopped because the earliest
+  sink (the SRAM `u_search_h0_b1`) had nothing left to slow but the trunk,
+  whose swaps cost setup. A tree balanced at the clock-tree stage, with the
+  SRAM pins and the slice leaves placed for it, was not built.
+- The clock trim times hold over both corners in one session with the port
+  budgets of the register nearest the SS mean, chosen before its swaps;
+  sign-off times each corner with its own. Its floors held (hold +6.3 ps at
+  FF in R11b's sign-off, was +4.8), but its last hold line in the log
+  (-2.7 ps) is the FF corner under the SS choice made after the swaps, not
+  a sign-off figure.
 - The routed repair judges every net that it changes on placement
   estimates, and the new detailed route of every net moves the last hold
   and slew figures (R9c: hold -13.2 ps at FF on a scan hop whose capture
@@ -260,25 +268,26 @@ Weaknesses of the layout and the flow, found by the runs and not mended:
   overwrote R9b's final database. Name another `BUILD` to run the ECO on a
   kept base.
 - The tile input path into `tile_tready_reg` runs through about nine cells
-  from the port. It meets the base budget (R9f +20.2 ps at SS) and, since
-  E9l, the ECO's 50% tile budget (E9n +7.4 ps), after missing it in E8b,
-  E9c, E9f, E9h and E9k (-13.2 to -2.9 ps). The ECO chooses its fixes on
+  from the port. It meets the base budget (R11b +21.6 ps at SS) and, since
+  E9l, the ECO's 50% tile budget (E9n +7.4 ps, E11b +2.0 ps, where it is
+  the ECO's worst path), after missing it in E8b, E9c, E9f, E9h and E9k
+  (-13.2 to -2.9 ps). The ECO chooses its fixes on
   estimates before its route, and the estimates read a long routed net
   several ps better than its extraction, which holds the coupling
   capacitance (E9i: +6.9 ps estimated, -2.9 ps routed on the same path).
-- The ECO's worst setup is +0.2 ps at SS, on a search-array path of the
-  base (`u_search.row_high[104]` to `g_lane[9].u_lane.folded[96]/D`) that
-  the ECO's new route of every net moved; the base reads +1.1 ps as its
-  worst. The ECO keeps no setup margin for the chip.
+- The ECO's worst setup is +2.0 ps at SS (E11b, the tile path above;
+  E9n read +0.2 ps on a search-array path that its new route of every net
+  had moved), and the base's +1.1 ps. Neither revision keeps a setup
+  margin for the chip beyond that.
 - The ECO's fixes after routing (port buffer sizing on extracted
   parasitics, pin swaps and repeaters on estimates, then a route of the
   changed nets among the kept wires, retried by `eco/write_retry.sh` with
   the net of each pin that stops the router on DRT-1231) have not run in a
-  run of record: E9n had nothing to fix after its route. The incremental
+  run of record: E9n and E11b had nothing to fix after their routes. The incremental
   route was tried once on E9k by a scratch script (one DRT-1231, clean on
   the second try). E9j's version of those fixes laid every net again.
 - The own disturbance check counts removed cells as touched and sign-off's
-  goal does not (E9n: 0.97% against 0.54%); both are under 3%.
+  goal does not (E11b: 0.76% against 0.55%); both are under 3%.
 - OpenROAD reads its script as it runs: an ECO script overwritten during a
   run spoiled that run (E9g). No flow or ECO script may be edited while a
   session uses it.
@@ -321,7 +330,7 @@ KLayout and Python 3 (standard library), with the ASAP7 platform under
 | `make ci` | the landing checks, called by `.ci/run`: vectors, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan targets check and its failing case, and `signoff --early` on the placed database; it ends with a line `ci: N passed, N failed` |
 | `make` or `make place` | synthesis, floorplan and placement into `build/ste/` |
 | `make cts` | clock trees, SRAM clock buffers, branch and domain balancing, repair of slew, setup and hold |
-| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (slew repair 20% under the limit, clock-net sizing and root-net splitting, bus latency, threshold swaps, port-register branch balance for each clock, sizing, hold buffers), a new detailed route of every net along its guide, last threshold swaps, then the patch: hold buffers for every endpoint under 5 ps at SS or FF and a repeater on each net with a pin over 90% of the slew limit, each on a free row stretch so that no other cell moves (`flow/patch.tcl`), laid with a new detailed route of every net along its guide (`flow/patch_route.tcl`), and threshold swaps chosen after it (`flow/patch_swaps.tcl`, `flow/patch_swap.tcl`) |
+| `make route` | global route, clock balance on global routes, repair rounds, fill, detailed route, repair on extracted parasitics (slew repair 20% under the limit, clock-net sizing and root-net splitting, bus latency, threshold swaps, port-register branch balance for each clock, sizing, hold buffers), a new detailed route of every net along its guide, last threshold swaps, then the patch: hold buffers for every endpoint under 5 ps at SS or FF and a repeater on each net with a pin over 90% of the slew limit, each on a free row stretch so that no other cell moves (`flow/patch.tcl`), laid with a new detailed route of every net along its guide (`flow/patch_route.tcl`), threshold swaps chosen after it (`flow/patch_swaps.tcl`, `flow/patch_swap.tcl`), and the clock trim: threshold swaps of core_clk tree cells towards a spread of 70 ps at SS and FF, with setup and hold held at their floors (`flow/clock_trim.tcl`, made by `flow/patch_swap.tcl`) |
 | `make finish` | final database, DEF, netlist and GDS |
 | `make views` | GDS, abstract LEF, netlist, SDC of each mode, SPEF and timing model (one corner a session), then their read-back (`views-check-bad` must fail) |
 | `make eco`, `make eco-views` | the pin ECO from the base's final database into `build/ste_eco/`, and its views |
@@ -330,7 +339,7 @@ KLayout and Python 3 (standard library), with the ASAP7 platform under
 | `make groute` | global-route check of the placed database |
 | `make images` | pictures of the placed layout, and of the final one where it exists |
 | `make bench` | the function checks of `signoff` alone |
-| `BUDGET_STEP=measure openroad -exit flow/port_budgets.tcl` (once a revision), then `BUDGET_STEP=sheet` | the port budget sheet `doc/port_budgets.rst`; the variables each step reads are at the top of `measure` and `sheet` in the script (R9f and E9h were measured on sign-off's SS SPEF) |
+| `BUDGET_STEP=measure openroad -exit flow/port_budgets.tcl` (once a revision), then `BUDGET_STEP=sheet` | the port budget sheet `doc/port_budgets.rst`; the variables each step reads are at the top of `measure` and `sheet` in the script (R11b and E11b were measured on sign-off's SS SPEF) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make model-cycles` | the schedule's cycles per point for LANES 12 to 16 |
 | `make reset-x`, `make scan` | four-state reset simulation, scan shift through every chain (each has a `-bad` target that must fail) |
@@ -344,7 +353,8 @@ other runs beside it, R10 (a clean checkout) took 7 minutes to place, 11
 for the clock tree, 87 for the global-route stage, 21 for the detailed
 route, 27 for the routed repair with its new detailed route and swaps, 27
 for the patch stages, 3 hours 4 minutes to the base views, and about 20
-minutes for the base sign-off; the ECO about 45 minutes on 4 threads to
+minutes for the base sign-off; the clock trim, added after R10, took 309 s
+in R11b; the ECO about 45 minutes on 4 threads to
 its route. R10, the whole clean `make signoff`, took 4 hours 29 minutes.
 
 ## Layout of the repository
@@ -359,5 +369,5 @@ its route. R10, the whole clean `make signoff`, took 4 hours 29 minutes.
 | `eco/` | the pin ECO scripts |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, finishing and view scripts |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | plan, interface specification, design review, integration notes, port budget sheet (generated by `flow/port_budgets.tcl`), release notes (1.0, 1.1) |
+| `doc/` | plan, interface specification, design review, integration notes, port budget sheet (generated by `flow/port_budgets.tcl`), release notes (1.0, 1.1, 1.2) |
 | `runs/` | run table, run records, pictures and the sign-off figures of the last recorded run (`signoff.csv`, written by `signoff run --record`) |
