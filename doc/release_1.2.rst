@@ -75,7 +75,11 @@ In the project (with the locked limits beside it):
 - ``.ci/run`` on a clean clone of e3c9d4c with an empty HOME: 6 passed, 0
   failed (1,520 s, at low priority beside other runs).
 
-Not run: a top-level integration of the views; the timing views were read
+Not run: a ``make signoff`` of this code from a clean checkout to its end.
+R12 (a clean clone, empty build folder) was stopped in its routed stages;
+its clock-tree stage mirrored one cell more than R10's from equal inputs,
+so it builds a new layout, not R11b's (``runs/clock_trim_r11.rst``). Not
+run either: a top-level integration of the views; the timing views were read
 back into OpenROAD, not used at a top. The DRC deck ran on the 79 of 392
 windows that sign-off draws.
 
@@ -125,6 +129,9 @@ Open items
 ----------
 
 - Nothing in ``signoff/pending``.
+- No clean-checkout ``make signoff`` of this code has run to its end (R12
+  was stopped), and the clock-tree stage is not repeatable at a fixed thread
+  count, so a clean rebuild gives a new layout that must be judged again.
 - Margins left for the chip: hold +6.3 ps (base) and +7.1 ps (ECO) at FF;
   setup +1.1 ps (base) and +2.0 ps (ECO) at SS.
 - The core clock's spread meets 80 ps only through the clock trim's

@@ -205,3 +205,31 @@ clock sinks in both, no register moved, no SRAM and no pin but the 514
 ``bf_*`` changed: PASS. R11b's ``make signoff`` ended without an error:
 base sign-off, every own check, the ECO's views, the ECO sign-off (in the
 clone, ``lock`` not applicable) and the disturbance check all passed.
+
+R12: a clean ``make signoff`` of the trimmed flow, stopped
+----------------------------------------------------------
+
+R12 is ``make signoff THREADS=8`` on a clean clone of commit 93b25a7 (the
+code of e3c9d4c) with an empty HOME and an empty build folder, started
+beside E11b's route and the sign-off runs above. It was stopped at the
+session's landing deadline in the new detailed route of every net after
+its routed repair, before its sign-off, so it judged nothing. What it showed:
+
+- Synthesis, floorplan and placement were byte for byte R9f's and R10's.
+  The clock-tree stage was not: its last legalisation mirrored one cell
+  more (``DPL-0020 Mirrored 18953 instances``, R10 18,952, from equal
+  inputs at 8 threads), and everything after it differs. R10's clock-tree
+  database had also differed from R9f's in a few bytes, but its global
+  route was R9f's; R12's was not (M2 capacity 951,238 against 951,237 at
+  the start of the global-route stage).
+- Its global-route stage took 8,591 s (R10 5,221 s, with less beside it)
+  and ended with no overflow at setup -94.9 ps and hold -21.2 ps (R10
+  -77.8 ps and -37.3 ps) before the detailed route. The detailed route took
+  1,740 s to 0 violations. The routed repair read -84.3 ps on extracted
+  parasitics before its swaps and -7.3 ps after them (R10 -85.1 and -6.2
+  ps), and hold +12.0 ps after its buffers, as R10.
+
+So the flow does not rebuild R9f's layout exactly from a clean checkout:
+the clock-tree stage's mirroring is not repeatable even at a fixed thread
+count, and a clean ``make signoff`` of the trimmed flow is a new layout
+whose sign-off has not run.

@@ -392,6 +392,16 @@ sign-off's utilization where the run was signed.
      - 0 router, 0 deck
      - 0.55% of cells touched (own check 0.76%)
      - `clock_trim_r11.rst`
+   * - R12 ``make signoff`` on a clean checkout, stopped
+     - 93b25a7 (code of e3c9d4c)
+     - routed repair (stopped at the landing deadline)
+     - -94.9 (GR), -7.3 (routed repair, flow)
+     - n/a
+     - -21.2 (GR), +12.0 (routed repair, flow)
+     - 0
+     - 0 router
+     - n/a
+     - `clock_trim_r11.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a

@@ -75,7 +75,9 @@ cells touched, 0.76%, removed cells counted; no clock cell, SRAM or other
 pin changed, no register moved), and every scan chain shifts through
 E11b's netlist. The pass-through bus meets its 55% budgets from the
 northern pins (sheet in `doc/port_budgets.rst`). R11b's `make signoff`
-ended without an error.
+ended without an error. A clean `make signoff` of the same code (run R12)
+was stopped in its routed stages at the landing deadline; its clock-tree
+stage did not repeat R10's layout (see the known weaknesses).
 
 Run R10 is `make signoff THREADS=8` on a clean clone of commit ef903b0
 (before the clock trim), with an empty HOME and an empty build folder. Its
@@ -234,6 +236,15 @@ Weaknesses of the layout and the flow, found by the runs and not mended:
   sink (the SRAM `u_search_h0_b1`) had nothing left to slow but the trunk,
   whose swaps cost setup. A tree balanced at the clock-tree stage, with the
   SRAM pins and the slice leaves placed for it, was not built.
+- A clean `make signoff` does not rebuild R9f's layout exactly. R12 (a
+  clean clone of the trimmed flow, 8 threads) matched R9f and R10 through
+  placement, but its clock-tree stage's last legalisation mirrored one cell
+  more (`DPL-0020`: 18,953 against 18,952) from equal inputs, and every
+  later stage differs: its global route read setup -94.9 ps (R10 -77.8)
+  and its routed repair -7.3 ps after swaps (R10 -6.2). R12 was stopped in
+  its routed stages at the landing deadline, so no clean checkout of the
+  trimmed flow has been signed off; R11b ran `make signoff` of that code on
+  a copy of R9f's build, whose stages R10 had rebuilt byte for byte.
 - The clock trim times hold over both corners in one session with the port
   budgets of the register nearest the SS mean, chosen before its swaps;
   sign-off times each corner with its own. Its floors held (hold +6.3 ps at
