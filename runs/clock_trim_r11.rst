@@ -211,8 +211,8 @@ R12: a clean ``make signoff`` of the trimmed flow, stopped
 
 R12 is ``make signoff THREADS=8`` on a clean clone of commit 93b25a7 (the
 code of e3c9d4c) with an empty HOME and an empty build folder, started
-beside E11b's route and the sign-off runs above. It was stopped at the
-session's landing deadline in the new detailed route of every net after
+beside E11b's route and the sign-off runs above. It was stopped for lack of
+time in the new detailed route of every net after
 its routed repair, before its sign-off, so it judged nothing. What it showed:
 
 - Synthesis, floorplan and placement were byte for byte R9f's and R10's.

@@ -394,7 +394,7 @@ sign-off's utilization where the run was signed.
      - `clock_trim_r11.rst`
    * - R12 ``make signoff`` on a clean checkout, stopped
      - 93b25a7 (code of e3c9d4c)
-     - routed repair (stopped at the landing deadline)
+     - new detailed route after the routed repair (stopped for lack of time)
      - -94.9 (GR), -7.3 (routed repair, flow)
      - n/a
      - -21.2 (GR), +12.0 (routed repair, flow)

@@ -76,7 +76,7 @@ pin changed, no register moved), and every scan chain shifts through
 E11b's netlist. The pass-through bus meets its 55% budgets from the
 northern pins (sheet in `doc/port_budgets.rst`). R11b's `make signoff`
 ended without an error. A clean `make signoff` of the same code (run R12)
-was stopped in its routed stages at the landing deadline; its clock-tree
+was stopped in its routed stages for lack of time; its clock-tree
 stage did not repeat R10's layout (see the known weaknesses).
 
 Run R10 is `make signoff THREADS=8` on a clean clone of commit ef903b0
@@ -242,7 +242,7 @@ Weaknesses of the layout and the flow, found by the runs and not mended:
   more (`DPL-0020`: 18,953 against 18,952) from equal inputs, and every
   later stage differs: its global route read setup -94.9 ps (R10 -77.8)
   and its routed repair -7.3 ps after swaps (R10 -6.2). R12 was stopped in
-  its routed stages at the landing deadline, so no clean checkout of the
+  its routed stages for lack of time, so no clean checkout of the
   trimmed flow has been signed off; R11b ran `make signoff` of that code on
   a copy of R9f's build, whose stages R10 had rebuilt byte for byte.
 - The clock trim times hold over both corners in one session with the port
