@@ -270,6 +270,8 @@ if {[dict size $over] > 0} {
         utl::error FLW 73 "the slew report did not read the lowered limit"
     }
 }
+# Loads are keyed by their names without escapes: the slew report names a pin as the timer does, and the nets'
+# pins come from the database with escaped brackets, so one pin could otherwise be listed twice.
 set nets [dict create]
 dict for {pin_name slew} $over {
     set iterm [find_iterm $pin_name]
@@ -280,11 +282,12 @@ dict for {pin_name slew} $over {
         set net [$iterm getNet]
         foreach load [$net getITerms] {
             if {[$load isInputSignal]} {
-                dict set nets [$net getName] [[$load getInst] getName]/[[$load getMTerm] getName] $load
+                dict set nets [$net getName] \
+                    [string map {\\ {}} [[$load getInst] getName]/[[$load getMTerm] getName]] $load
             }
         }
     } else {
-        dict set nets [[$iterm getNet] getName] $pin_name $iterm
+        dict set nets [[$iterm getNet] getName] [string map {\\ {}} $pin_name] $iterm
     }
 }
 set repeaters {}
