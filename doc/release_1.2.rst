@@ -132,6 +132,11 @@ Open items
 - No clean-checkout ``make signoff`` of this code has run to its end (R12
   was stopped), and the clock-tree stage is not repeatable at a fixed thread
   count, so a clean rebuild gives a new layout that must be judged again.
+  After this release, R13 (a clean clone of this code) stopped in the
+  patch route on a slew load listed twice (mended in commit 4d6ee46), and
+  R13b, the same build carried on with that fix, signed off its base
+  (``SIGNOFF PASS ste: 28 passed``, every own check passing; record
+  ``runs/clean_r13.rst``). Release 1.2's layouts stay R11b and E11b.
 - Margins left for the chip: hold +6.3 ps (base) and +7.1 ps (ECO) at FF;
   setup +1.1 ps (base) and +2.0 ps (ECO) at SS.
 - The core clock's spread meets 80 ps only through the clock trim's

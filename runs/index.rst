@@ -402,6 +402,36 @@ sign-off's utilization where the run was signed.
      - 0 router
      - n/a
      - `clock_trim_r11.rst`
+   * - R13 ``make signoff`` on a clean checkout
+     - 5342352 (code of e3c9d4c)
+     - patch route, stopped by FLW-0083 (a slew load listed twice)
+     - -26.2 before 46 swaps (new detailed route, flow)
+     - n/a
+     - -9.2 (new detailed route, flow)
+     - 0
+     - 0 router
+     - n/a
+     - `clean_r13.rst`
+   * - R13b R13's clone and build, ``make signoff`` of the patch fix
+     - 4d6ee46
+     - sign-off of the base, ``SIGNOFF PASS``; ECO part stopped
+     - +2.0 (sign-off)
+     - 0 (sign-off)
+     - +5.1 func and shift FF
+     - 0
+     - 0 router, 0 deck
+     - 60.4% (sign-off); own skew 77.7 ps SS, 76.6 ps FF
+     - `clean_r13.rst`
+   * - R14 scratch: the clock-tree stage without ``optimize_mirroring``
+     - 5342352 with that change
+     - global route (stopped for lack of time)
+     - -94.6 (GR)
+     - n/a
+     - -38.4 (GR)
+     - 0
+     - n/a
+     - n/a
+     - `clean_r13.rst`
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a

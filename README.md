@@ -39,6 +39,30 @@ core_clk tree cells, which change no wire, take the own skew check from
 R11b and E11b; releases 1.1 (R9f, E9n) and 1.0 (R8b, E8b) are in `doc/`.
 Records: `runs/clock_trim_r11.rst`.
 
+Clean rebuild, run R13b (`make signoff THREADS=8` of commit 4d6ee46 in a
+clean clone with an empty HOME, whose build folder R13 had filled from
+empty with the same code up to the swaps after the new detailed route; R13
+itself, of 5342352, stopped in the patch route on a flaw that 4d6ee46
+mends, record `runs/clean_r13.rst`): a new layout, since its clock-tree
+stage broke a mirroring tie otherwise than R10's (see the known
+weaknesses). Its base sign-off ended `SIGNOFF PASS ste: 28 passed` (not
+applicable: lock, frozen, antenna, rebuilt, levels, faults). Setup +2.0 ps
+at SS (an SRAM read port to `u_search.row_low[122]`), hold +5.1 ps at FF,
++9.1 ps at TT, +17.0 ps at SS in both modes, clock-pin slew 47.7 ps at TT,
+port-register skew 28.2 ps on core_clk, 15.0 ps on bus_clk, 2.8 ps on
+fab_clk at SS, no slew pin over (worst 289.8 ps), every port buffered, IR
+drop 1.73% on VDD and 1.74% on VSS, 152.0 mW, utilization 60.4%, DRC, LVS,
+routing, equivalence and every function check pass. Its clock trim made
+189 swaps and ended at 77.7 ps at SS and 76.6 ps at FF (from 131.5 and
+94.4 ps). Own checks on R13b: skew (core_clk 77.7 ps at SS and 76.6 ps at
+FF, SRAM clock pins 33.7 ps ahead of the register mean at SS; bus_clk 15.8
+ps, fab_clk 4.2 ps), SLVT (6.05%, 4,107 of 67,926) and layers and
+floorplan, scan shift through every chain and four-state reset pass, so
+the base's own checks all pass on a rebuild from an empty folder. Its ECO part was not run (stopped for lack of
+time), so the ECO revision's figures remain E11b's on R11b. `runs/signoff.csv`
+holds R11b's and E11b's recorded figures; R13b's sign-off was not run with
+`--record`.
+
 Base revision, run R11b (`make signoff THREADS=8` of commit e3c9d4c in a
 clone whose build folder was a copy of R9f's, so the stages up to the
 patch's threshold swaps were skipped by their hashes; R10 had rebuilt
@@ -236,15 +260,21 @@ Weaknesses of the layout and the flow, found by the runs and not mended:
   sink (the SRAM `u_search_h0_b1`) had nothing left to slow but the trunk,
   whose swaps cost setup. A tree balanced at the clock-tree stage, with the
   SRAM pins and the slice leaves placed for it, was not built.
-- A clean `make signoff` does not rebuild R9f's layout exactly. R12 (a
-  clean clone of the trimmed flow, 8 threads) matched R9f and R10 through
-  placement, but its clock-tree stage's last legalisation mirrored one cell
-  more (`DPL-0020`: 18,953 against 18,952) from equal inputs, and every
-  later stage differs: its global route read setup -94.9 ps (R10 -77.8)
-  and its routed repair -7.3 ps after swaps (R10 -6.2). R12 was stopped in
-  its routed stages for lack of time, so no clean checkout of the
-  trimmed flow has been signed off; R11b ran `make signoff` of that code on
-  a copy of R9f's build, whose stages R10 had rebuilt byte for byte.
+- A clean `make signoff` does not always rebuild the same layout, and its
+  margins differ with it: R13b (a clean rebuild) signs off with the own
+  skew check at 77.7 ps (R11b 72.5 ps) and hold at FF +5.1 ps. The
+  clock-tree stage's mirror optimization (`optimize_mirroring` after its
+  last legalisation in `flow/cts.tcl`) breaks ties between equal cells in
+  a way that is not set by its input: from one placement, byte-equal in
+  every clean run, two runs at 8 threads mirrored two neighbouring balance
+  buffers the other way round (`DPL-0022 HPWL after` 624,055.3 against
+  624,055.6 um; record `runs/clean_r13.rst`). R10 followed R9f's layout;
+  R12 and R13 (clean clones of the trimmed flow) followed another one,
+  and every stage after the tree repeated byte for byte between them. A
+  copy of the stage without that call wrote byte-equal databases in two
+  runs, but the layout it gives has not been signed off, so the committed
+  flow keeps the call. The placement stage has the same call and has so
+  far written the same database in every clean run.
 - The clock trim times hold over both corners in one session with the port
   budgets of the register nearest the SS mean, chosen before its swaps;
   sign-off times each corner with its own. Its floors held (hold +6.3 ps at
@@ -356,7 +386,9 @@ KLayout and Python 3 (standard library), with the ASAP7 platform under
 | `make reset-x`, `make scan` | four-state reset simulation, scan shift through every chain (each has a `-bad` target that must fail) |
 
 Stages are skipped when the content of their inputs is unchanged, and run
-with 8 threads (`THREADS`), at which they repeat exactly. `BUILD=build/NAME`
+with 8 threads (`THREADS`). Every stage but the clock tree has repeated
+byte for byte at that count; the clock tree can mirror a cell differently
+from one run to the next (see the known weaknesses). `BUILD=build/NAME`
 runs the flow in another folder, and `signoff run signoff/ste.toml -D
 build=build/NAME` judges it. Keep `build/` as a link to a folder outside the
 checkout if you want results kept between checkouts. On 8 threads, with
