@@ -136,7 +136,10 @@ Open items
   patch route on a slew load listed twice (mended in commit 4d6ee46), and
   R13b, the same build carried on with that fix, signed off its base
   (``SIGNOFF PASS ste: 28 passed``, every own check passing; record
-  ``runs/clean_r13.rst``). Release 1.2's layouts stay R11b and E11b.
+  ``runs/clean_r13.rst``). R15, one clean ``make signoff`` of commit
+  4619fd6 (this code with that fix), signed off its base in one command
+  with every own check passing, on R13b's layout (record
+  ``runs/clean_r15.rst``). Release 1.2's layouts stay R11b and E11b.
 - Margins left for the chip: hold +6.3 ps (base) and +7.1 ps (ECO) at FF;
   setup +1.1 ps (base) and +2.0 ps (ECO) at SS.
 - The core clock's spread meets 80 ps only through the clock trim's

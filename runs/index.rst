@@ -432,6 +432,31 @@ sign-off's utilization where the run was signed.
      - n/a
      - n/a
      - `clean_r13.rst`
+   * - R15 ``make signoff`` on a clean checkout
+     - 4619fd6 (flow of 4d6ee46)
+     - base sign-off ``SIGNOFF PASS`` and every own check; ECO part running (see below)
+     - +2.0 (sign-off)
+     - 0 (sign-off)
+     - +5.1 func and shift FF
+     - 0
+     - 0 router, 0 deck
+     - 59.97% (own check); own skew 77.7 ps SS, 76.6 ps FF
+     - `clean_r15.rst`
+   * - R16 ``make signoff`` of the clock-tree stage without ``optimize_mirroring``
+     - 4548fc5 (not on the main line)
+     - running (see below); global route byte-equal to R14's
+     - -94.6 (GR)
+     - n/a
+     - -38.4 (GR)
+     - 0
+     - n/a
+     - n/a
+     - `clean_r15.rst`
+
+R15's ECO part (ECO views, ECO sign-off and the own disturbance check,
+inside the same ``make signoff``) and R16's stages after the clock trim
+were still running when these rows were written; a later row or note gives
+their outcome, and until then neither is a result.
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a

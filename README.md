@@ -37,31 +37,33 @@ core_clk tree cells, which change no wire, take the own skew check from
 121.4 to 72.5 ps at SS and from 90.5 to 72.7 ps at FF (limit 80 ps), so
 `signoff/pending` is empty. Release 1.2 (`doc/release_1.2.rst`) delivers
 R11b and E11b; releases 1.1 (R9f, E9n) and 1.0 (R8b, E8b) are in `doc/`.
-Records: `runs/clock_trim_r11.rst`.
+Records: `runs/clock_trim_r11.rst`. One clean `make signoff` of commit
+4619fd6 (run R15, below) signs the base off from an empty build folder with
+every own check passing, on a layout of its own (R13b's).
 
-Clean rebuild, run R13b (`make signoff THREADS=8` of commit 4d6ee46 in a
-clean clone with an empty HOME, whose build folder R13 had filled from
-empty with the same code up to the swaps after the new detailed route; R13
-itself, of 5342352, stopped in the patch route on a flaw that 4d6ee46
-mends, record `runs/clean_r13.rst`): a new layout, since its clock-tree
-stage broke a mirroring tie otherwise than R10's (see the known
-weaknesses). Its base sign-off ended `SIGNOFF PASS ste: 28 passed` (not
-applicable: lock, frozen, antenna, rebuilt, levels, faults). Setup +2.0 ps
-at SS (an SRAM read port to `u_search.row_low[122]`), hold +5.1 ps at FF,
-+9.1 ps at TT, +17.0 ps at SS in both modes, clock-pin slew 47.7 ps at TT,
-port-register skew 28.2 ps on core_clk, 15.0 ps on bus_clk, 2.8 ps on
-fab_clk at SS, no slew pin over (worst 289.8 ps), every port buffered, IR
-drop 1.73% on VDD and 1.74% on VSS, 152.0 mW, utilization 60.4%, DRC, LVS,
-routing, equivalence and every function check pass. Its clock trim made
-189 swaps and ended at 77.7 ps at SS and 76.6 ps at FF (from 131.5 and
-94.4 ps). Own checks on R13b: skew (core_clk 77.7 ps at SS and 76.6 ps at
-FF, SRAM clock pins 33.7 ps ahead of the register mean at SS; bus_clk 15.8
-ps, fab_clk 4.2 ps), SLVT (6.05%, 4,107 of 67,926) and layers and
-floorplan, scan shift through every chain and four-state reset pass, so
-the base's own checks all pass on a rebuild from an empty folder. Its ECO part was not run (stopped for lack of
-time), so the ECO revision's figures remain E11b's on R11b. `runs/signoff.csv`
-holds R11b's and E11b's recorded figures; R13b's sign-off was not run with
-`--record`.
+One clean `make signoff`, run R15: `make signoff THREADS=8` on a clean
+clone of commit 4619fd6 with an empty HOME and no build folder signs off
+the base in one command (record `runs/clean_r15.rst`, 5 hours 22 minutes
+to the base sign-off; layout picture `runs/img/final_r15.png`). `signoff run signoff/ste.toml` inside it ends
+`SIGNOFF PASS ste: 28 passed` (not applicable: lock, frozen, antenna,
+rebuilt, levels, faults). Setup +2.0 ps at SS (an SRAM read port to
+`u_search.row_low[122]`, an estimate on the typical-only SRAM view), hold
++5.1 ps at FF, +9.1 ps at TT, +17.0 ps at SS in both modes, clock-pin slew
+47.7 ps at TT, port-register skew 28.2 ps on core_clk, 15.0 ps on bus_clk,
+2.8 ps on fab_clk at SS, no slew pin over (worst 289.8 ps), every port
+buffered, IR drop 1.73% on VDD and 1.74% on VSS, 152.0 mW, DRC, LVS,
+routing, equivalence and every function check pass. Its own checks in the
+same command pass: skew (core_clk 77.7 ps at SS and 76.6 ps at FF after
+the clock trim's 189 swaps, SRAM clock pins 33.7 ps ahead of the register
+mean at SS; bus_clk 15.8 ps, fab_clk 4.2 ps), SLVT (6.05%, 4,107 of
+67,926), layers and floorplan, scan shift through every chain (0
+mismatches), four-state reset (0 unknown samples) and the views'
+read-back. R15's final DEF and netlist equal those of R13b (R13's build
+finished with the patch fix of 4d6ee46, `runs/clean_r13.rst`), so R13b's
+figures are R15's. R15's ECO part was still running when this was
+written and is not a result here, so the ECO revision's figures remain
+E11b's on R11b. `runs/signoff.csv` holds R11b's and E11b's recorded
+figures; R15's sign-off was not run with `--record`.
 
 Base revision, run R11b (`make signoff THREADS=8` of commit e3c9d4c in a
 clone whose build folder was a copy of R9f's, so the stages up to the
@@ -192,30 +194,30 @@ E8d).
   changed (see `runs/closure_r9.rst`); its figures above are from its
   sign-off, and the ECO on it was not judged.
 
-The table below gives the current figures: R11b for the base and E11b for
-the ECO. Release 1.1's figures (R9f, E9n) are in `doc/release_1.1.rst` and
+The table below gives the current figures: R11b (release 1.2) and R15 (one
+clean `make signoff` of commit 4619fd6) for the base, and E11b for the ECO. Release 1.1's figures (R9f, E9n) are in `doc/release_1.1.rst` and
 release 1.0's (R8b, E8b) in `doc/release_1.0.rst`.
 
-| Target (specification) | Base, R11b | ECO, E11b |
-|---|---|---|
-| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup +1.1 ps at SS (pass); +126.4 ps at TT, +194.5 ps at FF | +2.0 ps at SS (pass; `tile_tdata[0]` to `tile_tready_reg` under the 50% tile budget); +98.7 ps at TT, +146.4 ps at FF |
-| hold with 8 ps uncertainty, every corner and mode | +6.3 ps at FF, +14.8 ps at TT, +19.7 ps at SS, in func and shift (pass) | +7.1 ps at FF, +15.8 ps at TT, +11.8 ps at SS, in func and shift (pass) |
-| at least 280 frames/s (cycles per point at most 244 at 16 lanes) | 217.71 cycles, 315 frames/s (LANES 16, bench) | same netlist (equiv pass) |
-| about 50,000 placed cells, LANES 12 to 16 | 67,001 standard cells placed (48,887 synthesized) at LANES 16; 7,486 of them are hold buffers (7,466 named `hold*` and 20 of the patch, counted in R9f's final netlist, whose cells R11b keeps) | 67,117 placed (262 added, 146 removed) |
-| utilization 53% at the floorplan, outline 2:1, long side east-west | 52.99% at the floorplan, 60.2% final (sign-off), 59.8% (own layers check); die 271.08 x 135.54 um (36,742 um2) | same outline (frozen) |
-| SLVT at most 25% of cells | 5.81% (3,894 of 67,001) | 5.86% (3,930 of 67,117; own SLVT check) |
-| signals on M1 to M7, M8 and M9 for power only | no signal or clock wire or pin above M7 (own layers check) | no signal or clock wire or pin above M7 (sign-off routing check) |
-| skew within 80 ps in each domain, SRAM clock pins included (own check) | core_clk 72.5 ps at SS, 72.7 ps at FF (pass); bus_clk 44.2 ps, fab_clk 4.2 ps | core_clk 75.1 ps at SS, 73.2 ps at FF (pass, tree frozen, nets routed again); bus_clk 44.1 ps, fab_clk 4.2 ps |
-| clock-pin slew at most 60 ps at TT | 43.4 ps, 0 of 11,863 pins over (pass) | 44.5 ps, 0 pins over (pass) |
-| port registers within 5% of the period of the mean | core_clk 34.6 ps at SS against 44.4 ps, bus_clk 42.7 ps against 50 ps, fab_clk 2.9 ps (pass) | core_clk 33.5 ps at SS, bus_clk 42.7 ps, fab_clk 2.9 ps (pass) |
-| slew at most 320 ps (Liberty limit) and a buffer at every port | 0 pins over, worst 290.4 ps at SS (pass); every port buffered | 0 pins over, worst 301.2 ps at SS (pass); every port buffered |
-| port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | in the ECO SDC; at SS bf inputs +26.2 ps and outputs +19.1 ps at 55%, tile inputs +2.0 ps at 50% (sheet) |
-| static IR drop within 2.5% per rail, 5 mW per SRAM | 1.77% on VDD, 1.77% on VSS (pass); 151.7 mW on the workload at TT | 1.76% on VDD, 1.75% on VSS (pass); 152.0 mW |
-| routing clean, DRC and LVS | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass |
-| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; every chain shifts through E11b's routed netlist (own scan check) |
-| bench coverage 90% of lines and branches | 100% lines, 99.57% branches | same RTL |
-| mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | same RTL |
-| ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | 507 of 67,001 standard cells touched (0.76%, removed cells counted; sign-off's goal, which leaves them out, reads 0.55%), no clock cell, SRAM or other pin changed, no register moved (own check; sign-off frozen and goals pass) |
+| Target (specification) | Base, R11b | Base, R15 (clean run of 4619fd6) | ECO, E11b |
+|---|---|---|---|
+| core_clk 888 ps at SS with 5% OCV and 30 ps uncertainty | setup +1.1 ps at SS (pass); +126.4 ps at TT, +194.5 ps at FF | +2.0 ps at SS (pass; an SRAM read port to `u_search.row_low[122]`); +154.2 ps at TT, +207.8 ps at FF | +2.0 ps at SS (pass; `tile_tdata[0]` to `tile_tready_reg` under the 50% tile budget); +98.7 ps at TT, +146.4 ps at FF |
+| hold with 8 ps uncertainty, every corner and mode | +6.3 ps at FF, +14.8 ps at TT, +19.7 ps at SS, in func and shift (pass) | +5.1 ps at FF, +9.1 ps at TT, +17.0 ps at SS, in func and shift (pass) | +7.1 ps at FF, +15.8 ps at TT, +11.8 ps at SS, in func and shift (pass) |
+| at least 280 frames/s (cycles per point at most 244 at 16 lanes) | 217.71 cycles, 315 frames/s (LANES 16, bench) | 217.71 cycles, 315 frames/s (same RTL, bench in the run) | same netlist (equiv pass) |
+| about 50,000 placed cells, LANES 12 to 16 | 67,001 standard cells placed (48,887 synthesized) at LANES 16; 7,486 of them are hold buffers (7,466 named `hold*` and 20 of the patch, counted in R9f's final netlist, whose cells R11b keeps) | 67,926 standard cells placed (own SLVT check), 48,887 synthesized, LANES 16 | 67,117 placed (262 added, 146 removed) |
+| utilization 53% at the floorplan, outline 2:1, long side east-west | 52.99% at the floorplan, 60.2% final (sign-off), 59.8% (own layers check); die 271.08 x 135.54 um (36,742 um2) | 52.99% at the floorplan, 59.97% final (own layers check); same die | same outline (frozen) |
+| SLVT at most 25% of cells | 5.81% (3,894 of 67,001) | 6.05% (4,107 of 67,926; own SLVT check) | 5.86% (3,930 of 67,117; own SLVT check) |
+| signals on M1 to M7, M8 and M9 for power only | no signal or clock wire or pin above M7 (own layers check) | no signal or clock wire or pin above M7 (own layers check) | no signal or clock wire or pin above M7 (sign-off routing check) |
+| skew within 80 ps in each domain, SRAM clock pins included (own check) | core_clk 72.5 ps at SS, 72.7 ps at FF (pass); bus_clk 44.2 ps, fab_clk 4.2 ps | core_clk 77.7 ps at SS, 76.6 ps at FF (pass); bus_clk 15.8 ps, fab_clk 4.2 ps | core_clk 75.1 ps at SS, 73.2 ps at FF (pass, tree frozen, nets routed again); bus_clk 44.1 ps, fab_clk 4.2 ps |
+| clock-pin slew at most 60 ps at TT | 43.4 ps, 0 of 11,863 pins over (pass) | 47.7 ps, 0 of 11,863 pins over (pass) | 44.5 ps, 0 pins over (pass) |
+| port registers within 5% of the period of the mean | core_clk 34.6 ps at SS against 44.4 ps, bus_clk 42.7 ps against 50 ps, fab_clk 2.9 ps (pass) | core_clk 28.2 ps at SS, bus_clk 15.0 ps, fab_clk 2.8 ps (pass) | core_clk 33.5 ps at SS, bus_clk 42.7 ps, fab_clk 2.9 ps (pass) |
+| slew at most 320 ps (Liberty limit) and a buffer at every port | 0 pins over, worst 290.4 ps at SS (pass); every port buffered | 0 pins over, worst 289.8 ps at SS (pass); every port buffered | 0 pins over, worst 301.2 ps at SS (pass); every port buffered |
+| port budgets: base tile and res 40%, bf 45%, ahb 50%; ECO tile and res 50%, bf 55%, ahb 50% | in the SDC of each revision, sdc and constrained checks pass; sheet in `doc/port_budgets.rst` | same SDC as R11b; sdc and constrained checks pass | in the ECO SDC; at SS bf inputs +26.2 ps and outputs +19.1 ps at 55%, tile inputs +2.0 ps at 50% (sheet) |
+| static IR drop within 2.5% per rail, 5 mW per SRAM | 1.77% on VDD, 1.77% on VSS (pass); 151.7 mW on the workload at TT | 1.73% on VDD, 1.74% on VSS (pass); 152.0 mW on the workload at TT | 1.76% on VDD, 1.75% on VSS (pass); 152.0 mW |
+| routing clean, DRC and LVS | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass | 0 router violations, no open net, DRC deck clean on the 79 of 392 windows that sign-off draws, LVS pass |
+| scan: 16 balanced chains plus the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259, each in its port's domain; every chain shifts through the routed netlist (own scan check) | same chains; every chain shifts through R15's routed netlist (own scan check) | same chains; every chain shifts through E11b's routed netlist (own scan check) |
+| bench coverage 90% of lines and branches | 100% lines, 99.57% branches | same RTL; coverage check passes in the run | same RTL |
+| mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 (same RTL) | same RTL |
+| ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | n/a | 507 of 67,001 standard cells touched (0.76%, removed cells counted; sign-off's goal, which leaves them out, reads 0.55%), no clock cell, SRAM or other pin changed, no register moved (own check; sign-off frozen and goals pass) |
 
 `.ci/run` passed on a clean clone of commit e3c9d4c (the flow of R11b
 and E11b) with an empty HOME: 6 passed, 0 failed, in 1,520 s at low
@@ -261,20 +263,23 @@ Weaknesses of the layout and the flow, found by the runs and not mended:
   whose swaps cost setup. A tree balanced at the clock-tree stage, with the
   SRAM pins and the slice leaves placed for it, was not built.
 - A clean `make signoff` does not always rebuild the same layout, and its
-  margins differ with it: R13b (a clean rebuild) signs off with the own
-  skew check at 77.7 ps (R11b 72.5 ps) and hold at FF +5.1 ps. The
+  margins differ with it: R15 (one clean run) and R13b sign off with the
+  own skew check at 77.7 ps (R11b 72.5 ps) and hold at FF +5.1 ps. The
   clock-tree stage's mirror optimization (`optimize_mirroring` after its
   last legalisation in `flow/cts.tcl`) breaks ties between equal cells in
   a way that is not set by its input: from one placement, byte-equal in
-  every clean run, two runs at 8 threads mirrored two neighbouring balance
-  buffers the other way round (`DPL-0022 HPWL after` 624,055.3 against
-  624,055.6 um; record `runs/clean_r13.rst`). R10 followed R9f's layout;
-  R12 and R13 (clean clones of the trimmed flow) followed another one,
-  and every stage after the tree repeated byte for byte between them. A
-  copy of the stage without that call wrote byte-equal databases in two
-  runs, but the layout it gives has not been signed off, so the committed
-  flow keeps the call. The placement stage has the same call and has so
-  far written the same database in every clean run.
+  every clean run, runs at 8 threads mirrored two neighbouring balance
+  buffers one way (R12, R13) or the other (a second run of R12's stage,
+  R15), `DPL-0022 HPWL after` 624,055.3 against 624,055.6 um. That tie
+  did not carry: the global route's repair moved both buffers and its
+  legalisation set their orientation anew, so R15's global route equals
+  R13's byte for byte. The tie between R10's and R12's clock-tree stages
+  did carry, and R10 followed R9f's layout while R12, R13 and R15 followed
+  another. Without that call the stage wrote byte-equal databases in three
+  runs (R14 twice, R16; records `runs/clean_r13.rst` and
+  `runs/clean_r15.rst`), but the layout it gives has not been signed off,
+  so the committed flow keeps the call. The placement stage has the same
+  call and has so far written the same database in every clean run.
 - The clock trim times hold over both corners in one session with the port
   budgets of the register nearest the SS mean, chosen before its swaps;
   sign-off times each corner with its own. Its floors held (hold +6.3 ps at
