@@ -119,8 +119,10 @@ Own checks inside the same ``make signoff``, in its log:
 - the views' read-back (abstract and parasitics): PASS.
 
 ``signoff/pending`` is empty. The ECO part of the same ``make signoff``
-(ECO views, ECO sign-off, own disturbance check) ran on afterwards; its
-outcome is in ``index.rst``.
+(ECO views, ECO sign-off, own disturbance check) ran on afterwards and was
+stopped for lack of time five minutes in, while the ECO removed base hold
+buffers; it is not a result, and the ECO revision of record stays E11b on
+R11b. ``make signoff`` therefore did not reach its own end.
 
 R16: the clock-tree stage without the mirror optimization
 ---------------------------------------------------------
@@ -131,5 +133,13 @@ the main line), started 32 minutes after R15 beside it. Its placement
 equals R15's, and its clock-tree database equals byte for byte the one
 that R14 wrote twice from the same placement: the stage without that call
 has now written the same database in three runs. Its global route equals
-R14's (setup -94.6 ps, hold -38.4 ps, no overflow). Its later figures are
-in ``index.rst``.
+R14's (setup -94.6 ps, hold -38.4 ps, no overflow). Its patch chose 42
+cells and routed with 0 violations and 0 antenna nets, and 6 threshold
+swaps followed. It entered the clock trim with the core clock spread at
+194.6 ps at SS and 125.2 ps at FF (420.8 to 615.5 ps and 255.5 to
+380.7 ps), setup +0.1 ps and hold -0.2 ps on the trim's own timing,
+against R15's 131.5 and 94.4 ps, +0.2 and +3.6 ps. It was stopped in the
+trim for lack of time, so it has no sign-off. From where it stood, the
+trim would have had to remove 115 ps of spread at SS where R15's removed
+54 ps, so this layout is not a better candidate than R15's; repeatability
+alone does not make the call's removal worth a new sign-off.

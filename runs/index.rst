@@ -434,7 +434,7 @@ sign-off's utilization where the run was signed.
      - `clean_r13.rst`
    * - R15 ``make signoff`` on a clean checkout
      - 4619fd6 (flow of 4d6ee46)
-     - base sign-off ``SIGNOFF PASS`` and every own check; ECO part running (see below)
+     - base sign-off ``SIGNOFF PASS`` and every own check; ECO part stopped (see below)
      - +2.0 (sign-off)
      - 0 (sign-off)
      - +5.1 func and shift FF
@@ -444,7 +444,7 @@ sign-off's utilization where the run was signed.
      - `clean_r15.rst`
    * - R16 ``make signoff`` of the clock-tree stage without ``optimize_mirroring``
      - 4548fc5 (not on the main line)
-     - running (see below); global route byte-equal to R14's
+     - clock trim, stopped (see below); global route byte-equal to R14's
      - -94.6 (GR)
      - n/a
      - -38.4 (GR)
@@ -454,9 +454,11 @@ sign-off's utilization where the run was signed.
      - `clean_r15.rst`
 
 R15's ECO part (ECO views, ECO sign-off and the own disturbance check,
-inside the same ``make signoff``) and R16's stages after the clock trim
-were still running when these rows were written; a later row or note gives
-their outcome, and until then neither is a result.
+inside the same ``make signoff``) was stopped for lack of time in the
+ECO's hold-buffer step, 5 minutes in, so it is not a result and the ECO
+revision of record stays E11b. R16 was stopped in its clock trim for the
+same reason; it had entered the trim with the core spread at 194.6 ps at
+SS and 125.2 ps at FF, hold -0.2 ps (R15: 131.5 and 94.4 ps, +3.6 ps).
 
 P1, P3, P4 and P5 ran the committed flow (`make place`, `make groute`);
 P2 ran a scratch placement of the committed netlist with the macros in a

@@ -60,9 +60,9 @@ mean at SS; bus_clk 15.8 ps, fab_clk 4.2 ps), SLVT (6.05%, 4,107 of
 mismatches), four-state reset (0 unknown samples) and the views'
 read-back. R15's final DEF and netlist equal those of R13b (R13's build
 finished with the patch fix of 4d6ee46, `runs/clean_r13.rst`), so R13b's
-figures are R15's. R15's ECO part was still running when this was
-written and is not a result here, so the ECO revision's figures remain
-E11b's on R11b. `runs/signoff.csv` holds R11b's and E11b's recorded
+figures are R15's. R15's ECO part was stopped for lack of time five
+minutes in, so `make signoff` did not reach its own end, and the ECO
+revision's figures remain E11b's on R11b. `runs/signoff.csv` holds R11b's and E11b's recorded
 figures; R15's sign-off was not run with `--record`.
 
 Base revision, run R11b (`make signoff THREADS=8` of commit e3c9d4c in a
@@ -219,7 +219,8 @@ release 1.0's (R8b, E8b) in `doc/release_1.0.rst`.
 | mutants 85% of 30 and 70% of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 (same RTL) | same RTL |
 | ECO disturbance at most 3% of standard cells, clock tree, SRAMs and other pins unmoved | n/a | n/a | 507 of 67,001 standard cells touched (0.76%, removed cells counted; sign-off's goal, which leaves them out, reads 0.55%), no clock cell, SRAM or other pin changed, no register moved (own check; sign-off frozen and goals pass) |
 
-`.ci/run` passed on a clean clone of commit e3c9d4c (the flow of R11b
+`.ci/run` passed on a clean checkout of commit 4619fd6 (the code of R15) in
+1,053 s, as the landing check. It passed on a clean clone of commit e3c9d4c (the flow of R11b
 and E11b) with an empty HOME: 6 passed, 0 failed, in 1,520 s at low
 priority beside R11b's sign-off and R12. It passed on 7bb6375 (the code of
 release 1.1) in 880 s and on 4c450a7 in 1,157 s. Earlier clean clones of 5f87e9a, b51e3bd, 847447b, 3a6d3ce, ff9e337, df86201 and c4d9ff5
@@ -277,8 +278,10 @@ Weaknesses of the layout and the flow, found by the runs and not mended:
   did carry, and R10 followed R9f's layout while R12, R13 and R15 followed
   another. Without that call the stage wrote byte-equal databases in three
   runs (R14 twice, R16; records `runs/clean_r13.rst` and
-  `runs/clean_r15.rst`), but the layout it gives has not been signed off,
-  so the committed flow keeps the call. The placement stage has the same
+  `runs/clean_r15.rst`), but the layout it gives has not been signed off
+  (R16 entered the clock trim with a core spread of 194.6 ps at SS against
+  R15's 131.5 ps and was stopped there), so the committed flow keeps the
+  call. The placement stage has the same
   call and has so far written the same database in every clean run.
 - The clock trim times hold over both corners in one session with the port
   budgets of the register nearest the SS mean, chosen before its swaps;
