@@ -10,6 +10,8 @@ export BLOCK
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/ste_func.sdc
 SETUP := flow/$(BLOCK)/setup.tcl $(wildcard flow/lib/*.tcl)
+# What the floorplan and placement scripts source, so that a change to a later stage's procedures keeps them
+PLACE_SETUP := flow/$(BLOCK)/setup.tcl flow/lib/design.tcl flow/lib/corners.tcl flow/lib/routing.tcl flow/lib/reports.tcl
 TOOLS := $(shell yosys -V) $(shell openroad -version)
 
 # Each stage runs only when the hash of its inputs differs from the one kept beside its output.
@@ -28,12 +30,12 @@ synth:
 
 floorplan: synth
 	$(STAGE) $(BUILD)/2_floorplan.odb $(LOGS)/2_floorplan.log "$(TOOLS)" \
-		$(BUILD)/1_synth.v flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/scan.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(BUILD)/1_synth.v flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/scan.tcl $(PLACE_SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/$(BLOCK)/floorplan.tcl
 
 place: floorplan
 	$(STAGE) $(BUILD)/3_place.odb $(LOGS)/3_place.log "$(TOOLS)" \
-		$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl $(PLACE_SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/place.tcl
 
 groute: place

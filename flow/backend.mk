@@ -11,7 +11,7 @@ KLAYOUT_VERSION := $(shell klayout -v)
 # BACK END
 cts: place
 	$(STAGE) $(BUILD)/4_cts.odb $(LOGS)/4_cts.log "$(TOOLS)" \
-		$(BUILD)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(BUILD)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/scan.tcl flow/scan_order.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/cts.tcl
 
 # Global route with repair rounds, antennas and fill, then detailed route, then repair on extracted parasitics,

@@ -5,6 +5,7 @@ source flow/lib/corners.tcl
 source flow/lib/routing.tcl
 source flow/lib/reports.tcl
 source flow/lib/clocks.tcl
+source flow/lib/census.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb
@@ -84,7 +85,8 @@ lassign [worst_slacks] setup hold
 # ends with a full global route, and its figures decide whether another round is needed. Hold is repaired with
 # scan_en free, so that the shift paths into the scan inputs get their buffers.
 set setup_target -10.0               ;# ps at SS on a full global route
-set hold_margin 16                   ;# ps, 6 that flat timing of the chip can lose and 10 for detailed routing
+set hold_margin 8                    ;# ps at FF on global-route estimates
+hold_census "on the first global route" $hold_margin
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
     if {$overflow == 0 && $setup >= $setup_target && $hold >= 0} {
@@ -118,6 +120,8 @@ lassign [worst_slacks] setup hold
 puts [format "global route after the last repair: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
 
 write_reports groute_repair
+hold_census "after the last repair" $hold_margin
+cell_census "after the last repair"
 if {$overflow > 0} {
     utl::error FLW 51 "global route overflow of $overflow after repair"
 }

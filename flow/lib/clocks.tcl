@@ -67,6 +67,31 @@ proc branch_arrivals {clock} {
     return $branches
 }
 
+# Where a delay goes for an early branch: in front of its input, unless that input is a buffer whose net also
+# feeds other tree cells. Registers hung directly on an inner tree net have that net's buffer as their branch
+# input, and a delay in front of it would delay every leaf below as well; their own clock pins take it then.
+proc branch_delay_pins {input} {
+    set cell [get_cells -of_objects $input]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+        return $input
+    }
+    set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set registers {}
+    set inner 0
+    foreach load [get_pins -quiet -of_objects $output -filter "direction == input"] {
+        set load_cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|ICG|INV)} [get_property $load_cell ref_name]]} {
+            incr inner
+        } elseif {[get_property $load is_register_clock]} {
+            lappend registers $load
+        }
+    }
+    if {$inner == 0 || [llength $registers] == 0} {
+        return $input
+    }
+    return $registers
+}
+
 # A late branch can't be made earlier, so the target is a high quantile of the register arrivals. Each branch
 # whose mean arrives more than the tolerance ahead of it gets a delay buffer in front of its gate or leaf
 # driver, one a round, and the parasitics are brought up to date by the given procedure.
@@ -85,7 +110,7 @@ proc balance_branches {clock quantile tolerance master prefix update} {
         }
         if {[llength $early] == 0} break
         foreach input $early {
-            insert_buffer -buffer_cell $master -load_pins [dict get $branch_pins $input] \
+            insert_buffer -buffer_cell $master -load_pins [branch_delay_pins [dict get $branch_pins $input]] \
                 -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
             incr inserted
         }
