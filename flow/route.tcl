@@ -122,6 +122,8 @@ puts [format "global route after the last repair: overflow %d, setup %.1f ps, ho
 write_reports groute_repair
 hold_census "after the last repair" $hold_margin
 cell_census "after the last repair"
+write_hold_slacks $report_dir/groute.hold_slacks.txt 40.0
+write_clock_arrivals $report_dir/groute.clock_arrivals.txt
 if {$overflow > 0} {
     utl::error FLW 51 "global route overflow of $overflow after repair"
 }

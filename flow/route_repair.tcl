@@ -5,6 +5,7 @@ source flow/lib/corners.tcl
 source flow/lib/routing.tcl
 source flow/lib/reports.tcl
 source flow/lib/clocks.tcl
+source flow/lib/census.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/5_2_droute.odb
@@ -32,6 +33,9 @@ proc report_stage {stage} {
 
 extract_for_corners $build_dir/5_2_droute.spef
 report_stage droute
+write_hold_slacks $report_dir/droute.hold_slacks.txt 40.0
+write_clock_arrivals $report_dir/droute.clock_arrivals.txt
+hold_census "on the detailed route" 12
 
 # PARASITICS OF CHANGED NETS
 # Under an incremental global route, the resizer rebuilds each net that it changes from its global route, and

@@ -42,3 +42,35 @@ proc cell_census {label} {
     puts "cell census $label: $cells standard cells without fill and taps, $hold hold buffers"
     return [list $cells $hold]
 }
+
+# ESTIMATE AGAINST EXTRACTION
+# Hold slack at FF of every endpoint under the limit (scan_en free), and the SS clock arrival of every sink of
+# the three clocks, one line each, so that a stage's estimates can be set against a later stage's extraction.
+proc write_hold_slacks {file limit} {
+    read_constraints_at FF
+    unset_case_analysis [get_ports scan_en]
+    sta::find_timing
+    set out [open $file w]
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max $limit] {
+        puts $out [format "%s %.2f" [get_full_name [get_property $path endpoint]] \
+            [sta::time_sta_ui [get_property $path slack]]]
+    }
+    close $out
+    set_case_analysis 0 [get_ports scan_en]
+    read_constraints_at SS
+}
+
+proc write_clock_arrivals {file} {
+    sta::find_timing
+    set out [open $file w]
+    foreach clock {core_clk bus_clk fab_clk} {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set arrival [late_arrival $pin]
+            if {$arrival ne ""} {
+                puts $out [format "%s %s %.2f" $clock [get_full_name $pin] $arrival]
+            }
+        }
+    }
+    close $out
+}
