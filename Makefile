@@ -1,6 +1,9 @@
 BLOCK ?= ste
 LANES ?= 16
 THREADS ?= 8
+# The clock and hold flow from the tree stage on: trim (release 1.2) or balanced (under trial), see flow/lib/variant.tcl
+CLOCK_FLOW ?= trim
+export CLOCK_FLOW
 
 BUILD := build/$(BLOCK)
 LOGS := $(BUILD)/logs
@@ -13,6 +16,8 @@ SETUP := flow/$(BLOCK)/setup.tcl $(wildcard flow/lib/*.tcl)
 # What the floorplan and placement scripts source, so that a change to a later stage's procedures keeps them
 PLACE_SETUP := flow/$(BLOCK)/setup.tcl flow/lib/design.tcl flow/lib/corners.tcl flow/lib/routing.tcl flow/lib/reports.tcl
 TOOLS := $(shell yosys -V) $(shell openroad -version)
+# Stage settings from the tree stage on; the default flow keeps the settings it had before the variable
+BACK_END_SETTINGS := $(TOOLS)$(if $(filter-out trim,$(CLOCK_FLOW)), CLOCK_FLOW=$(CLOCK_FLOW))
 
 # Each stage runs only when the hash of its inputs differs from the one kept beside its output.
 STAGE := flow/stage.sh

@@ -10,7 +10,7 @@ KLAYOUT_VERSION := $(shell klayout -v)
 
 # BACK END
 cts: place
-	$(STAGE) $(BUILD)/4_cts.odb $(LOGS)/4_cts.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/4_cts.odb $(LOGS)/4_cts.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/scan.tcl flow/scan_order.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/cts.tcl
 
@@ -19,39 +19,39 @@ cts: place
 # with a route of its own and threshold swaps after it, then a trim of the core clock's skew by threshold swaps
 # of its tree cells, each with its own database.
 route: cts
-	$(STAGE) $(BUILD)/5_1_grt.odb $(LOGS)/5_1_grt.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_1_grt.odb $(LOGS)/5_1_grt.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/4_cts.odb flow/route.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/route.tcl
-	$(STAGE) $(BUILD)/5_2_droute.odb $(LOGS)/5_2_droute.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_2_droute.odb $(LOGS)/5_2_droute.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/5_1_grt.odb flow/droute.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/droute.tcl
-	$(STAGE) $(BUILD)/5_3_repaired.odb $(LOGS)/5_3_route_repair.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_3_repaired.odb $(LOGS)/5_3_route_repair.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/5_2_droute.odb flow/route_repair.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/route_repair.tcl
-	$(STAGE) $(BUILD)/5_4_swaps.txt $(LOGS)/5_4_reroute.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_4_swaps.txt $(LOGS)/5_4_reroute.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/5_3_repaired.odb flow/reroute.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/reroute.tcl
-	$(STAGE) $(BUILD)/5_5_swapped.odb $(LOGS)/5_5_swap.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_5_swapped.odb $(LOGS)/5_5_swap.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/5_4_routed.odb $(BUILD)/5_4_swaps.txt flow/swap.tcl flow/$(BLOCK)/setup.tcl -- \
 		$(OPENROAD) flow/swap.tcl
-	$(STAGE) $(BUILD)/5_6_patch.txt $(LOGS)/5_6_patch.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_6_patch.txt $(LOGS)/5_6_patch.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/5_5_swapped.odb flow/patch.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/patch.tcl
-	$(STAGE) $(BUILD)/5_7_patched.odb $(LOGS)/5_7_patch_route.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_7_patched.odb $(LOGS)/5_7_patch_route.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/5_5_swapped.odb $(BUILD)/5_6_patch.txt flow/patch_route.tcl flow/$(BLOCK)/setup.tcl \
 		flow/lib/routing.tcl -- \
 		$(OPENROAD) flow/patch_route.tcl
-	$(STAGE) $(BUILD)/5_8_swaps.txt $(LOGS)/5_8_patch_swaps.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_8_swaps.txt $(LOGS)/5_8_patch_swaps.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/5_7_patched.odb flow/patch_swaps.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/patch_swaps.tcl
-	$(STAGE) $(BUILD)/5_9_patch_swapped.odb $(LOGS)/5_9_patch_swap.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_9_patch_swapped.odb $(LOGS)/5_9_patch_swap.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/5_7_patched.odb $(BUILD)/5_8_swaps.txt flow/patch_swap.tcl flow/$(BLOCK)/setup.tcl -- \
 		env SWAP_DB=$(BUILD)/5_7_patched.odb SWAP_LIST=$(BUILD)/5_8_swaps.txt SWAP_OUT=$(BUILD)/5_9_patch_swapped.odb \
 		$(OPENROAD) flow/patch_swap.tcl
-	$(STAGE) $(BUILD)/5_10_clock_swaps.txt $(LOGS)/5_10_clock_trim.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_10_clock_swaps.txt $(LOGS)/5_10_clock_trim.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/5_9_patch_swapped.odb flow/clock_trim.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/clock_trim.tcl
-	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_11_clock_swap.log "$(TOOLS)" \
+	$(STAGE) $(BUILD)/5_route.odb $(LOGS)/5_11_clock_swap.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/5_9_patch_swapped.odb $(BUILD)/5_10_clock_swaps.txt flow/patch_swap.tcl flow/$(BLOCK)/setup.tcl -- \
 		env SWAP_DB=$(BUILD)/5_9_patch_swapped.odb SWAP_LIST=$(BUILD)/5_10_clock_swaps.txt SWAP_OUT=$(BUILD)/5_route.odb \
 		$(OPENROAD) flow/patch_swap.tcl

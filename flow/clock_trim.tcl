@@ -35,6 +35,15 @@ set min_step 0.3                     ;# ps that the end sink must move in when t
 set max_swaps 400
 set domain core_clk
 
+# The balanced clock flow has no trim: it writes an empty list, and the swap stage after it copies the database.
+source flow/lib/variant.tcl
+if {[balanced_flow]} {
+    set channel [open $build_dir/5_10_clock_swaps.txt w]
+    close $channel
+    puts "clock trim: none in the $clock_flow clock flow"
+    exit
+}
+
 set ::clock_tree_built 1
 load_stage $build_dir/5_9_patch_swapped.odb
 file mkdir $report_dir

@@ -6,6 +6,7 @@ source flow/lib/routing.tcl
 source flow/lib/reports.tcl
 source flow/lib/clocks.tcl
 source flow/lib/census.tcl
+source flow/lib/variant.tcl
 
 load_stage $build_dir/3_place.odb
 set_routing_rules
@@ -15,9 +16,11 @@ file mkdir $report_dir
 source flow/$block_name/clock.tcl
 
 # SCAN ORDER ON THE BUILT TREE
-source flow/scan.tcl
-source flow/scan_order.tcl
-ste_scan_reorder $report_dir/scan_chains_cts.rpt 17
+if {[balanced_flow]} {
+    source flow/scan.tcl
+    source flow/scan_order.tcl
+    ste_scan_reorder $report_dir/scan_chains_cts.rpt 17
+}
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays now count from the mean register arrival, so the constraints are read again.
@@ -39,21 +42,29 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 
 set hold_margin 6                    ;# ps at FF on placement estimates, which flat timing of the chip can lose
-hold_census "before hold repair" $hold_margin
+if {[balanced_flow]} {
+    hold_census "before hold repair" $hold_margin
+}
 
 # Hold is repaired with scan_en free as well, so that the shift paths into the scan inputs get their buffers.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
-# No mirror optimization here: it broke ties between equal buffers differently from run to run (R12, R15).
 detailed_placement
+# The balanced flow leaves out the mirror optimization: it broke ties between equal buffers differently from run
+# to run (R12, R15).
+if {![balanced_flow]} {
+    optimize_mirroring
+}
 check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
 write_reports cts
-hold_census "after the tree stage" $hold_margin
-cell_census "after the tree stage"
+if {[balanced_flow]} {
+    hold_census "after the tree stage" $hold_margin
+    cell_census "after the tree stage"
+}
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 1 -digits 1 > $report_dir/cts.setup.$corner.rpt
     report_checks -path_delay min -scenes $corner -group_path_count 1 -digits 1 > $report_dir/cts.hold.$corner.rpt

@@ -6,6 +6,7 @@ source flow/lib/routing.tcl
 source flow/lib/reports.tcl
 source flow/lib/clocks.tcl
 source flow/lib/census.tcl
+source flow/lib/variant.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb
@@ -74,6 +75,9 @@ foreach clock {core_clk bus_clk fab_clk} {
 detailed_placement
 global_route -start_incremental
 balance_branches core_clk 0.92 8.0 BUFx2_ASAP7_75t_L core_clk_route_balance update_on_routes
+if {[balanced_flow]} {
+    balance_branches core_clk 0.92 8.0 BUFx2_ASAP7_75t_L core_clk_route_leaf_balance update_on_routes leaf_input
+}
 balance_memories 30.0 8.0 BUFx2_ASAP7_75t_L memory_clock_delay update_on_routes
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -85,8 +89,12 @@ lassign [worst_slacks] setup hold
 # ends with a full global route, and its figures decide whether another round is needed. Hold is repaired with
 # scan_en free, so that the shift paths into the scan inputs get their buffers.
 set setup_target -10.0               ;# ps at SS on a full global route
-set hold_margin 8                    ;# ps at FF on global-route estimates
-hold_census "on the first global route" $hold_margin
+if {[balanced_flow]} {
+    set hold_margin 8                ;# ps at FF on global-route estimates
+    hold_census "on the first global route" $hold_margin
+} else {
+    set hold_margin 16               ;# ps, 6 that flat timing of the chip can lose and 10 for detailed routing
+}
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
     if {$overflow == 0 && $setup >= $setup_target && $hold >= 0} {
@@ -120,10 +128,12 @@ lassign [worst_slacks] setup hold
 puts [format "global route after the last repair: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
 
 write_reports groute_repair
-hold_census "after the last repair" $hold_margin
-cell_census "after the last repair"
-write_hold_slacks $report_dir/groute.hold_slacks.txt 40.0
-write_clock_arrivals $report_dir/groute.clock_arrivals.txt
+if {[balanced_flow]} {
+    hold_census "after the last repair" $hold_margin
+    cell_census "after the last repair"
+    write_hold_slacks $report_dir/groute.hold_slacks.txt 40.0
+    write_clock_arrivals $report_dir/groute.clock_arrivals.txt
+}
 if {$overflow > 0} {
     utl::error FLW 51 "global route overflow of $overflow after repair"
 }

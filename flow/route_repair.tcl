@@ -6,6 +6,7 @@ source flow/lib/routing.tcl
 source flow/lib/reports.tcl
 source flow/lib/clocks.tcl
 source flow/lib/census.tcl
+source flow/lib/variant.tcl
 
 set ::clock_tree_built 1
 load_stage $build_dir/5_2_droute.odb
@@ -33,9 +34,11 @@ proc report_stage {stage} {
 
 extract_for_corners $build_dir/5_2_droute.spef
 report_stage droute
-write_hold_slacks $report_dir/droute.hold_slacks.txt 40.0
-write_clock_arrivals $report_dir/droute.clock_arrivals.txt
-hold_census "on the detailed route" 12
+if {[balanced_flow]} {
+    write_hold_slacks $report_dir/droute.hold_slacks.txt 40.0
+    write_clock_arrivals $report_dir/droute.clock_arrivals.txt
+    hold_census "on the detailed route" 12
+}
 
 # PARASITICS OF CHANGED NETS
 # Under an incremental global route, the resizer rebuilds each net that it changes from its global route, and

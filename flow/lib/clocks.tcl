@@ -50,15 +50,34 @@ proc branch_input {clock_pin} {
     return $leaf
 }
 
-# Arrivals of each branch's registers, SRAMs left out
-proc branch_arrivals {clock} {
+# The clock input of the cell that drives a register's own clock net: a leaf buffer, or a clock gate that
+# drives registers directly
+proc leaf_input {clock_pin} {
+    set net [get_nets -of_objects $clock_pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+        return [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+    if {[string match BUF* $master]} {
+        return [get_pins -of_objects $cell -filter "lib_pin_name == A"]
+    }
+    return ""
+}
+
+# Arrivals of each branch's registers, SRAMs left out; a branch starts at the pin that input_of gives
+proc branch_arrivals {clock {input_of branch_input}} {
     global branch_pins
     sta::find_timing
     set branches [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {
         if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
         set arrival [late_arrival $pin]
-        set input [branch_input $pin]
+        set input [$input_of $pin]
         if {$arrival eq "" || $input eq ""} continue
         set name [get_full_name $input]
         dict set branch_pins $name $input
@@ -71,6 +90,9 @@ proc branch_arrivals {clock} {
 # feeds other tree cells. Registers hung directly on an inner tree net have that net's buffer as their branch
 # input, and a delay in front of it would delay every leaf below as well; their own clock pins take it then.
 proc branch_delay_pins {input} {
+    if {![balanced_flow]} {
+        return $input
+    }
     set cell [get_cells -of_objects $input]
     if {![string match BUF* [get_property $cell ref_name]]} {
         return $input
@@ -95,14 +117,14 @@ proc branch_delay_pins {input} {
 # A late branch can't be made earlier, so the target is a high quantile of the register arrivals. Each branch
 # whose mean arrives more than the tolerance ahead of it gets a delay buffer in front of its gate or leaf
 # driver, one a round, and the parasitics are brought up to date by the given procedure.
-proc balance_branches {clock quantile tolerance master prefix update} {
+proc balance_branches {clock quantile tolerance master prefix update {input_of branch_input}} {
     global branch_pins
-    set arrivals [lsort -real [concat {*}[dict values [branch_arrivals $clock]]]]
+    set arrivals [lsort -real [concat {*}[dict values [branch_arrivals $clock $input_of]]]]
     set target [lindex $arrivals [expr {int($quantile * [llength $arrivals])}]]
     set inserted 0
     for {set round 0} {$round < 8} {incr round} {
         set early {}
-        dict for {input branch} [branch_arrivals $clock] {
+        dict for {input branch} [branch_arrivals $clock $input_of] {
             set mean [expr {[tcl::mathop::+ {*}$branch] / [llength $branch]}]
             if {$mean < $target - $tolerance} {
                 lappend early $input
@@ -117,7 +139,8 @@ proc balance_branches {clock quantile tolerance master prefix update} {
         $update
     }
     lassign [register_spread $clock] mean earliest latest count
-    puts [format "%s balancing: %d delay buffers in %d rounds, target %.1f ps at SS" $clock $inserted $round $target]
+    puts [format "%s balancing by %s: %d delay buffers in %d rounds, target %.1f ps at SS" $clock $input_of $inserted \
+        $round $target]
     puts [format "%s after balancing: %d registers, mean %.1f ps at SS, earliest %+.1f, latest %+.1f" $clock $count \
         $mean [expr {$earliest - $mean}] [expr {$latest - $mean}]]
     return $inserted

@@ -448,6 +448,17 @@ foreach clock {core_clk bus_clk} {
     balance_branches $clock $balance_quantile $balance_tolerance $balance_master ${clock}_balance update_on_placement
 }
 
+# LEAF BALANCING
+# Below one clock gate the leaves still spread: on R15's placement (4_cts of 8192fea) the kernel buffer's slice
+# gates each held leaves from 30 ps ahead of the register mean to 30 ps after it, at depths 9 to 11 below the
+# port, with the split leaves (one parent, half the load) among the earliest. Once the branches are balanced,
+# each leaf whose registers arrive on average more than the tolerance ahead of the target gets a delay buffer
+# in front of its own buffer, so that only that leaf is delayed.
+if {[balanced_flow]} {
+    balance_branches core_clk $balance_quantile $balance_tolerance $balance_master core_clk_leaf_balance \
+        update_on_placement leaf_input
+}
+
 # DOMAIN LATENCY
 # While shifting, the tester drives one clock into all three ports, and paths between the domains are timed
 # as synchronous. The fabric and bus trees are far shorter than the core tree, which would make every such
