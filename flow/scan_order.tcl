@@ -230,19 +230,29 @@ proc ste_scan_reorder {report_file chain_count} {
         }
         incr index
     }
+    # The timing graph is built by now, so cells and nets are removed through the timer's own network commands:
+    # removed in the database alone, they left it pointing at a deleted net, and repair_design stopped on
+    # signal 11.
     set removed 0
-    dict for {name net} $old_nets {
+    set queue [dict keys $old_nets]
+    while {[llength $queue]} {
+        set queue [lassign $queue name]
         set net [$block findNet $name]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
         set driver [scan_driver $net]
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
         set loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} { incr loads }
         }
-        if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-            scan_remove_cone $block $net
-            incr removed
+        if {$loads > 0 || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set inst [$driver getInst]
+        set input [[$inst findITerm A] getNet]
+        set inst_name [$inst getName]
+        delete_instance [get_cells $inst_name]
+        delete_net [get_nets $name]
+        incr removed
+        if {$input ne "NULL"} {
+            lappend queue [$input getName]
         }
     }
 
