@@ -13,6 +13,74 @@ if {[llength $memory_pins] != 14} {
     utl::error FLW 40 "[llength $memory_pins] of the 14 SRAM clock pins are on core_clk"
 }
 
+# CLOCK GATE CLONES
+# A clock gate's registers can lie far apart: each kernel-buffer slice gate clocks 64 registers over up to 150 by
+# 60 um. Below one gate the tree builder makes no sink clusters, and the gate's root buffer then drives leaves up
+# to 100 um away. On global routes such a root wire took 73 ps where placement estimates read 32 (R15's
+# placement, 4_cts of 8192fea), and those slices were the core tree's latest registers. In the balanced flow the
+# registers of a gate whose registers span more than the clone span are cut in two along the longer side of
+# their box until each group is within the span or holds at most the fewest registers, and every group but the
+# first gets a copy of the gate on the same clock, enable and test enable nets. Each copy is a sink of the
+# main tree near its registers, which the tree builder does balance. Sign-off proves clock gates as enables.
+if {[balanced_flow]} {
+    set clone_span 40.0              ;# um, x plus y, of one gate's registers
+    set clone_fewest 8               ;# registers, below which a group is not cut again
+    proc clone_groups {points} {
+        global clone_span clone_fewest
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[ord::dbu_to_microns [expr {$dx + $dy}]] <= $clone_span || [llength $points] < 2 * $clone_fewest} {
+            return [list $points]
+        }
+        set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
+        set cut [expr {[llength $sorted] / 2}]
+        return [concat [clone_groups [lrange $sorted 0 [expr {$cut - 1}]]] [clone_groups [lrange $sorted $cut end]]]
+    }
+    set gates_cloned 0
+    set clones 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set points {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y $iterm]
+        }
+        if {[llength $points] < 2} continue
+        set groups [clone_groups $points]
+        if {[llength $groups] < 2} continue
+        incr gates_cloned
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            set name "[$inst getName]_clone$index"
+            set clone [odb::dbInst_create $block [$inst getMaster] $name]
+            foreach pin {CLK ENA SE} {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$clone findITerm $pin] connect $net
+                }
+            }
+            set net [odb::dbNet_create $block "${name}_gclk"]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $clone setLocation {*}[$inst getLocation]
+            $clone setPlacementStatus PLACED
+            incr index
+            incr clones
+        }
+    }
+    puts "clock gate clones: $clones copies of $gates_cloned gates, each gate's registers within $clone_span um or fewer than [expr {2 * $clone_fewest}]"
+}
+
 # CLOCK GATE PLACEMENT
 # The placer does not weigh a clock gate's output net, so it pulls each gate towards its enable logic alone. That
 # left the kernel buffer's slice gates in the south-west corner, up to 150 um from their registers, and their
