@@ -9,10 +9,20 @@ KLAYOUT_VERSION := $(shell klayout -v)
 .PHONY: cts route finish views signoff
 
 # BACK END
+ifeq ($(CLOCK_FLOW),balanced)
+cts: place
+	$(STAGE) $(BUILD)/4_0_tree.odb $(LOGS)/4_0_tree.log "$(BACK_END_SETTINGS)" \
+		$(BUILD)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		env CTS_PART=tree $(OPENROAD) flow/cts.tcl
+	$(STAGE) $(BUILD)/4_cts.odb $(LOGS)/4_cts.log "$(BACK_END_SETTINGS)" \
+		$(BUILD)/4_0_tree.odb flow/cts.tcl flow/scan.tcl flow/scan_order.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		env CTS_PART=repair $(OPENROAD) flow/cts.tcl
+else
 cts: place
 	$(STAGE) $(BUILD)/4_cts.odb $(LOGS)/4_cts.log "$(BACK_END_SETTINGS)" \
-		$(BUILD)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl flow/scan.tcl flow/scan_order.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
+		$(BUILD)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \
 		$(OPENROAD) flow/cts.tcl
+endif
 
 # Global route with repair rounds, antennas and fill, then detailed route, then repair on extracted parasitics,
 # and a new detailed route of every net in a session of its own, then a patch of the last hold and slew misses

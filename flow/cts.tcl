@@ -8,12 +8,27 @@ source flow/lib/clocks.tcl
 source flow/lib/census.tcl
 source flow/lib/variant.tcl
 
-load_stage $build_dir/3_place.odb
+# The balanced flow runs this stage as two sessions: the trees (CTS_PART=tree, written to 4_0_tree.odb), then
+# the scan order and the repairs (CTS_PART=repair). Rewiring the scan chains in the session that had timed the
+# trees left the timer pointing at a removed net, and repair_design stopped on signal 11 (twice).
+set cts_part [expr {[balanced_flow] ? $::env(CTS_PART) : "all"}]
+if {$cts_part eq "repair"} {
+    set ::clock_tree_built 1
+    load_stage $build_dir/4_0_tree.odb
+} else {
+    load_stage $build_dir/3_place.odb
+}
 set_routing_rules
 file mkdir $report_dir
 
 # CLOCK TREES
-source flow/$block_name/clock.tcl
+if {$cts_part ne "repair"} {
+    source flow/$block_name/clock.tcl
+}
+if {$cts_part eq "tree"} {
+    write_db $build_dir/4_0_tree.odb
+    exit
+}
 
 # SCAN ORDER ON THE BUILT TREE
 if {[balanced_flow]} {
