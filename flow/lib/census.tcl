@@ -11,7 +11,7 @@ proc hold_census {label margin} {
     set worst_other 0
     foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
             -slack_max $margin] {
-        set slack [sta::time_sta_ui [get_property $path slack]]
+        set slack [get_property $path slack]
         if {[get_property [get_property $path endpoint] lib_pin_name] eq "SI"} {
             incr serial
             set worst_serial [expr {min($worst_serial, $slack)}]
@@ -54,7 +54,7 @@ proc write_hold_slacks {file limit} {
     foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
             -slack_max $limit] {
         puts $out [format "%s %.2f" [get_full_name [get_property $path endpoint]] \
-            [sta::time_sta_ui [get_property $path slack]]]
+            [get_property $path slack]]
     }
     close $out
     set_case_analysis 0 [get_ports scan_en]
