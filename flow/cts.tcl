@@ -62,9 +62,12 @@ if {[balanced_flow]} {
 }
 
 # Hold is repaired with scan_en free as well, so that the shift paths into the scan inputs get their buffers.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+# The balanced flow repairs hold only once the tree is balanced on global routes (flow/route.tcl).
+if {![balanced_flow]} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 # The balanced flow leaves out the mirror optimization: it broke ties between equal buffers differently from run
 # to run (R12, R15).

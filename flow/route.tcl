@@ -75,7 +75,14 @@ foreach clock {core_clk bus_clk fab_clk} {
 detailed_placement
 global_route -start_incremental
 balance_branches core_clk 0.92 8.0 BUFx2_ASAP7_75t_L core_clk_route_balance update_on_routes
+# LEAF BALANCE ON GLOBAL ROUTES
+# Below one clock gate the leaves still spread: on R15's placement (4_cts of 8192fea) the kernel buffer's slice
+# gates each held leaves from 30 ps ahead of the register mean to 30 ps after it, at depths 9 to 11 below the
+# port, with the split leaves (one parent, half the load) among the earliest. In the balanced flow, once the
+# branches are balanced, each leaf whose registers arrive on average more than the tolerance ahead of the
+# target gets a delay buffer in front of its own buffer, so that only that leaf is delayed.
 if {[balanced_flow]} {
+    balance_branches bus_clk 0.92 8.0 BUFx2_ASAP7_75t_L bus_clk_route_balance update_on_routes
     balance_branches core_clk 0.92 8.0 BUFx2_ASAP7_75t_L core_clk_route_leaf_balance update_on_routes leaf_input
 }
 balance_memories 30.0 8.0 BUFx2_ASAP7_75t_L memory_clock_delay update_on_routes

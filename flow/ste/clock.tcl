@@ -24,7 +24,7 @@ if {[llength $memory_pins] != 14} {
 # main tree near its registers, which the tree builder does balance. Sign-off proves clock gates as enables.
 if {[balanced_flow]} {
     set clone_span 40.0              ;# um, x plus y, of one gate's registers
-    set clone_fewest 8               ;# registers, below which a group is not cut again
+    set clone_fewest 2               ;# registers, below which a group is not cut again
     proc clone_groups {points} {
         global clone_span clone_fewest
         set xs [lmap point $points {lindex $point 0}]
@@ -512,20 +512,16 @@ proc update_on_placement {} {
     estimate_parasitics -placement
 }
 
-foreach clock {core_clk bus_clk} {
-    balance_branches $clock $balance_quantile $balance_tolerance $balance_master ${clock}_balance update_on_placement
+# The balanced flow balances on global routes only (flow/route.tcl): on placement estimates the tree looked
+# balanced within -16 to +31 ps at SS (trial T3), and its first global route read -49 to +123 ps, with delay
+# buffers from the placement balance on some of the latest leaves.
+if {![balanced_flow]} {
+    foreach clock {core_clk bus_clk} {
+        balance_branches $clock $balance_quantile $balance_tolerance $balance_master ${clock}_balance \
+            update_on_placement
+    }
 }
 
-# LEAF BALANCING
-# Below one clock gate the leaves still spread: on R15's placement (4_cts of 8192fea) the kernel buffer's slice
-# gates each held leaves from 30 ps ahead of the register mean to 30 ps after it, at depths 9 to 11 below the
-# port, with the split leaves (one parent, half the load) among the earliest. Once the branches are balanced,
-# each leaf whose registers arrive on average more than the tolerance ahead of the target gets a delay buffer
-# in front of its own buffer, so that only that leaf is delayed.
-if {[balanced_flow]} {
-    balance_branches core_clk $balance_quantile $balance_tolerance $balance_master core_clk_leaf_balance \
-        update_on_placement leaf_input
-}
 
 # DOMAIN LATENCY
 # While shifting, the tester drives one clock into all three ports, and paths between the domains are timed
