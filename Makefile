@@ -1,7 +1,8 @@
 BLOCK ?= ste
 LANES ?= 16
 THREADS ?= 8
-# The clock and hold flow from the tree stage on: trim (release 1.2) or balanced (under trial), see flow/lib/variant.tcl
+# The clock and hold flow from the tree stage on: trim (release 1.2), ordered or balanced (under trial),
+# see flow/lib/variant.tcl
 CLOCK_FLOW ?= trim
 export CLOCK_FLOW
 

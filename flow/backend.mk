@@ -9,7 +9,7 @@ KLAYOUT_VERSION := $(shell klayout -v)
 .PHONY: cts route finish views signoff
 
 # BACK END
-ifeq ($(CLOCK_FLOW),balanced)
+ifneq ($(CLOCK_FLOW),trim)
 cts: place
 	$(STAGE) $(BUILD)/4_0_tree.odb $(LOGS)/4_0_tree.log "$(BACK_END_SETTINGS)" \
 		$(BUILD)/3_place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC) /opt/signoff/sdc.tcl -- \

@@ -8,10 +8,10 @@ source flow/lib/clocks.tcl
 source flow/lib/census.tcl
 source flow/lib/variant.tcl
 
-# The balanced flow runs this stage as two sessions: the trees (CTS_PART=tree, written to 4_0_tree.odb), then
+# The ordered and balanced flows run this stage as two sessions: the trees (CTS_PART=tree, written to 4_0_tree.odb), then
 # the scan order and the repairs (CTS_PART=repair). Rewiring the scan chains in the session that had timed the
 # trees left the timer pointing at a removed net, and repair_design stopped on signal 11 (twice).
-set cts_part [expr {[balanced_flow] ? $::env(CTS_PART) : "all"}]
+set cts_part [expr {[ordered_flow] ? $::env(CTS_PART) : "all"}]
 if {$cts_part eq "repair"} {
     set ::clock_tree_built 1
     load_stage $build_dir/4_0_tree.odb
@@ -31,7 +31,7 @@ if {$cts_part eq "tree"} {
 }
 
 # SCAN ORDER ON THE BUILT TREE
-if {[balanced_flow]} {
+if {[ordered_flow]} {
     source flow/scan.tcl
     source flow/scan_order.tcl
     ste_scan_reorder $report_dir/scan_chains_cts.rpt 17
@@ -57,7 +57,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 
 set hold_margin 6                    ;# ps at FF on placement estimates, which flat timing of the chip can lose
-if {[balanced_flow]} {
+if {[ordered_flow]} {
     hold_census "before hold repair" $hold_margin
 }
 
@@ -69,9 +69,9 @@ if {![balanced_flow]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 detailed_placement
-# The balanced flow leaves out the mirror optimization: it broke ties between equal buffers differently from run
-# to run (R12, R15).
-if {![balanced_flow]} {
+# The ordered and balanced flows leave out the mirror optimization: it broke ties between equal buffers
+# differently from run to run (R12, R15).
+if {![ordered_flow]} {
     optimize_mirroring
 }
 check_placement -verbose
@@ -79,7 +79,7 @@ check_placement -verbose
 # REPORTS
 estimate_parasitics -placement
 write_reports cts
-if {[balanced_flow]} {
+if {[ordered_flow]} {
     hold_census "after the tree stage" $hold_margin
     cell_census "after the tree stage"
 }

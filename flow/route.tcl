@@ -96,7 +96,7 @@ lassign [worst_slacks] setup hold
 # ends with a full global route, and its figures decide whether another round is needed. Hold is repaired with
 # scan_en free, so that the shift paths into the scan inputs get their buffers.
 set setup_target -10.0               ;# ps at SS on a full global route
-if {[balanced_flow]} {
+if {[ordered_flow]} {
     set hold_margin 8                ;# ps at FF on global-route estimates
     hold_census "on the first global route" $hold_margin
 } else {
@@ -135,7 +135,7 @@ lassign [worst_slacks] setup hold
 puts [format "global route after the last repair: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
 
 write_reports groute_repair
-if {[balanced_flow]} {
+if {[ordered_flow]} {
     hold_census "after the last repair" $hold_margin
     cell_census "after the last repair"
     write_hold_slacks $report_dir/groute.hold_slacks.txt 40.0

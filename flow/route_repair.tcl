@@ -34,7 +34,7 @@ proc report_stage {stage} {
 
 extract_for_corners $build_dir/5_2_droute.spef
 report_stage droute
-if {[balanced_flow]} {
+if {[ordered_flow]} {
     write_hold_slacks $report_dir/droute.hold_slacks.txt 40.0
     write_clock_arrivals $report_dir/droute.clock_arrivals.txt
     hold_census "on the detailed route" 12

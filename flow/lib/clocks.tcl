@@ -90,7 +90,7 @@ proc branch_arrivals {clock {input_of branch_input}} {
 # feeds other tree cells. Registers hung directly on an inner tree net have that net's buffer as their branch
 # input, and a delay in front of it would delay every leaf below as well; their own clock pins take it then.
 proc branch_delay_pins {input} {
-    if {![balanced_flow]} {
+    if {![ordered_flow]} {
         return $input
     }
     set cell [get_cells -of_objects $input]
