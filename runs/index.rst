@@ -452,6 +452,66 @@ sign-off's utilization where the run was signed.
      - n/a
      - n/a
      - `clean_r15.rst`
+   * - B release 1.2's tree stage, for comparison
+     - 8192fea
+     - tree stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 57,936 standard cells
+     - `recovery.rst`
+   * - T1 scan order on the tree, inner-net fix
+     - 6a1e452, 60c9728
+     - tree stage, stopped by signal 11
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `recovery.rst`
+   * - T2 T1 and leaf balance on placement estimates
+     - 02179f3 without 56d0104
+     - global-route balance, stopped
+     - -344.6 (GR)
+     - n/a
+     - -92.8 (GR)
+     - 0
+     - n/a
+     - 59,289 standard cells after the tree stage
+     - `recovery.rst`
+   * - T3 T2 and clock gate copies
+     - 02179f3
+     - global-route balance, stopped
+     - -241.6 (GR)
+     - n/a
+     - -79.3 (GR)
+     - 0
+     - n/a
+     - 61,220 standard cells after the tree stage
+     - `recovery.rst`
+   * - T4 copies, balance on global routes only
+     - a2cd316
+     - global-route stage (see the record)
+     - -234.5 (GR)
+     - n/a
+     - -78.2 (GR)
+     - 0
+     - n/a
+     - 60,246 standard cells after the tree stage
+     - `recovery.rst`
+   * - T5 ordered flow
+     - 254147c
+     - started (see the record)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `recovery.rst`
 
 R15's ECO part (ECO views, ECO sign-off and the own disturbance check,
 inside the same ``make signoff``) was stopped for lack of time in the

@@ -1,0 +1,132 @@
+Clock tree, scan order and hold margins: trials B and T1 to T5
+===============================================================
+
+These trials look for a flow that balances the core clock where the tree is
+built, needs fewer hold buffers, and repeats. The targets they work towards:
+own skew check at most 70 ps at SS and FF with no clock trim, at most 3,700
+hold buffers, fewer placed cells and less power than R15 (67,926 cells,
+152.0 mW), byte-equal databases in two clean runs, and one clean ``make
+signoff`` of both revisions within 5 hours. No trial has reached sign-off,
+so none of those targets is met yet. The flow on main stays release 1.2's
+(``CLOCK_FLOW=trim``); the trial flows are ``CLOCK_FLOW=ordered`` and
+``CLOCK_FLOW=balanced`` (``flow/lib/variant.tcl``).
+
+All runs: 8 threads, from one placement (synthesis 36 s, floorplan 54 s,
+placement 451 s). Two placements from an empty build folder, in two clones
+(B's and T1's), wrote byte-equal ``2_floorplan.odb`` and ``3_place.odb``.
+Figures are at SS with the flow's 5% derates unless they say otherwise.
+"Analysis" figures come from scratch scripts run on a stage's database
+(nominal delays, derates off); they are not flow output. Arrivals are given
+around the core register mean; where a line counts 11,488 sinks it holds
+the 14 SRAM clock pins as well.
+
+B: release 1.2's tree stage (commit 8192fea)
+--------------------------------------------
+
+``make cts`` of 8192fea, 682 s.
+
+- Branch balance: 534 delay buffers; core registers -40.0 to +68.0 ps
+  around the mean of 431.3 ps. After the repairs: 614 hold buffers, 57,936
+  standard cells (fill and taps not counted), 56 endpoints under 6 ps of
+  hold at FF on placement estimates.
+- The 44 latest registers (``ld_kb_data[*]``, the core reset synchroniser,
+  +65 to +77 ps) sit at depth 16, four levels below the rest. They hang on
+  free leaves below a buffer in front of which the branch balance had put
+  four delay buffers for registers hung directly on that buffer's inner
+  net. That is the fault of ``balance_branches`` that the README named
+  since b5552ed.
+- Analysis of B's database, placement estimates against one global route,
+  registers only: p1 to p99 -23.5 to +30.1 ps (extremes -37.6, +77.5) on
+  placement estimates; -44.8 to +91.7 ps (extremes -52.1, +133.3) on the
+  global route.
+- Analysis of the clock path of the latest kernel-buffer slice register:
+  the wire from the slice gate's root buffer to a leaf 100 um away read
+  32 ps on placement estimates and 73 ps on the global route; one trunk
+  hop of about 33 um read 9 ps and 35 ps.
+- Analysis of the guides of one global route of B: clock nets ran 26,923
+  um on M2, 27,033 on M3, 30,596 on M4, 23,717 on M5 and 7,175 on M6.
+  The clock layer range (M4 to M7) holds the inner nets; the leaf nets
+  take the signal layers, where M2 and M3 have 2.4 and 1.9 times M5's
+  resistance a micron. Placement estimates give every clock net M5's
+  figures.
+- Analysis: the offset of each register from the mean on placement
+  estimates, set against the same on the global route: error p1 -32.8 ps,
+  p99 +74.0 ps, rms 28.9 ps with M5's figures; rms 24.0 ps (p99 +58.1)
+  with the platform's own clock wire figures, whose mean insertion (455.3
+  ps) then matched the global route's (453.9 ps); rms 25.4 ps with M3's.
+  No placement estimate predicts the routed balance to within the 70 ps
+  aim, so the balance has to be read on global routes.
+
+T1: scan order on the tree, inner-net fix (commits 6a1e452, 60c9728)
+---------------------------------------------------------------------
+
+- With branch delays kept off inner tree nets (``branch_delay_pins``), the
+  tree stage's balance used 519 delay buffers and left the core registers
+  at -39.8 to +41.2 ps: the depth-16 group is gone.
+- The scan chains ordered again on the built tree (``flow/scan_order.tcl``,
+  a depth-first walk of the tree, children nearest first; chain lengths,
+  ends and lock-up latches kept): of the 11,842 hops between two scan
+  flops, 6,586 stayed within one leaf, 3,863 within one gated branch and
+  1,393 crossed between branches before; 9,964, 1,494 and 384 after. 36
+  serial buffers were left without loads and removed.
+- The stage then stopped with signal 11 in ``repair_design``: the scan
+  rewiring, made in the session that had timed the tree, left the timer
+  holding a removed net. With the removal done through the timer's own
+  commands it stopped the same way (T2's first try). The stage now runs as
+  two sessions, the trees (``4_0_tree.odb``) and then the scan order and the
+  repairs; a test of the order on B's database followed by
+  ``repair_design`` in one session passed, so the cause is not settled.
+
+T2: T1 and a leaf balance on placement estimates (02179f3 without 56d0104)
+--------------------------------------------------------------------------
+
+- Tree session 813 s, repair session 334 s. Leaf balance after the branch
+  balance: 1,603 more delay buffers; registers -18.7 to +36.6 ps on
+  placement estimates.
+- 309 endpoints under 6 ps of hold at FF before the tree stage's hold
+  repair (188 of them scan inputs), 361 hold buffers (B: 614), 59,289
+  standard cells (B: 57,936).
+- First global route: no overflow, setup -344.6 ps, hold -92.8 ps; core
+  sinks -61.7 to +154.2 ps around 512.3 ps. The global-route stage's branch
+  balance added 613 delay buffers and left -75.6 to +143.1 ps. Stopped in
+  its leaf balance: the placement-estimate balance had not carried.
+
+T3: T2 and clock gate copies (02179f3)
+--------------------------------------
+
+- 616 copies of 104 clock gates, so that each copy's registers lie within
+  40 um or number fewer than 16. Tree session 883 s: branch balance 1,567
+  and leaf balance 1,059 delay buffers on placement estimates, registers
+  -21.2 to +33.3 ps. Repair session 294 s: 406 hold buffers, 61,220
+  standard cells.
+- First global route: setup -241.6 ps, hold -79.3 ps, core sinks -48.7 to
+  +123.3 ps (analysis, registers: p1 -38.7, p99 +74.3). The latest were
+  kernel-buffer slice registers below copies whose groups of fewer than 16
+  registers still spread over up to 83 um, and free registers behind the
+  placement balance's delay buffers (+95 ps).
+- The global-route stage's balance took 2,405 branch, 1,237 leaf and 29
+  SRAM delay buffers and raised the core mean from 492.7 to 562.6 ps; after
+  the leaf balance the sinks lay -121.1 to +28.5 ps around it (which sinks
+  were earliest was not read).
+- Hold census on that balanced global route: 532 endpoints under 8 ps at
+  FF (274 scan inputs, worst -47.8 ps; 258 others, worst -31.9 ps).
+  Stopped before its repair rounds, to free the cores: its 3,671
+  clock delay buffers alone outnumber what the hold buffers could save,
+  and would add clock power.
+
+T4: balance on global routes only (a2cd316)
+-------------------------------------------
+
+- Copies cut down to groups of two registers or 40 um: 1,120 copies of 105
+  gates. No balance on placement estimates and no hold repair in the tree
+  stage. Tree session 345 s, repair session 348 s; 60,246 standard cells,
+  523 endpoints under 6 ps of hold at FF.
+- First global route: setup -234.5 ps, hold -78.2 ps; core sinks -64.1 to
+  +109.8 ps around 457.8 ps.
+
+T5: ordered flow (254147c)
+--------------------------
+
+Release 1.2's tree and clock trim, with the scan order on the built tree,
+branch delays off inner nets, a global-route hold margin of 8 ps and no
+mirror optimization. Started as a full ``make signoff``.
