@@ -130,3 +130,17 @@ T5: ordered flow (254147c)
 Release 1.2's tree and clock trim, with the scan order on the built tree,
 branch delays off inner nets, a global-route hold margin of 8 ps and no
 mirror optimization. Started as a full ``make signoff``.
+
+- Tree session 580 s (the same branch balance as T1: 519 delay buffers,
+  -39.8 to +41.2 ps), repair session 298 s: 234 endpoints under 6 ps of
+  hold at FF before the repair (83 scan inputs, worst -19.1 ps; 151 others,
+  worst -19.0 ps), 267 hold buffers (B: 614), 57,582 standard cells (B:
+  57,936).
+- The own scan check (``make scan``) on a netlist written from T5's
+  ``4_cts.odb``: 17 chains (16 of 725 or 726 flops and one of 259), 11,861
+  scan flops, 2 lock-up latches, 0 mismatches.
+- First global route: no overflow, setup -234.0 ps, hold -103.7 ps; core
+  sinks -89.2 to +156.9 ps around 489.4 ps. Branch balance on it: 909 delay
+  buffers (-149.4 to +100.1 ps), SRAM balance 44. Hold census then: 811
+  endpoints under 8 ps at FF (317 scan inputs, worst -89.2 ps; 494 others,
+  worst -75.1 ps).
