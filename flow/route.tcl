@@ -25,7 +25,7 @@ proc overflow_of {log} {
 # GLOBAL ROUTE
 proc route_all {report} {
     utl::teeStringBegin
-    global_route -congestion_report_file $report -verbose
+    global_route -congestion_report_file $report -verbose {*}[global_route_args]
     set overflow [overflow_of [utl::teeStringEnd]]
     estimate_parasitics -global_routing
     read_constraints_at SS

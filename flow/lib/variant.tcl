@@ -4,8 +4,9 @@
 #             hold repair with 6 ps at the tree stage and 16 ps at global route, and the clock trim by threshold
 #             swaps of tree cells at the end;
 #   ordered   release 1.2's tree and trim, with the scan chains ordered again on the built tree, branch delays
-#             kept off inner tree nets, a global-route hold margin of 8 ps, and no mirror optimization in the
-#             tree stage;
+#             kept off inner tree nets, a global-route hold margin of 8 ps, no mirror optimization in the tree
+#             stage, and the global-route stage's full routes laid by resistance (global_route
+#             -resistance_aware);
 #   balanced  ordered, and further: clock gates copied by place, no balance on placement estimates, branches
 #             and leaves balanced on global routes, no hold repair at the tree stage, and no clock trim.
 # ordered and balanced are under trial (runs/recovery.rst) and have not been signed off.
@@ -19,4 +20,13 @@ proc balanced_flow {} {
 # The changes that ordered and balanced share
 proc ordered_flow {} {
     return [expr {$::clock_flow in {ordered balanced}}]
+}
+
+# Arguments of the global-route stage's full routes. The clock layer range holds only the inner tree nets, and
+# the leaf nets took the signal layers: on one global route of release 1.2's tree (B in runs/recovery.rst) the
+# core registers read -44.8 to +91.7 ps around the mean (1st to 99th percentile), against -23.5 to +30.1 ps on
+# the placement estimates that the tree was balanced on. Laid by resistance, the same tree read -24.9 to
+# +26.8 ps.
+proc global_route_args {} {
+    return [expr {[ordered_flow] ? {-resistance_aware} : {}}]
 }
