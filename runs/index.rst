@@ -504,6 +504,26 @@ sign-off's utilization where the run was signed.
      - `recovery.rst`
    * - T5 ordered flow
      - 254147c
+     - detailed route, stopped
+     - -73.8 (GR)
+     - n/a
+     - -65.1 (GR)
+     - 0
+     - n/a
+     - 61,125 standard cells, 2,138 hold buffers after the global-route stage
+     - `recovery.rst`
+   * - T6 ordered flow, global routes laid by resistance
+     - 2679527
+     - global-route stage (see the record)
+     - -25.5 (first GR)
+     - n/a
+     - -41.0 (first GR)
+     - 0
+     - n/a
+     - n/a
+     - `recovery.rst`
+   * - T7 balanced flow, global routes laid by resistance
+     - 2679527
      - started (see the record)
      - n/a
      - n/a

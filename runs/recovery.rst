@@ -1,4 +1,4 @@
-Clock tree, scan order and hold margins: trials B and T1 to T5
+Clock tree, scan order and hold margins: trials B and T1 to T7
 ===============================================================
 
 These trials look for a flow that balances the core clock where the tree is
@@ -144,3 +144,44 @@ mirror optimization. Started as a full ``make signoff``.
   buffers (-149.4 to +100.1 ps), SRAM balance 44. Hold census then: 811
   endpoints under 8 ps at FF (317 scan inputs, worst -89.2 ps; 494 others,
   worst -75.1 ps).
+- Global-route stage, 3,751 s (R15: 8,718 s): three repair rounds and a
+  last repair with the 8 ps margin; after the last repair, no overflow,
+  setup -73.8 ps, hold -65.1 ps on the full global route, 374 endpoints
+  still under 8 ps at FF (31 scan inputs, worst -25.2 ps; 343 others,
+  worst -65.1 ps), 61,125 standard cells, 2,138 of them hold buffers
+  (named ``hold*``; 267 from the tree stage). No antenna violation.
+- Stopped in its detailed route once T6 had shown the global route laid
+  by resistance.
+
+Analysis: global routes laid by resistance
+------------------------------------------
+
+OpenROAD's ``global_route -resistance_aware`` assigns layers by
+resistance. Analysis of B's database routed that way, registers only,
+nominal delays: mean 399.4 ps, 1st to 99th percentile -24.9 to +26.8 ps,
+extremes -42.0 and +70.9 ps (the depth-16 group of the inner-net fault).
+Placement estimates had read -23.5 to +30.1 ps; the plain global route
+-44.8 to +91.7 ps. Laid by resistance, the tree keeps the balance that it
+was built for. Congestion of that analysis route was not read.
+
+T6: ordered flow with the full global routes laid by resistance (2679527)
+--------------------------------------------------------------------------
+
+- Tree stage: the tree session and the repair session wrote databases
+  byte-equal to T5's (``4_0_tree.odb`` and ``4_cts.odb``, compared with
+  cmp), so without the mirror optimization the tree stage repeated at 8
+  threads (606 s and 358 s this time).
+- First global route: no overflow, setup -25.5 ps, hold -41.0 ps (T5:
+  -234.0 and -103.7 ps); core sinks -40.1 to +67.5 ps around 422.1 ps (T5:
+  -89.2 to +156.9 ps around 489.4 ps).
+- Branch balance on it: 302 delay buffers in 2 rounds (T5: 909), sinks
+  -56.8 to +49.6 ps around 440.3 ps; SRAM balance 13. Hold census then:
+  128 endpoints under 8 ps at FF (74 scan inputs, worst -41.0 ps; 54
+  others, worst -4.8 ps; T5: 811).
+
+T7: balanced flow with the full global routes laid by resistance (2679527)
+---------------------------------------------------------------------------
+
+Clock gate copies, no balance on placement estimates, no hold repair in
+the tree stage, branches and leaves balanced on the global route, no clock
+trim. Started as a full ``make signoff``.
