@@ -494,7 +494,7 @@ sign-off's utilization where the run was signed.
      - `recovery.rst`
    * - T4 copies, balance on global routes only
      - a2cd316
-     - global-route stage (see the record)
+     - global-route repair, stopped
      - -234.5 (GR)
      - n/a
      - -78.2 (GR)

@@ -123,6 +123,13 @@ T4: balance on global routes only (a2cd316)
   523 endpoints under 6 ps of hold at FF.
 - First global route: setup -234.5 ps, hold -78.2 ps; core sinks -64.1 to
   +109.8 ps around 457.8 ps.
+- Balance on it: 4,392 branch delay buffers (every gate copy is a branch),
+  6 on bus_clk, 1,746 leaf and 71 SRAM delay buffers; the core mean rose to
+  541.6 ps, with the sinks -148.8 to +36.6 ps around it before the SRAM
+  balance. Hold census then: 1,035 endpoints under 8 ps at FF (688 scan
+  inputs, worst -40.6 ps; 347 others, worst -31.8 ps). Stopped in its
+  repair rounds: over 6,000 clock delay buffers cost more cells than the
+  hold buffers they could save.
 
 T5: ordered flow (254147c)
 --------------------------
