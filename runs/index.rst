@@ -514,13 +514,13 @@ sign-off's utilization where the run was signed.
      - `recovery.rst`
    * - T6 ordered flow, global routes laid by resistance
      - 2679527
-     - global-route stage (see the record)
-     - -25.5 (first GR)
-     - n/a
-     - -41.0 (first GR)
+     - detailed route (see the record)
+     - -38.8 (GR)
+     - -0.98 (GR)
+     - +5.4 (GR)
      - 0
      - n/a
-     - n/a
+     - 58,836 standard cells, 473 hold buffers after the global-route stage
      - `recovery.rst`
    * - T7 balanced flow, global routes laid by resistance
      - 2679527

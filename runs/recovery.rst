@@ -185,6 +185,28 @@ T6: ordered flow with the full global routes laid by resistance (2679527)
   -56.8 to +49.6 ps around 440.3 ps; SRAM balance 13. Hold census then:
   128 endpoints under 8 ps at FF (74 scan inputs, worst -41.0 ps; 54
   others, worst -4.8 ps; T5: 811).
+- Repair rounds with the 8 ps margin, each ended by a full global route laid
+  by resistance: setup -141.3, -128.5, -212.4 ps and hold -28.7, -2.2,
+  -4.8 ps after rounds 1 to 3; after the last repair setup -38.8 ps (SRAM
+  read ports of ``u_search_h0_b1`` and ``u_search_h0_b2`` into the search
+  row, as in R15, which read -94.9 ps at the same point), TNS -979.2 ps,
+  hold +5.4 ps, no overflow, 30 pins over the slew limit (worst 523.0 ps at
+  ``bf_out_data[67]_reg/D``; the routed repair mends slew 20% under the
+  limit). No antenna violation. Stage time 3,827 s (R15: 8,718 s).
+- Size after the stage: 58,836 standard cells, 473 of them hold buffers
+  (267 from the tree stage). R15 ended with 67,926 placed cells, and R9f's
+  final netlist held 7,486 hold buffers.
+- Clock arrivals at the end of the stage (``groute.clock_arrivals.txt``,
+  SS with the flow's derates): core_clk spread 72.4 ps over all 11,488
+  sinks, registers within -35.2 and +35.2 ps of their mean of 439.1 ps,
+  the 14 SRAM clock pins -37.3 to -16.4 ps from it (aim -30); bus_clk
+  21.6 ps, fab_clk 3.8 ps. R15's core spread was 131.5 ps when its routed
+  stages ended, before its clock trim.
+- T6 went on into detailed routing at -38.8 ps of setup, beyond the entry
+  bar of about -10 ps on the global route that this work set itself, as a
+  measurement of the estimates against extraction (the next stage writes
+  the hold slacks and clock arrivals on the detailed route's extraction),
+  not as a candidate for sign-off.
 
 T7: balanced flow with the full global routes laid by resistance (2679527)
 ---------------------------------------------------------------------------
