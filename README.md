@@ -32,7 +32,12 @@ and history up to commit 8192fea: `runs/history_to_8192fea.rst`.
 The flow on main is release 1.2's (`CLOCK_FLOW=trim`, the default). Two
 other clock and hold flows are under trial (`CLOCK_FLOW=ordered` and
 `CLOCK_FLOW=balanced`, `flow/lib/variant.tcl`, record `runs/recovery.rst`).
-Neither has been signed off, and no figure below comes from them.
+Neither has been signed off, and no figure below comes from them. The most
+advanced, trial T6 (`CLOCK_FLOW=ordered` at commit 2679527: scan chains
+ordered on the built tree, global routes laid by resistance, an 8 ps hold
+margin at global route), ended its global-route stage with 58,836 standard
+cells, 473 of them hold buffers, and a core clock spread of 72.4 ps at SS
+on global routes, with setup at -38.8 ps there.
 
 ## Targets
 
