@@ -207,6 +207,35 @@ T6: ordered flow with the full global routes laid by resistance (2679527)
   measurement of the estimates against extraction (the next stage writes
   the hold slacks and clock arrivals on the detailed route's extraction),
   not as a candidate for sign-off.
+- Detailed route 1,562 s, 0 violations. On its extraction (both corners in
+  one session, as the routed repair reads them): setup -85.5 ps at SS
+  (``u_search_h0_b2`` read port to ``u_search.row_low[123]``), TNS -2.94
+  ns; hold -8.9 ps at FF, 442 endpoints under the routed repair's 12 ps
+  (297 scan inputs, worst -5.9 ps; 145 others, worst -8.9 ps).
+
+Measured: global-route estimates against the detailed route's extraction
+(T6)
+-------------------------------------------------------------------------
+
+``flow/estimate_error.py`` on the files that T6 wrote at the end of its
+global-route stage and at the start of its routed repair (same database
+but for the detailed route; extraction by the flow's rules, the same for
+each corner):
+
+- Hold slack at FF of the 13,451 endpoints under 40 ps in both: extraction
+  minus estimate, median -0.6 ps, 5th percentile -4.8 ps, 1st percentile
+  -11.3 ps, worst -26.6 ps, 99th percentile +6.3 ps.
+- core_clk: mean 439.1 -> 446.0 ps; spread over every sink 72.4 -> 108.8
+  ps. Each sink's offset from the mean moved by -19.5 to +21.0 ps (1st to
+  99th percentile), -21.8 to +33.1 ps at the extremes; the registers lay
+  -31.3 to +64.7 ps around their mean on extraction, the SRAM clock pins
+  -44.1 to -26.0 ps. bus_clk 21.6 -> 12.9 ps, fab_clk 3.8 -> 4.4 ps.
+- So the global route laid by resistance does not carry the tree's balance
+  all the way: the detailed route widened the core spread by 36 ps. Whether
+  the detailed router keeps the layers of the guides was not read.
+  An 8 ps hold margin at global route left 5% of the endpoints 4.8 ps or
+  more short of their estimate; the routed repair (12 ps on extraction) and
+  the patch (5 ps) repair what falls under.
 
 T7: balanced flow with the full global routes laid by resistance (2679527)
 ---------------------------------------------------------------------------
@@ -214,3 +243,16 @@ T7: balanced flow with the full global routes laid by resistance (2679527)
 Clock gate copies, no balance on placement estimates, no hold repair in
 the tree stage, branches and leaves balanced on the global route, no clock
 trim. Started as a full ``make signoff``.
+
+- Tree session 415 s, repair session 407 s: 1,120 gate copies, 60,246
+  standard cells, 523 endpoints under 6 ps of hold at FF (no repair there).
+- First global route (laid by resistance): no overflow, setup -35.1 ps,
+  hold -20.8 ps; core sinks -54.8 to +47.3 ps around 398.2 ps (T4 on a
+  plain global route: -64.1 to +109.8 ps).
+- Balance on it: 1,899 branch, 2 bus, 1,649 leaf and 38 SRAM delay
+  buffers; the registers then reached at most +31.0 ps after the core mean
+  of 445.8 ps. Hold census: 631 endpoints under 8 ps at FF (452 scan
+  inputs, worst -46.4 ps; 179 others, worst -19.1 ps). The gate copies
+  make every copy a branch of its own, and balancing them costs over 3,500
+  clock buffers, so the balanced flow as it stands costs more cells and
+  clock power than the ordered one.
