@@ -514,8 +514,8 @@ sign-off's utilization where the run was signed.
      - `recovery.rst`
    * - T6 ordered flow, global routes laid by resistance
      - 2679527
-     - detailed route (see the record)
-     - -38.8 (GR)
+     - routed repair (see the record)
+     - -38.8 (GR), -85.5 (detailed route)
      - -0.98 (GR)
      - +5.4 (GR)
      - 0
@@ -524,10 +524,10 @@ sign-off's utilization where the run was signed.
      - `recovery.rst`
    * - T7 balanced flow, global routes laid by resistance
      - 2679527
-     - started (see the record)
+     - global-route repair (see the record)
+     - -35.1 (first GR)
      - n/a
-     - n/a
-     - n/a
+     - -20.8 (first GR)
      - n/a
      - n/a
      - n/a

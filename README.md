@@ -37,7 +37,9 @@ advanced, trial T6 (`CLOCK_FLOW=ordered` at commit 2679527: scan chains
 ordered on the built tree, global routes laid by resistance, an 8 ps hold
 margin at global route), ended its global-route stage with 58,836 standard
 cells, 473 of them hold buffers, and a core clock spread of 72.4 ps at SS
-on global routes, with setup at -38.8 ps there.
+on global routes, with setup at -38.8 ps there; on its detailed route's
+extraction the spread widened to 108.8 ps and setup read -85.5 ps, before
+the routed repair.
 
 ## Targets
 
