@@ -213,6 +213,15 @@ T6: ordered flow with the full global routes laid by resistance (2679527)
   ns; hold -8.9 ps at FF, 442 endpoints under the routed repair's 12 ps
   (297 scan inputs, worst -5.9 ps; 145 others, worst -8.9 ps).
 
+- Routed repair 542 s: on extraction 11 leaf clock nets over 55 ps and 61
+  inner nets over 120 ps of slew at SS; 16 clock drivers upsized and 255
+  split buffers added; core sinks then -42.7 to +49.0 ps around 444.6 ps
+  (91.7 ps). Port-register balance: 8 delay buffers in front of core_clk
+  branches and 3 in front of registers. After its threshold swaps, sizing
+  and hold buffers, its own figures: setup +0.4 ps, hold +11.8 ps; 2,264
+  cells new, resized or moved, 4,426 nets to route again. The new detailed
+  route of those nets was running when the work stopped.
+
 Measured: global-route estimates against the detailed route's extraction
 (T6)
 -------------------------------------------------------------------------
