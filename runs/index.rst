@@ -514,8 +514,8 @@ sign-off's utilization where the run was signed.
      - `recovery.rst`
    * - T6 ordered flow, global routes laid by resistance
      - 2679527
-     - routed repair (see the record)
-     - -38.8 (GR), -85.5 (detailed route)
+     - patch route (see the record)
+     - -38.8 (GR), -85.5 (detailed route), -20.7 (second detailed route)
      - -0.98 (GR)
      - +5.4 (GR)
      - 0

@@ -219,8 +219,12 @@ T6: ordered flow with the full global routes laid by resistance (2679527)
   (91.7 ps). Port-register balance: 8 delay buffers in front of core_clk
   branches and 3 in front of registers. After its threshold swaps, sizing
   and hold buffers, its own figures: setup +0.4 ps, hold +11.8 ps; 2,264
-  cells new, resized or moved, 4,426 nets to route again. The new detailed
-  route of those nets was running when the work stopped.
+  cells new, resized or moved, 4,426 nets to route again.
+- New detailed route of every net along its guide (``5_4``, 1,871 s with
+  its swap choice): 0 violations; on its extraction setup -20.7 ps (TNS
+  -130.4 ps) and hold -6.7 ps at FF; 26 threshold swaps then read setup
+  +0.1 ps. The patch stage chose 23 cells (hold buffers and repeaters); its
+  route was running when the work stopped.
 
 Measured: global-route estimates against the detailed route's extraction
 (T6)
