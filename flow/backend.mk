@@ -120,16 +120,23 @@ eco-views: eco
 include tests/skew/skew.mk tests/slvt/slvt.mk tests/layers/layers.mk
 
 # SIGN-OFF
-# Every check runs even after one has failed, and the target fails if any did.
+# Every check runs even after one has failed, and the target fails if any did. A release run passes
+# SIGNOFF_ARGS=--record, which writes both revisions' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: views
 	status=0; \
-	signoff run signoff/$(BLOCK).toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/$(BLOCK).toml $(SIGNOFF_ARGS) -D build=$(BUILD) || status=1; \
 	$(MAKE) skew SKEW_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) slvt SLVT_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) layers LAYERS_DB=$(BUILD)/6_final.odb LAYERS_FLOORPLAN=$(BUILD)/2_floorplan.odb || status=1; \
 	$(MAKE) scan SCAN_DB=$(BUILD)/6_final.odb SCAN_NETLIST=$(BUILD)/scan/ste.v || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) eco-views BASE=$(BUILD) || status=1; \
-	signoff run signoff/ste_eco.toml -D build=$(BUILD) -D eco=$(ECO_BUILD) || status=1; \
+	signoff run signoff/ste_eco.toml $(SIGNOFF_ARGS) -D build=$(BUILD) -D eco=$(ECO_BUILD) || status=1; \
+	$(MAKE) skew SKEW_DB=$(ECO_BUILD)/6_final.odb SKEW_WORK=build/skew_eco || status=1; \
+	$(MAKE) slvt SLVT_DB=$(ECO_BUILD)/6_final.odb SLVT_WORK=build/slvt_eco || status=1; \
+	$(MAKE) layers LAYERS_DB=$(ECO_BUILD)/6_final.odb LAYERS_FLOORPLAN=$(BUILD)/2_floorplan.odb LAYERS_REVISION=eco \
+		LAYERS_WORK=build/layers_eco || status=1; \
+	$(MAKE) scan SCAN_DB=$(ECO_BUILD)/6_final.odb SCAN_NETLIST=$(ECO_BUILD)/scan/ste.v SCAN_WORK=build/scan_eco || status=1; \
 	$(MAKE) disturb DISTURB_BASE=$(BUILD)/6_final.odb DISTURB_ECO=$(ECO_BUILD)/6_final.odb || status=1; \
 	exit $$status

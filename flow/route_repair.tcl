@@ -230,22 +230,6 @@ puts "route repair: $clock_upsized clock drivers upsized, $clock_split split buf
 clock_net_census "after the repair"
 clock_spreads "after the clock net repair"
 
-# While shifting, the tester drives one clock into all three ports, and the tree stage put each domain's register
-# mean within 15 ps below the core mean with delay buffers at its port. The repair above upsizes the last of the
-# bus port's delay buffers (324 ps at its load in R9b's sign-off), which took about 37 ps off the bus latency in
-# the first trial on R9b's routes. Delay buffers at the bus port bring the bus mean back within the tolerance.
-# The fabric tree is not touched by the repair.
-set domain_tolerance 15.0            ;# ps at SS, as in the tree stage
-set core_mean [register_mean core_clk]
-set stages 0
-while {[register_mean bus_clk] < $core_mean - $domain_tolerance && $stages < 8} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets bus_clk] -buffer_name bus_clk_route_delay_$stages \
-        -net_name bus_clk_route_delay_net_$stages
-    incr stages
-}
-puts [format "bus_clk: %d delay buffers at the port, register mean %.1f ps against %.1f for core_clk" $stages \
-    [register_mean bus_clk] $core_mean]
-
 # SETUP REPAIR ON EXTRACTED PARASITICS
 # Threshold swaps come next. Every flavour of a cell has the same outline and pins.
 set masters [dict create]
@@ -286,7 +270,9 @@ proc port_registers {clock} {
     foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
         lappend pins [get_property $path endpoint]
     }
-    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    # tile_tready and res_tvalid are gated by the core reset, so an output can have two start registers.
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 4 \
+            -unique_paths_to_endpoint] {
         lappend pins [get_property $path startpoint]
     }
     foreach pin $pins {

@@ -88,8 +88,11 @@ module ste_loader (
     logic [1:0]  write_bank;
     logic [7:0]  write_address;
     logic [63:0] write_data;
+    logic        tile_tready_q;
 
-    assign accept = tile_tvalid && tile_tready;
+    // The port drops with the reset itself, so that no beat is taken on the edge that clears the loader.
+    assign tile_tready = tile_tready_q && !rst;
+    assign accept = tile_tvalid && tile_tready_q;
     assign bad_count = tile_tdata[8:0] == 9'd0 || (tile_tdata[8] && tile_tdata[7:0] != 8'd0);
     assign last_record = {1'b0, count[7:0]} == header_points - 9'd1;
 
@@ -165,7 +168,7 @@ module ste_loader (
         end
     end
 
-    // tile_tready is a flop, so the rule for the next beat is decided one cycle ahead.
+    // tile_tready comes from a flop, so the rule for the next beat is decided one cycle ahead.
     // The beat on the port only steers the last muxes, to keep the input path short.
     assign band_free = !band_busy[load_half];
     assign table_free = !table_busy[load_half];
@@ -205,17 +208,17 @@ module ste_loader (
         if (rst) begin
             phase <= PHASE_HEADER;
             count <= '0;
-            tile_tready <= 1'b0;
+            tile_tready_q <= 1'b0;
         end else begin
             phase <= phase_next;
             count <= count_next;
-            tile_tready <= ready_next;
+            tile_tready_q <= ready_next;
         end
     end
 
     // Header fields, loaded while the port waits for a header
     always_ff @(posedge clk) begin
-        if (tile_tready && phase == PHASE_HEADER) begin
+        if (tile_tready_q && phase == PHASE_HEADER) begin
             header_points <= tile_tdata[8:0];
             header_regularize <= cfg_regularize;
             header_match_limit <= cfg_match_limit;
@@ -249,15 +252,15 @@ module ste_loader (
 
         (* keep *)
         always_ff @(posedge clk) begin
-            if (tile_tready) begin
+            if (tile_tready_q) begin
                 ld_sb_half[pair] <= load_half;
             end
         end
     end
 
-    // The write registers follow the port whenever tile_tready is high, which keeps tile_tvalid off their enables.
+    // The write registers follow the port whenever the tile_tready flop is high, which keeps tile_tvalid off their enables.
     always_ff @(posedge clk) begin
-        if (tile_tready) begin
+        if (tile_tready_q) begin
             write_data <= tile_tdata;
             write_half <= load_half;
             write_bank <= count[1:0];

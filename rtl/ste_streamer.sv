@@ -29,9 +29,12 @@ module ste_streamer (
     logic       read_last;
     logic       read_start;
     logic       beat_taken;
+    logic       res_tvalid_q;
 
-    assign read_start = !str_pt_req && !read_pending && !res_tvalid && next_index < result_count[stream_half];
-    assign beat_taken = res_tvalid && res_tready;
+    // The port drops with the reset itself, so that no beat leaves on the edge that clears the streamer.
+    assign res_tvalid = res_tvalid_q && !rst;
+    assign read_start = !str_pt_req && !read_pending && !res_tvalid_q && next_index < result_count[stream_half];
+    assign beat_taken = res_tvalid_q && res_tready;
     assign str_pt_half = stream_half;
     assign str_pt_addr = next_index[7:0];
 
@@ -42,7 +45,7 @@ module ste_streamer (
             str_pt_req <= 1'b0;
             read_pending <= 1'b0;
             read_last <= 1'b0;
-            res_tvalid <= 1'b0;
+            res_tvalid_q <= 1'b0;
             res_tlast <= 1'b0;
             table_release <= 1'b0;
             table_release_half <= 1'b0;
@@ -63,11 +66,11 @@ module ste_streamer (
             // Output register
             if (read_pending) begin
                 read_pending <= 1'b0;
-                res_tvalid <= 1'b1;
+                res_tvalid_q <= 1'b1;
                 res_tlast <= read_last;
             end
             if (beat_taken) begin
-                res_tvalid <= 1'b0;
+                res_tvalid_q <= 1'b0;
                 res_tlast <= 1'b0;
             end
 

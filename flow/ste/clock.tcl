@@ -523,29 +523,28 @@ if {![balanced_flow]} {
 }
 
 
-# DOMAIN LATENCY
-# While shifting, the tester drives one clock into all three ports, and paths between the domains are timed
-# as synchronous. The fabric and bus trees are far shorter than the core tree, which would make every such
-# path miss hold by the difference. Each gets a chain of buffers at its port until its register mean is
-# within the tolerance below the core mean. In functional mode the domains are asynchronous, and their port
-# budgets count from their own mean.
+# FABRIC LATENCY
+# While shifting, the tester drives one clock into all three ports, and the chains cross between core_clk and
+# fab_clk flops, with paths timed as synchronous. The fabric tree is far shorter than the core tree, which would
+# make every such path miss hold by the difference. It gets a chain of buffers at its port until its register mean
+# is within the tolerance below the core mean. In functional mode the domains are asynchronous, and the port
+# budgets count from each domain's own mean. bus_clk needs no chain: its flops have no path to or from another
+# domain in either mode, and chain 16 holds bus_clk flops alone.
 set domain_tolerance 15.0            ;# ps at SS
 set domain_master BUFx4_ASAP7_75t_L
 set core_mean [register_mean core_clk]
-foreach clock {bus_clk fab_clk} {
-    set stages 0
-    while {[register_mean $clock] < $core_mean - $domain_tolerance} {
-        if {$stages == 40} {
-            utl::error FLW 43 "$clock is still [format %.1f [expr {$core_mean - [register_mean $clock]}]] ps short of core_clk after $stages stages"
-        }
-        insert_buffer -buffer_cell $domain_master -net [get_nets $clock] -buffer_name ${clock}_delay_$stages \
-            -net_name ${clock}_delay_net_$stages
-        incr stages
-        estimate_parasitics -placement
+set stages 0
+while {[register_mean fab_clk] < $core_mean - $domain_tolerance} {
+    if {$stages == 40} {
+        utl::error FLW 43 "fab_clk is still [format %.1f [expr {$core_mean - [register_mean fab_clk]}]] ps short of core_clk after $stages stages"
     }
-    puts [format "%s: %d delay stages at the port, register mean %.1f ps against %.1f for core_clk" $clock $stages \
-        [register_mean $clock] $core_mean]
+    insert_buffer -buffer_cell $domain_master -net [get_nets fab_clk] -buffer_name fab_clk_delay_$stages \
+        -net_name fab_clk_delay_net_$stages
+    incr stages
+    estimate_parasitics -placement
 }
+puts [format "fab_clk: %d delay stages at the port, register mean %.1f ps against %.1f for core_clk" $stages \
+    [register_mean fab_clk] $core_mean]
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,5 +1,6 @@
 set database $::env(LAYERS_DB)
 set floorplan_database $::env(LAYERS_FLOORPLAN)
+set revision [expr {[info exists ::env(LAYERS_REVISION)] ? $::env(LAYERS_REVISION) : "base"}]
 set utilization_target_pct 53.0
 set utilization_tolerance_pct 1.0
 set top_signal_layer M7
@@ -147,6 +148,13 @@ if {[catch {
         {bus_rst_n west {$y >= $low_third && $y <= $high_third}}
         {bf_out_* east {$y >= $low_third && $y <= $high_third}}
         {scan_* south 1}
+    }
+
+    # The ECO moves the pass-through data and valid pins to the northern third of both edges.
+    if {$revision eq "eco"} {
+        set rules [linsert $rules 0 {bf_in_* west {$y > $high_third}} {bf_out_* east {$y > $high_third}}]
+    } elseif {$revision ne "base"} {
+        report "pin sides" 0 "unknown revision $revision"
     }
     set problems {}
     set counts {}

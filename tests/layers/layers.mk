@@ -1,14 +1,15 @@
 LAYERS_DB ?= build/ste/6_final.odb
 LAYERS_FLOORPLAN ?= build/ste/2_floorplan.odb
-LAYERS_WORK := build/layers
+LAYERS_REVISION ?= base
+LAYERS_WORK ?= build/layers
 LAYERS_BAD := build/layers_bad
 LAYERS_RUN := openroad -no_init -exit -threads 4
 
-.PHONY: layers layers-bad
+.PHONY: layers layers-bad layers-eco-bad
 
 layers:
 	mkdir -p $(LAYERS_WORK)
-	LAYERS_DB=$(LAYERS_DB) LAYERS_FLOORPLAN=$(LAYERS_FLOORPLAN) \
+	LAYERS_DB=$(LAYERS_DB) LAYERS_FLOORPLAN=$(LAYERS_FLOORPLAN) LAYERS_REVISION=$(LAYERS_REVISION) \
 		$(LAYERS_RUN) tests/layers/check_layers.tcl > $(LAYERS_WORK)/check.log 2>&1; \
 	result=$$?; \
 	grep -E '^(PASS|FAIL|INFO) ' $(LAYERS_WORK)/check.log; \
@@ -35,3 +36,10 @@ layers-bad:
 	grep "^FAIL clock wires:" $(LAYERS_BAD)/check.log
 	grep "^FAIL signal pins:" $(LAYERS_BAD)/check.log
 	grep "^FAIL supply layers:" $(LAYERS_BAD)/check.log
+
+# The ECO's pin rule must reject the base layout, whose pass-through pins stand in the middle third.
+layers-eco-bad:
+	mkdir -p $(LAYERS_BAD)_eco
+	! LAYERS_DB=$(LAYERS_DB) LAYERS_FLOORPLAN=$(LAYERS_FLOORPLAN) LAYERS_REVISION=eco \
+		$(LAYERS_RUN) tests/layers/check_layers.tcl > $(LAYERS_BAD)_eco/check.log 2>&1
+	grep "^FAIL pin sides: 514 of" $(LAYERS_BAD)_eco/check.log

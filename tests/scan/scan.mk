@@ -5,6 +5,7 @@ MACRO_MODELS ?= $(ASAP7_VERILOG)/fakeram_256x64.v
 SCAN_DB ?= build/ste/3_place.odb
 SCAN_NETLIST ?= build/scan/ste.v
 SCAN_TOP ?= ste
+SCAN_WORK ?= build/scan
 SCAN_ARGS = --top $(SCAN_TOP) --cells $(CELL_MODELS) --macros $(MACRO_MODELS)
 
 .PHONY: scan scan-bad
@@ -15,7 +16,7 @@ $(SCAN_NETLIST): $(SCAN_DB)
 	openroad -no_init -exit $(dir $@)write_netlist.tcl
 
 scan: $(SCAN_NETLIST)
-	python3 tests/scan/scan_shift.py $(SCAN_NETLIST) $(SCAN_ARGS) --work build/scan
+	python3 tests/scan/scan_shift.py $(SCAN_NETLIST) $(SCAN_ARGS) --work $(SCAN_WORK)
 
 # The check must reject a copy of the netlist with one scan input tied low.
 scan-bad: $(SCAN_NETLIST)

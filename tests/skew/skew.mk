@@ -1,7 +1,7 @@
 SKEW_DB ?= build/ste/6_final.odb
 SKEW_PARASITICS ?= extract
 SKEW_CORNERS ?= SS FF
-SKEW_WORK := build/skew
+SKEW_WORK ?= build/skew
 SKEW_BAD := build/skew_bad
 SKEW_RUN := openroad -no_init -exit -threads 4
 

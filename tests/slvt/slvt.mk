@@ -1,5 +1,5 @@
 SLVT_DB ?= build/ste/6_final.odb
-SLVT_WORK := build/slvt
+SLVT_WORK ?= build/slvt
 SLVT_BAD := build/slvt_bad
 SLVT_RUN := openroad -no_init -exit -threads 4
 
