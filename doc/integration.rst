@@ -144,11 +144,18 @@ Clocks
 - The insertion delay of each clock is given as the mean arrival at its
   registers, which is also the reference of the port budgets. The figures
   are in the table of run figures, at SS, TT and FF.
-- The bus and fabric trees start with delay buffers at their ports, which
-  bring their insertion delay close to that of the core tree for scan shift.
-- Hold is repaired inside the block with a margin of 6 ps at every stage,
-  because flat timing of the chip can read block-internal hold a few ps
-  worse than the block alone. The chip must not count on more.
+- The fabric tree starts with delay buffers at its port, which bring its
+  insertion delay within 15 ps of the core tree's for scan shift. The bus
+  tree has none, because the pass-through flops have no path to or from
+  another domain in either mode.
+- Hold is repaired inside the block with a margin at each stage, because
+  flat timing of the chip can read block-internal hold a few ps worse than
+  the block alone. The margins are 6 ps at FF on placement estimates in the
+  tree stage, 16 ps at global route, 12 ps in the routed repair and 5 ps at
+  SS and FF in the patch. The clock trim keeps hold at 4.5 ps or at its
+  value before the trim, whichever is lower, and the ECO repair keeps 6 ps.
+  The released base layout keeps +6.3 ps at FF (R11b, table of run figures),
+  and the chip must not count on more.
 
 
 Resets
@@ -159,7 +166,8 @@ Each domain has an active-low reset (``core_rst_n``, ``bus_rst_n``,
 ``fab_rst_n`` is the HRESETn of the AHB-Lite port.
 
 - Each reset must be held low for at least 16 cycles of its own clock while
-  that clock runs. The length does not depend on the other clocks.
+  that clock runs. At the rated clocks the length does not depend on the
+  other clocks.
 - Resets may be asserted and released in any order, alone or together, and
   all three must be applied at power-up.
 - The wire from each reset pin to its synchronizer is bounded to one period

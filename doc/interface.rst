@@ -183,7 +183,8 @@ Ports
        insertion.
 
 Every output comes from a flop, except ``ahb_hreadyout`` and ``ahb_hresp``,
-which may be small functions of flops, and ``scan_out``.
+which may be small functions of flops, ``tile_tready`` and ``res_tvalid``,
+which are flops gated by the synchronized core reset, and ``scan_out``.
 
 
 Tile stream
@@ -262,9 +263,11 @@ d. The next beat is the first record beat and the point-table half to be
 
 The loader alternates the halves with each accepted tile, so tile k+2 reuses
 the halves of tile k. A dropped tile does not advance the halves. These rules
-set conditions, not cycle counts. ``tile_tready`` rises some cycles after its
-condition is met, except that the edges on which a configuration applies
-are given under Configuration timing.
+set conditions. The edges on which a configuration applies, which end rules
+a and b, are given under Configuration timing. Under rule d, ``tile_tready``
+rises at the latest on the second ``core_clk`` edge after the edge that takes
+the last result beat of the tile that used the half. The delay under rule c
+is free.
 
 
 Search
@@ -439,8 +442,9 @@ The registers are 32-bit words at ``ahb_haddr[11:0]``. Unused bits read 0.
   ``CTRL`` or ``MATCH_LIMIT``. It is set when the core acknowledges a
   configuration transfer that started after that clear.
 - ``STATUS.core_busy`` gives the core's state at the last status transfer.
-  It is 1 from the edge that takes a header until that tile is dropped or
-  its last result beat is taken, and 0 otherwise.
+  It is 1 from the edge that takes a header until the last beat of that tile
+  is taken, the discarded beats of a dropped tile included, or until its last
+  result beat is taken, and 0 otherwise.
 - ``TILES`` counts tiles completed (all results taken) and tiles dropped since
   the last core reset. Both counts wrap at 16 bits.
 - ``ERRORS`` bits are sticky. Writing 1 to a bit clears it, and writing 0
@@ -521,6 +525,10 @@ same clock after edge X.
                        edge of the next transfer.
    ====  ============  ==========================================================
 
+After a reset cuts a transfer, the edges of the later transfers are free
+until the next fabric reset. Each transfer still carries the values at its
+start, and the 64-cycle bound holds.
+
 A write whose data phase ends on ``fab_clk`` edge W goes with the first
 transfer that starts on W or later. After a fabric reset the first transfer
 starts on the first edge on which the fabric logic runs normally, the third
@@ -572,8 +580,10 @@ Malformed tiles
 ---------------
 
 A malformed tile is dropped whole. It gives no result and does not advance
-the halves, so the next tile reuses them. It adds one to the dropped count in
-``TILES`` and sets its bit in ``ERRORS``.
+the halves, so the next tile reuses them. A malformed tile counts as dropped,
+in ``TILES`` and ``ERRORS``, on the edge that takes the beat that shows it
+malformed (the beat with the early ``tile_tlast``, the header with a bad
+count, or the expected last beat without ``tile_tlast``).
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +623,8 @@ change close to an edge may be seen one edge later.
 Each reset must be held low for at least 16 cycles of the clock of its domain,
 with that clock running. The synchronizer and the first clear take three
 edges, and the crossings recover without help from the other domain, so 16
-cycles leave a margin and the length does not depend on the other clocks.
+cycles leave a margin, and at the rated clocks the length does not depend on
+the other clocks.
 Resets may be asserted and released in any order and at any time, alone or
 together. At power-up all three must be applied.
 
@@ -625,7 +636,9 @@ together. At power-up all three must be applied.
      - While in reset
      - Effect and recovery
    * - ``core_rst_n``
-     - ``tile_tready`` and ``res_tvalid`` are low.
+     - ``tile_tready`` and ``res_tvalid`` are low, from the third edge after
+       the fall, so no beat is taken or handed over on an edge that clears
+       the logic behind them.
      - Loader, sequencer, search engine, result streamer and the core side of
        both crossings return to idle. The tile being loaded, the points being
        searched and the results not yet sent are lost. A result packet being
@@ -662,9 +675,10 @@ The address-phase registers have no reset and sample whenever
   edge after ``fab_rst_n`` rises, it completes normally once the logic leaves
   reset.
 - Any other held transfer is dropped, including one left by a random state at
-  power-up. ``ahb_hreadyout`` returns high with OKAY within two cycles of the
-  sampling, and the transfer has no effect. The data of a dropped read is
-  undefined.
+  power-up, and has no effect. A dropped transfer has at most two wait
+  states: ``ahb_hreadyout`` is high with OKAY from the second edge after the
+  sampling, so the data phase ends by the third. The data of a dropped read
+  is undefined.
 
 
 Where requests meet
