@@ -202,6 +202,9 @@ module ste_tb;
   bit pair_armed = 1'b0;                     // hold the last result beat until pair_release
   bit pair_release = 1'b0;
   bit pair_waiting = 1'b0;
+  bit full_rate_fall = 1'b0;                 // tile_tvalid and res_tready stay high up to the third edge after a fall
+  bit tile_at_third_edge = 1'b0;
+  bit result_at_third_edge = 1'b0;
 
   function automatic void queue_case();
     for (int index = 0; index < case_beats; index++)
@@ -303,7 +306,7 @@ module ste_tb;
     if (random_inputs)
       res_tready = $urandom_range(0, 1) == 1;
     else if (!core_rst_n)
-      res_tready = 1'b0;
+      res_tready = full_rate_fall && core_low_age <= 3;
     else if (ready_mode == READY_ALWAYS)
       res_tready = 1'b1;
     else if (ready_mode == READY_RANDOM)
@@ -347,6 +350,10 @@ module ste_tb;
       tile_tlast = $urandom_range(0, 1) == 1;
       tile_tdata = {$urandom, $urandom};
       source_holding = 1'b0;
+      if (full_rate_fall && !random_inputs && core_low_age <= 3) begin
+        tile_tvalid = 1'b1;
+        tile_tlast = 1'b0;
+      end
     end
     else begin
       if (!source_holding) begin
@@ -369,6 +376,18 @@ module ste_tb;
         if (source_queue[0][65] && record_tiles >= 2 && tiles_done < record_tiles - 1)
           blocked_records++;
       end
+    end
+
+    // THIRD EDGE AFTER THE FALL
+    if (core_checks_on && core_low_age == 3) begin
+      tile_at_third_edge = tile_tvalid && tile_tready !== 1'b0;
+      result_at_third_edge = res_tready && res_tvalid !== 1'b0;
+      if (tile_at_third_edge && result_at_third_edge)
+        fail("tile beat taken and result beat handed over on the third core_clk edge after core_rst_n fell");
+      else if (tile_at_third_edge)
+        fail("tile beat taken on the third core_clk edge after core_rst_n fell");
+      else if (result_at_third_edge)
+        fail("result beat handed over on the third core_clk edge after core_rst_n fell");
     end
   end
 
@@ -1140,6 +1159,9 @@ module ste_tb;
   task automatic run_reset_core();
     bit shows_limit;
     int base;
+    longint first_cycle;
+    int first_beats;
+    int period;
 
     read_case("short");
     shows_limit = 1'b0;
@@ -1183,6 +1205,35 @@ module ste_tb;
     end
     core_reset(1'b1);
     ready_percent = 90;
+    wait_results(20000);
+    expect_tiles(1, 0);
+
+    // FULL RATE THROUGH THE FALL
+    // Tile 3 needs the halves of tile 1, so its band loads at one beat per cycle while the held packet
+    // of tile 1 leaves. The third edge after the fall comes four edges after core_reset is called,
+    // and the wait puts it on the fourth result beat.
+    base = beats_taken;
+    gap_percent = 0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 0;
+    repeat (3)
+      queue_case();
+    wait_beats(base + 2 * case_beats + 1024);
+
+    base = results_taken;
+    ready_mode = READY_ALWAYS;
+    wait_results_taken(base + 1);
+    first_cycle = core_cycle;
+    first_beats = beats_taken;
+    wait_results_taken(base + 2);
+    period = int'(core_cycle - first_cycle);
+    core_wait(2 * period - 4);
+    if (beats_taken - first_beats != int'(core_cycle - first_cycle))
+      fail("tile 3 is not taken at one beat per cycle while the result packet leaves");
+
+    full_rate_fall = 1'b1;
+    core_reset(1'b1);
+    full_rate_fall = 1'b0;
     wait_results(20000);
     expect_tiles(1, 0);
 
