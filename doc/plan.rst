@@ -448,7 +448,11 @@ SRAM read path 30 ps more and helps the 50 ps hold at the SRAM inputs.
    Limit                                            80
    ===============================================  ====
 
-The bus and fabric trees are small and have no macros.
+The bus and fabric trees are small and have no macros. In shift, paths
+between core and fabric flops are timed as synchronous, so the fabric tree
+gets delay buffers at its port until its register mean is within 15 ps below
+the core mean. The pass-through flops have no path to or from another domain,
+and the bus tree gets no delay.
 
 The core tree is built in four steps. Each clock gate is placed at the
 median of its registers, because the placer weighs no clock net. Leaves hold
