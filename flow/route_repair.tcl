@@ -84,7 +84,8 @@ set_case_analysis 0 [get_ports scan_en]
 # extracted parasitics. A leaf net (register or SRAM clock pins) over the leaf limit, or an inner net over the
 # inner limit, gets its driver upsized one step a round. An inner net whose driver is already at the largest
 # size is split by place into groups of a few loads, each driven by a buffer of its own at the median of its
-# loads, which adds one level to those branches and takes the long wire off the leaf inputs. Changed nets get
+# loads, which adds one level to those branches and takes the long wire off the leaf inputs. On a leaf net at
+# the largest size, only the register and SRAM clock pins over the limit are split off that way. Changed nets get
 # placement estimates with the clock wire setting; every other net keeps its extracted parasitics.
 set leaf_slew_limit 55.0             ;# ps at SS; 60 ps at TT reads about 15% higher at SS
 set inner_slew_limit 120.0           ;# ps at SS
@@ -197,6 +198,17 @@ clock_net_census "on the detailed routes"
 clock_spreads "on the detailed routes"
 set clock_upsized 0
 set clock_split 0
+proc split_clock_loads {group} {
+    global clock_split_master clock_split
+    set xs [lsort -real [lmap pin $group {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]]
+    set ys [lsort -real [lmap pin $group {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]]
+    set x [ord::dbu_to_microns [lindex $xs [expr {[llength $xs] / 2}]]]
+    set y [ord::dbu_to_microns [lindex $ys [expr {[llength $ys] / 2}]]]
+    insert_buffer -buffer_cell $clock_split_master -load_pins $group -location [list $x $y] \
+        -buffer_name clock_split_$clock_split -net_name clock_split_net_$clock_split
+    incr clock_split
+}
+
 for {set round 1} {$round <= 6} {incr round} {
     sta::find_timing
     set changes 0
@@ -207,21 +219,33 @@ for {set round 1} {$round <= 6} {incr round} {
         if {[llength $driver] != 1} continue
         set cell [get_cells -of_objects $driver]
         set larger [next_clock_size [get_property $cell ref_name]]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
         if {$larger ne ""} {
             replace_cell $cell [lindex [get_lib_cells */$larger] 0]
             incr clock_upsized
             incr changes
         } elseif {!$leaf && $count > $clock_split_loads} {
-            foreach group [clock_load_groups [get_pins -of_objects $net -filter "direction == input"] $clock_split_loads] {
-                set xs [lsort -real [lmap pin $group {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]]
-                set ys [lsort -real [lmap pin $group {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]]
-                set x [ord::dbu_to_microns [lindex $xs [expr {[llength $xs] / 2}]]]
-                set y [ord::dbu_to_microns [lindex $ys [expr {[llength $ys] / 2}]]]
-                insert_buffer -buffer_cell $clock_split_master -load_pins $group -location [list $x $y] \
-                    -buffer_name clock_split_$clock_split -net_name clock_split_net_$clock_split
-                incr clock_split
+            foreach group [clock_load_groups $loads $clock_split_loads] {
+                split_clock_loads $group
             }
             incr changes
+        } elseif {$leaf} {
+            # Registers or SRAMs on an upper tree net whose driver is at the largest size get buffers of their
+            # own beside them. R17 left three register clock pins at 107 ps of slew at TT on such a net.
+            set slow {}
+            foreach load $loads {
+                set load_cell [get_cells -quiet -of_objects $load]
+                if {([get_property $load is_register_clock] || ($load_cell ne "" && [get_property $load_cell is_macro]))
+                    && [get_property $load slew_max] > $leaf_slew_limit} {
+                    lappend slow $load
+                }
+            }
+            if {[llength $slow]} {
+                foreach group [clock_load_groups $slow $clock_split_loads] {
+                    split_clock_loads $group
+                }
+                incr changes
+            }
         }
     }
     if {$changes == 0} break
