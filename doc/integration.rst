@@ -145,9 +145,12 @@ Clocks
   registers, which is also the reference of the port budgets. The figures
   are in the table of run figures, at SS, TT and FF.
 - The fabric tree starts with delay buffers at its port, which bring its
-  insertion delay within 15 ps of the core tree's for scan shift. The bus
-  tree has none, because the pass-through flops have no path to or from
-  another domain in either mode.
+  insertion delay within 15 ps of the core tree's for scan shift. In the
+  delivered layouts (R11b, E11b) the bus tree has such a chain too. The flow
+  no longer builds it from commit 1315134 on, because the pass-through
+  flops have no path to or from another domain in either mode, and the bus
+  insertion delay then falls by about 175 ps at SS (255.5 ps in run R17,
+  not yet signed off).
 - Hold is repaired inside the block with a margin at each stage, because
   flat timing of the chip can read block-internal hold a few ps worse than
   the block alone. The margins are 6 ps at FF on placement estimates in the

@@ -532,6 +532,16 @@ sign-off's utilization where the run was signed.
      - n/a
      - n/a
      - `recovery.rst`
+   * - R17 ``make signoff`` of the gated stream handshakes, no bus_clk port chain
+     - 1315134
+     - base sign-off (FAIL on clock-pin slew, 3 pins); ECO part running at the record
+     - +3.4 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 59.6% (sign-off)
+     - `reset_handshake_r17.rst`
 
 R15's ECO part (ECO views, ECO sign-off and the own disturbance check,
 inside the same ``make signoff``) was stopped for lack of time in the

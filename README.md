@@ -19,66 +19,77 @@ centre.
 
 ## Status
 
-Both revisions are signed off. The base by run R15, one clean
-`make signoff THREADS=8` of commit 4619fd6 (empty HOME, no build folder):
-`SIGNOFF PASS ste: 28 passed`, with every own check passing in the same
-command. The pin ECO by run E11b, the ECO scripts on R11b's routed base
-(release 1.2): `SIGNOFF PASS ste_eco: 29 passed`. R15's ECO part was
-stopped for lack of time, so the ECO has not been judged on R15's layout.
-Release notes: `doc/release_1.2.rst` (R11b, E11b), `doc/release_1.1.rst`,
-`doc/release_1.0.rst`. Run records: `runs/index.rst`; the README's status
-and history up to commit 8192fea: `runs/history_to_8192fea.rst`.
+The RTL on main gates `tile_tready` and `res_tvalid` with the synchronized
+core reset, so that no beat is taken or handed over on the third
+`core_clk` edge after `core_rst_n` falls (commit 1315134; the testbench's
+`reset_core` run checks it). The flow no longer delays `bus_clk` at its
+port, and `make signoff` runs the own checks on the ECO revision too. No
+layout of this RTL is signed off yet.
 
-The flow on main is release 1.2's (`CLOCK_FLOW=trim`, the default). Two
-other clock and hold flows are under trial (`CLOCK_FLOW=ordered` and
-`CLOCK_FLOW=balanced`, `flow/lib/variant.tcl`, record `runs/recovery.rst`).
-Neither has been signed off, and no figure below comes from them. The most
-advanced, trial T6 (`CLOCK_FLOW=ordered` at commit 2679527: scan chains
-ordered on the built tree, global routes laid by resistance, an 8 ps hold
-margin at global route), ended its global-route stage with 58,836 standard
-cells, 473 of them hold buffers, and a core clock spread of 72.4 ps at SS
-on global routes, with setup at -38.8 ps there; on its detailed route's
-extraction the spread widened to 108.8 ps and setup read -85.5 ps, before
-the routed repair.
+Run R17, one clean `make signoff THREADS=8 SIGNOFF_ARGS=--record` of
+1315134 (record `runs/reset_handshake_r17.rst`), built the base in 3 h 27
+min. Its sign-off ended `SIGNOFF FAIL ste: 27 passed; failed: clocks`, on
+clock-pin slew alone: 107.41 ps at TT against 60 ps on 3 of 11,863 pins,
+two registers hung on an upper tree net whose driver the routed repair
+could not grow. Every own check passed on it. The routed repair now splits
+such pins off (b578b34), tried on R17's detailed route alone; no layout
+has been built with it. R17's ECO part was still running when these notes
+were written, so the ECO revision of this RTL has no result.
+
+The signed-off layouts are of the RTL before 1315134: the base by run R15,
+one clean `make signoff THREADS=8` of commit 4619fd6 (`SIGNOFF PASS ste:
+28 passed`, every own check passing), and the pin ECO by run E11b on
+R11b's routed base (release 1.2, `SIGNOFF PASS ste_eco: 29 passed`).
+Release notes: `doc/release_1.2.rst`, `doc/release_1.1.rst`,
+`doc/release_1.0.rst`. Run records: `runs/index.rst`; trials of other
+clock and hold flows (`CLOCK_FLOW=ordered` and `balanced`, none signed
+off): `runs/recovery.rst`; the README's status and history up to commit
+8192fea: `runs/history_to_8192fea.rst`.
 
 ## Targets
 
-Figures of run R15 (base, code of commit 4619fd6) and E11b (ECO, code of
-commit e3c9d4c); `runs/signoff.csv` holds the
-recorded figures of R11b and E11b, since R15 was not run with `--record`.
+Figures of run R15 (base, code of commit 4619fd6), E11b (ECO, code of
+commit e3c9d4c) and R17 (base, code of commit 1315134, not signed off).
+`runs/signoff.csv` holds the recorded figures of R11b and E11b; R15 was
+not run with `--record`, and R17's recorded figures stay in its clone.
 
-| Target (specification) | Base, R15 (clean run of 4619fd6) | ECO, E11b (on R11b) |
-|---|---|---|
-| core_clk 888 ps at SS, 5% OCV, 30 ps uncertainty | +2.0 ps at SS (an SRAM read port to `u_search.row_low[122]`), +154.2 ps at TT, +207.8 ps at FF | +2.0 ps at SS (`tile_tdata[0]` to `tile_tready_reg`, 50% tile budget), +98.7 ps at TT, +146.4 ps at FF |
-| hold, 8 ps uncertainty, every corner and mode | +5.1 ps at FF, +9.1 ps at TT, +17.0 ps at SS | +7.1 ps at FF, +15.8 ps at TT, +11.8 ps at SS |
-| at least 280 frames/s | 217.71 cycles per point, 315 frames/s (LANES 16, bench) | same netlist (equiv) |
-| about 50,000 placed cells | 67,926 standard cells placed, 48,887 synthesized, LANES 16 | 67,117 placed |
-| utilization 53%, outline 2:1 | 52.99% at the floorplan, 59.97% final; die 271.08 x 135.54 um | outline frozen |
-| SLVT at most 25% | 6.05% (own check) | 5.86% |
-| signals on M1 to M7 | no signal or clock wire above M7 (own check) | same (sign-off routing) |
-| skew within 80 ps per domain, SRAM pins included (own check) | core 77.7 ps at SS, 76.6 ps at FF after the clock trim; bus 15.8, fab 4.2 ps | core 75.1 / 73.2 ps; bus 44.1, fab 4.2 ps |
-| clock-pin slew at most 60 ps at TT | 47.7 ps | 44.5 ps |
-| port registers within 5% of the period of the mean | core 28.2 ps, bus 15.0 ps, fab 2.8 ps | core 33.5, bus 42.7, fab 2.9 ps |
-| slew at most 320 ps, a buffer at every port | 0 pins over (worst 289.8 ps) | 0 pins over (worst 301.2 ps) |
-| static IR drop within 2.5% a rail | 1.73% VDD, 1.74% VSS; 152.0 mW on the workload at TT | 1.76%, 1.75%; 152.0 mW |
-| routing clean, DRC, LVS | 0 violations, deck clean on the 79 windows sign-off draws, LVS pass | same |
-| scan: 16 balanced chains and the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259; every chain shifts through the routed netlist (own check) | same chains, shift passes |
-| bench coverage 90%; mutants 85% of 30, 70% of 20 | 100% lines, 99.57% branches; 28 of 30, 17 of 20 | same RTL |
-| ECO disturbance at most 3% | n/a | 0.76% own check (removed cells counted), 0.55% sign-off |
+| Target (specification) | Base, R15 (clean run of 4619fd6) | ECO, E11b (on R11b) | Base, R17 (clean run of 1315134, not signed off) |
+|---|---|---|---|
+| core_clk 888 ps at SS, 5% OCV, 30 ps uncertainty | +2.0 ps at SS (an SRAM read port to `u_search.row_low[122]`), +154.2 ps at TT, +207.8 ps at FF | +2.0 ps at SS (`tile_tdata[0]` to `tile_tready_reg`, 50% tile budget), +98.7 ps at TT, +146.4 ps at FF | +3.4 ps at SS, +147.3 ps at TT, +220.7 ps at FF |
+| hold, 8 ps uncertainty, every corner and mode | +5.1 ps at FF, +9.1 ps at TT, +17.0 ps at SS | +7.1 ps at FF, +15.8 ps at TT, +11.8 ps at SS | +5.9 ps at FF, +15.0 ps at TT, +22.5 ps at SS |
+| at least 280 frames/s | 217.71 cycles per point, 315 frames/s (LANES 16, bench) | same netlist (equiv) | 217.71 cycles per point, 315 frames/s |
+| about 50,000 placed cells | 67,926 standard cells placed, 48,887 synthesized, LANES 16 | 67,117 placed | 64,181 placed, 48,891 synthesized |
+| utilization 53%, outline 2:1 | 52.99% at the floorplan, 59.97% final; die 271.08 x 135.54 um | outline frozen | 53.00% at the floorplan, 59.12% final |
+| SLVT at most 25% | 6.05% (own check) | 5.86% | 5.57% |
+| signals on M1 to M7 | no signal or clock wire above M7 (own check) | same (sign-off routing) | none above M7 (own check) |
+| skew within 80 ps per domain, SRAM pins included (own check) | core 77.7 ps at SS, 76.6 ps at FF after the clock trim; bus 15.8, fab 4.2 ps | core 75.1 / 73.2 ps; bus 44.1, fab 4.2 ps | core 69.9 ps at SS and at FF after the clock trim (114.5 and 91.9 ps before); bus 13.6, fab 3.9 ps |
+| clock-pin slew at most 60 ps at TT | 47.7 ps | 44.5 ps | **107.41 ps, 3 pins over: fails** |
+| port registers within 5% of the period of the mean | core 28.2 ps, bus 15.0 ps, fab 2.8 ps | core 33.5, bus 42.7, fab 2.9 ps | 35.7 ps at worst, passes |
+| slew at most 320 ps, a buffer at every port | 0 pins over (worst 289.8 ps) | 0 pins over (worst 301.2 ps) | passes |
+| static IR drop within 2.5% a rail | 1.73% VDD, 1.74% VSS; 152.0 mW on the workload at TT | 1.76%, 1.75%; 152.0 mW | 1.45%; 150.45 mW |
+| routing clean, DRC, LVS | 0 violations, deck clean on the 79 windows sign-off draws, LVS pass | same | passes |
+| scan: 16 balanced chains and the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259; every chain shifts through the routed netlist (own check) | same chains, shift passes | same chain lengths, shift passes |
+| bench coverage 90%; mutants 85% of 30, 70% of 20 | 100% lines, 99.57% branches; 28 of 30, 17 of 20 | same RTL | 100% lines, 99.57% branches; 28 of 30, 17 of 20 |
+| ECO disturbance at most 3% | n/a | 0.76% own check (removed cells counted), 0.55% sign-off | not run yet |
 
 ## Open
 
+- No layout of the current RTL is signed off: R17's base fails clock-pin
+  slew (3 pins), and its ECO part has no result. A new clean `make
+  signoff` with the routed repair of b578b34 is the next step.
 - The own skew check is met only by the last stage, the clock trim
   (threshold swaps of 189 tree cells in R15, which mix RVT and SLVT cells in
   one tree): before it the core spread is 131.5 ps at SS. Margins are thin:
   skew 77.7 ps against 80, hold +5.1 ps at FF against the 4 to 6 ps that
   flat chip timing may take, setup +2.0 ps on the typical-only SRAM view.
+  R17's trim made 174 swaps from 114.5 to 69.9 ps at SS.
 - Hold buffers: about 7,500 in the final netlist (R9f: 7,486), most from
   the global-route stage; they cost area, leakage and run time.
 - Repeatability: the tree stage's `optimize_mirroring` breaks ties
   differently from run to run, so clean builds of one commit end in one of
   at least two routed layouts.
-- Run time: R15 took 5 h 22 min to the base sign-off; no clean
+- Run time: R15 took 5 h 22 min to the base sign-off, R17 3 h 41 min
+  (global route 4,538 s against 8,718 s); no clean
   `make signoff` of both revisions has ended inside one working session
   since R10.
 - Five mutants of sign-off's draw survive the bench (28 of 30 and 17 of 20
