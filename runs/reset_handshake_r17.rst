@@ -69,6 +69,9 @@ TT, drop 1.45%, 64,181 placed cells, utilization 59.6%, port-register skew
 35.7 ps, mean register clock arrival at SS: core_clk 451.7 ps, fab_clk
 390.5 ps, bus_clk 255.5 ps (R11b: 432.0 ps with the port chain).
 
+The final layout, fill hidden, is ``img/final_r17.png`` (``flow/images.tcl``
+on a copy of R17's ``6_final.odb``).
+
 Own checks in the same command, all PASS: skew core_clk 69.9 ps at SS and
 at FF, bus_clk 13.6 and 19.6 ps, fab_clk 3.9 and 4.3 ps; SLVT 3,577 of
 64,181 cells (5.57%); layers (53.00% at the floorplan, 59.12% final, pins
