@@ -534,7 +534,7 @@ sign-off's utilization where the run was signed.
      - `recovery.rst`
    * - R17 ``make signoff`` of the gated stream handshakes, no bus_clk port chain
      - 1315134
-     - base sign-off (FAIL on clock-pin slew, 3 pins); ECO part running at the record
+     - base and ECO sign-off, both FAIL on clock-pin slew alone (3 pins)
      - +3.4 (sign-off)
      - 0
      - +5.9 (sign-off)

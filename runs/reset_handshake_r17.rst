@@ -101,4 +101,28 @@ threads), see below; no layout has been built with it.
 ECO part
 --------
 
-See below.
+The ECO scripts ran on R17's final database inside the same command, and
+``make signoff`` ended after 5 h 23 min (19,373 s) with status 2, because
+both sign-offs failed. ``signoff run signoff/ste_eco.toml --record``::
+
+   FAIL  clocks       20 of 22 items passed, 943 s
+           fail slew/func/TT: 102.58 ps (at most 60), ld_kb_data[51]/CLK; 3 of 11863 pins over
+   SIGNOFF FAIL ste_eco (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO freezes the clock tree, so it keeps the base's three slow pins.
+Every other check passed, ``frozen`` and ``lock`` among them: setup +2.5
+ps at SS, hold +2.6 ps at FF (thinner than the base's +5.9 ps and the ECO
+repair's 6 ps margin; the endpoint was not read), 150.87 mW, 64,433 placed
+cells. The ECO's own log reads the tile path into ``u_loader.tile_tready_q/D``
+at +10.0 ps after its repair.
+
+Own checks on the ECO's final database, new in this command, all PASS:
+skew core_clk 71.5 ps at SS and 69.3 ps at FF, bus_clk 14.3 and 20.0 ps,
+fab_clk 3.8 and 4.2 ps; SLVT 3,606 of 64,433 cells (5.60%); layers with
+the ECO's pin sides (514 ``bf_`` pins in the northern third, 59.20%
+final); scan (17 chains, 0 mismatches); disturbance 349 of 64,181 cells
+(0.54%), no clock cell changed, 1 register moved on its leaf.
+
+Not done: the port budget sheet, the integration notes' run table and a
+release note were not made from R17, because neither revision is signed
+off.

@@ -33,8 +33,11 @@ clock-pin slew alone: 107.41 ps at TT against 60 ps on 3 of 11,863 pins,
 two registers hung on an upper tree net whose driver the routed repair
 could not grow. Every own check passed on it. The routed repair now splits
 such pins off (b578b34), tried on R17's detailed route alone; no layout
-has been built with it. R17's ECO part was still running when these notes
-were written, so the ECO revision of this RTL has no result.
+has been built with it. R17's ECO part, on that base, failed sign-off on
+the same three pins alone (`SIGNOFF FAIL ste_eco: 28 passed; failed:
+clocks`, 102.58 ps), since the ECO freezes the tree; its own checks all
+passed, the new skew, SLVT, layers and scan checks on the ECO revision
+among them. The whole `make signoff` took 5 h 23 min.
 
 The signed-off layouts are of the RTL before 1315134: the base by run R15,
 one clean `make signoff THREADS=8` of commit 4619fd6 (`SIGNOFF PASS ste:
@@ -70,12 +73,12 @@ not run with `--record`, and R17's recorded figures stay in its clone.
 | routing clean, DRC, LVS | 0 violations, deck clean on the 79 windows sign-off draws, LVS pass | same | passes |
 | scan: 16 balanced chains and the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259; every chain shifts through the routed netlist (own check) | same chains, shift passes | same chain lengths, shift passes |
 | bench coverage 90%; mutants 85% of 30, 70% of 20 | 100% lines, 99.57% branches; 28 of 30, 17 of 20 | same RTL | 100% lines, 99.57% branches; 28 of 30, 17 of 20 |
-| ECO disturbance at most 3% | n/a | 0.76% own check (removed cells counted), 0.55% sign-off | not run yet |
+| ECO disturbance at most 3% | n/a | 0.76% own check (removed cells counted), 0.55% sign-off | ECO on R17: 0.54% own check, sign-off fails clock-pin slew only |
 
 ## Open
 
 - No layout of the current RTL is signed off: R17's base fails clock-pin
-  slew (3 pins), and its ECO part has no result. A new clean `make
+  slew (3 pins) and so does its ECO (hold there +2.6 ps at FF). A new clean `make
   signoff` with the routed repair of b578b34 is the next step.
 - The own skew check is met only by the last stage, the clock trim
   (threshold swaps of 189 tree cells in R15, which mix RVT and SLVT cells in
