@@ -122,6 +122,7 @@ puts "bf_ cells swapped to LVT: [llength $swapped]"
 set tolerance 2                       ;# ps, re-route noise on inherited misses
 set hold_repair_margin 6              ;# ps
 set setup_guard 10                    ;# ps kept on a cell that is slowed for hold
+set setup_goal 3                      ;# ps
 set base_setup [read_slacks $eco_dir/base_setup.txt]
 set base_hold [read_slacks $eco_dir/base_hold.txt]
 lassign [clock_network $block] clock_cells clock_nets
@@ -195,12 +196,15 @@ proc goal {base name limit} {
 
 # SETUP SWAPS
 # Cells on the worst path to each ECO setup endpoint take the next faster flavour, one at a time, while the
-# endpoint gains and the hold slack through the cell stays above the hold margin or where it was.
-set setup_targets [eco_endpoints [endpoint_slacks max 0] $base_setup 0 $tolerance]
+# endpoint gains and the hold slack through the cell stays above the hold margin or where it was. The goal
+# is a few ps above zero, because the path fixes below are judged on estimates for the nets that they
+# change, and sign-off read one such fix 0.9 ps below its estimate (tile_tdata[4] to tile_tready_q/D, +0.3 ps
+# estimated, -0.6 ps in sign-off).
+set setup_targets [eco_endpoints [endpoint_slacks max $setup_goal] $base_setup $setup_goal $tolerance]
 set setup_swaps 0
 foreach entry [sorted_by_slack $setup_targets] {
     lassign $entry name slack
-    set target [goal $base_setup $name 0]
+    set target [goal $base_setup $name $setup_goal]
     for {set pass 0} {$pass < 3 && $slack < $target} {incr pass} {
         set gained 0
         foreach cell [path_cells $name max] {
@@ -227,12 +231,12 @@ foreach entry [sorted_by_slack $setup_targets] {
 puts "setup endpoints of the ECO: [dict size $setup_targets], threshold swaps for them: $setup_swaps"
 
 # PATH FIXES
-# An ECO setup endpoint still missing after the threshold swaps, on the extracted parasitics, first gets its
-# port input buffer sized up (judged on the extracted parasitics, which a resized cell keeps), then the pin
-# swaps and repeaters of eco.tcl on its worst path, judged with the changed nets estimated, in up to three
-# rounds. eco_write.tcl makes the same changes from the list and routes the changed nets among the kept wires
-# of all others. The fixes are made only for a miss, so that a met ECO keeps its routes.
-set path_goal 0                       ;# ps
+# An ECO setup endpoint still under the goal after the threshold swaps, on the extracted parasitics, first
+# gets its port input buffer and then the logic cells of its worst path sized up (judged on the extracted
+# parasitics, which a resized cell keeps), then the pin swaps and repeaters of eco.tcl on its worst path,
+# judged with the changed nets estimated, in up to three rounds. eco_write.tcl makes the same changes from the list and routes the changed nets among the kept wires
+# of all others. The fixes are made only under the goal, so that a met ECO keeps its routes.
+set path_goal $setup_goal
 set path_targets [eco_endpoints [endpoint_slacks max $path_goal] $base_setup $path_goal $tolerance]
 set path_cells {}
 set path_pins {}
@@ -260,6 +264,9 @@ if {[dict size $path_targets] > 0} {
             # First the port's input buffer, read on the extracted parasitics
             set before [endpoint_slack_now $endpoint]
             foreach size [size_port_buffers $endpoint $clock_cells] {
+                dict set path_sizes {*}$size
+            }
+            foreach size [size_path_cells $endpoint $clock_cells $hold_repair_margin] {
                 dict set path_sizes {*}$size
             }
             set extracted [expr {$extracted + [endpoint_slack_now $endpoint] - $before}]

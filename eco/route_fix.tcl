@@ -77,6 +77,60 @@ proc connection_changes {block before} {
     return [list $cells $pins]
 }
 
+# Logic cells on the worst path: each takes the larger drive of its own function and threshold flavour that
+# gains the endpoint most, at least 0.1 ps, while the hold slack through it stays at the margin or where it
+# was. A resized cell keeps its nets' extracted parasitics, so the gain is read on them. Returns the cells
+# resized, each with its new master.
+proc size_path_cells {endpoint clock_cells hold_margin} {
+    global block
+    set sized {}
+    set path [lindex [find_timing_paths -path_delay max -to $endpoint -group_path_count 1] 0]
+    if {$path eq ""} {
+        return {}
+    }
+    set drivers {}
+    foreach pin [[$path path] pins] {
+        if {[$pin is_driver] && ![$pin is_top_level_port]} {
+            lappend drivers [get_full_name $pin]
+        }
+    }
+    foreach pin_name $drivers {
+        set inst [sta::sta_to_db_inst [[sta::find_pin $pin_name] instance]]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $clock_cells $name] || [$inst isDoNotTouch] || [is_sequential [$inst getMaster]]} continue
+        if {![regexp {^(.+)x(\d+|p\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> stem drive suffix vt]} continue
+        set own [string map {p 0.} $drive]
+        set larger {}
+        foreach lib_cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$vt] {
+            set candidate [get_name $lib_cell]
+            if {![regexp "^${stem}x(\\d+|p\\d+)f?_ASAP7_75t_${vt}\$" $candidate -> other]} continue
+            if {[string map {p 0.} $other] > $own && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+                lappend larger $candidate
+            }
+        }
+        set before [endpoint_slack_now $endpoint]
+        set hold_before [worst_through $pin_name min]
+        set best $master
+        set best_slack $before
+        foreach candidate [lsort -unique $larger] {
+            replace_cell $name $candidate
+            set after [endpoint_slack_now $endpoint]
+            if {$after >= $best_slack + 0.1 && [worst_through $pin_name min] >= min($hold_margin, $hold_before)} {
+                set best $candidate
+                set best_slack $after
+            }
+        }
+        replace_cell $name $best
+        if {$best ne $master} {
+            puts [format "path cell %s sized up from %s to %s for %s: %.1f -> %.1f ps" $name $master $best \
+                [get_full_name $endpoint] $before $best_slack]
+            lappend sized [list $name $best]
+        }
+    }
+    return $sized
+}
+
 # Port input buffers on the worst path: the first buffer behind an input port becomes a BUFx12f in SLVT where
 # it is smaller and the endpoint gains at least 0.1 ps. A resized cell keeps its nets' extracted parasitics, so
 # the gain is read on them. Returns the cells resized, each with its new master.
