@@ -542,6 +542,26 @@ sign-off's utilization where the run was signed.
      - 0
      - 59.6% (sign-off)
      - `reset_handshake_r17.rst`
+   * - R17b R17's build carried on with the routed repair's leaf split (stages to the detailed route skipped)
+     - 4c42927
+     - base SIGNOFF PASS; ECO sign-off FAIL on one setup endpoint (-0.6 ps)
+     - +1.7 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - 0
+     - 59.6% (sign-off)
+     - `clean_r18.rst`
+   * - R18 ``make signoff`` of a clean clone, ECO routed repair with a 3 ps goal and path sizing
+     - 4c42927, f38072e from the ECO stages
+     - base and ECO SIGNOFF PASS, every own check passing
+     - +1.7 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - 0
+     - 59.6% (sign-off)
+     - `clean_r18.rst`
 
 R15's ECO part (ECO views, ECO sign-off and the own disturbance check,
 inside the same ``make signoff``) was stopped for lack of time in the
@@ -557,7 +577,7 @@ plain grid, and is kept because it located the first long paths.
 R1 and R6 ran the committed flow to the end (``make route``, ``make
 finish``) and the whole ``signoff run``, and R7 the whole ``signoff run``
 on a database finished as ``closure_base.rst`` describes. R2 to R5 were stopped once a later
-run carried what they tested. ``signoff.csv`` holds the main figures of R11b's
-sign-off (row ``ste``; R9f's until then) and of E11b's (row ``ste_eco``; E9n's until then), written by
-``signoff run --record`` (R8b's and E8b's before them). R8 and R8b ran the committed routing stages of
+run carried what they tested. ``signoff.csv`` holds the main figures of R18's two
+sign-offs (rows ``ste`` and ``ste_eco``), written by ``signoff run --record`` in R18's clone and
+copied here (R11b's and E11b's before them, R9f's and E9n's, R8b's and E8b's before those). R8 and R8b ran the committed routing stages of
 their commits through ``make finish``; their earlier stages are R8's.
