@@ -9,13 +9,12 @@ revisions come from the same RTL, the ECO netlist is equivalent to the base,
 and the SRAMs, the clock tree and all other pins stay where they are.
 
 Figures measured on a layout are collected in the table of run figures near
-the end and name their run. The base figures are from run R11b (R9f's
-routed layout with the clock trim's threshold swaps in the core clock tree)
-and the ECO figures from run E11b, the pin ECO on R11b's routed database
-(release 1.1 gave R9f's and E9n's, release 1.0 R8b's and E8b's). Both
-revisions are signed off (R11b and E11b, ``SIGNOFF PASS``), and every own
-check of the project passes on the base. What is open is listed with the
-table.
+the end and name their run. Both revisions are from run R18, one ``make
+signoff`` of commit f38072e from a clean checkout, which built the base,
+ran the pin ECO on the base's final database, and signed off both
+(``SIGNOFF PASS``), with every own check of the project passing on both.
+Release 1.2 gave R11b's and E11b's figures, release 1.1 R9f's and E9n's,
+release 1.0 R8b's and E8b's. What is open is listed with the table.
 
 
 Hand-off views
@@ -145,20 +144,20 @@ Clocks
   registers, which is also the reference of the port budgets. The figures
   are in the table of run figures, at SS, TT and FF.
 - The fabric tree starts with delay buffers at its port, which bring its
-  insertion delay within 15 ps of the core tree's for scan shift. In the
-  delivered layouts (R11b, E11b) the bus tree has such a chain too. The flow
-  no longer builds it from commit 1315134 on, because the pass-through
-  flops have no path to or from another domain in either mode, and the bus
-  insertion delay then falls by about 175 ps at SS (255.5 ps in run R17,
-  not yet signed off).
+  insertion delay within 15 ps of the core tree's for scan shift. The bus
+  tree has no such chain, because the pass-through flops have no path to or
+  from another domain in either mode, so its insertion delay is about 200
+  ps below the core tree's at SS.
 - Hold is repaired inside the block with a margin at each stage, because
   flat timing of the chip can read block-internal hold a few ps worse than
   the block alone. The margins are 6 ps at FF on placement estimates in the
   tree stage, 16 ps at global route, 12 ps in the routed repair and 5 ps at
   SS and FF in the patch. The clock trim keeps hold at 4.5 ps or at its
   value before the trim, whichever is lower, and the ECO repair keeps 6 ps.
-  The released base layout keeps +6.3 ps at FF (R11b, table of run figures),
-  and the chip must not count on more.
+  The delivered layouts keep only +2.0 ps at FF (+1.7 ps in the ECO,
+  table of run figures), on ``u_search.kernel_row`` bits whose hold the
+  patch could not buffer without losing their setup, and the chip must not
+  count on more.
 
 
 Resets
@@ -240,19 +239,17 @@ Scan
 Run figures
 -----------
 
-Each layout figure in these notes is given here once. The base column is
-run R11b (R9f's route with the clock trim of commit e3c9d4c) and its
-sign-off, the ECO column run E11b (the ECO scripts of commit f50c957,
-unchanged at e3c9d4c, on R11b) and its sign-off, unless a row names its own
-source.
+Each layout figure in these notes is given here once. Both columns are
+run R18 (``make signoff`` of commit f38072e from a clean checkout) and its
+two sign-offs, unless a row names its own source.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
-     - Base (R11b)
-     - ECO (E11b)
+     - Base (R18)
+     - ECO (R18)
    * - Die outline (um)
      - 271.08 by 135.54
      - 271.08 by 135.54
@@ -260,46 +257,47 @@ source.
      - 52.22 to 85.02
      - 96.51 to 129.31
    * - Mean register clock arrival, ``core_clk`` at SS, TT, FF (ps)
-     - 466.9, 349.9, 283.9
-     - 471.1, 352.9, 286.4
+     - 447.9, 333.0, 267.8
+     - 453.7, 336.9, 270.9
    * - Mean register clock arrival, ``bus_clk`` at SS, TT, FF (ps)
-     - 432.0, 331.0, 272.3
-     - 432.0, 331.1, 272.5
+     - 251.0, 190.1, 157.2
+     - 251.6, 190.6, 157.6
    * - Mean register clock arrival, ``fab_clk`` at SS, TT, FF (ps)
-     - 416.9, 308.2, 243.8
-     - 417.1, 308.3, 243.9
+     - 390.1, 288.4, 228.3
+     - 390.3, 288.5, 228.3
    * - Core clock spread over every sink, SRAM clock pins included, at SS and FF (ps, own skew check)
-     - 72.5, 72.7
-     - 75.1, 73.2
+     - 69.7, 66.3
+     - 71.6, 67.2
    * - Worst setup slack, functional at SS (ps)
-     - +1.1, from an SRAM read port (estimate)
-     - +2.0, ``tile_tdata[0]`` to ``tile_tready_reg``
+     - +1.7, lane 4 ``kernel[56]`` to ``negative[7]``
+     - +1.5, ``tile_tdata[4]`` to ``u_loader.tile_tready_q`` (50% tile budget)
    * - Worst hold slack at FF, functional and shift (ps)
-     - +6.3, +6.3
-     - +7.1, +7.1
+     - +2.0, +2.0
+     - +1.7, +1.7
    * - Hold margin kept in the block's repairs (ps)
-     - 16 at global route, 12 in the routed repair, 5 in the patch; the clock trim keeps hold at its value before the trim (+6.3 left at FF)
+     - 16 at global route, 12 in the routed repair, 5 in the patch; the clock trim keeps hold at 4.5 or at its value before the trim (R18: from -4.2 to +2.0 at FF)
      - 6 in the ECO repair
    * - Power at TT on the ``+test=workload`` activity (mW)
-     - 151.7 (estimate)
-     - 152.0 (estimate)
+     - 150.45 (estimate)
+     - 150.87 (estimate)
    * - Static drop on ``VDD`` and ``VSS``
-     - 1.77% and 1.77%, worst 12.4 mV (estimate)
-     - 1.76% and 1.75%, worst 12.3 mV (estimate)
+     - 1.42% and 1.38%, worst 10.0 mV (estimate)
+     - 1.43% and 1.38%, worst 10.0 mV (estimate)
    * - Scan chain lengths, chains 0 to 15 and chain 16 (flops, own scan check)
      - 725 or 726, 259
      - same netlist and chains
    * - Placed standard cells, of them SLVT
-     - 67,001, 5.81%
-     - 67,117 (262 added, 146 removed), 5.86%
+     - 64,179, 5.40%
+     - 64,430, 5.42%
 
-Both revisions sign off (R11b, E11b), and nothing is open. The block keeps
-about 6 to 7 ps of hold margin at FF for the chip (6.3 ps in R11b, 7.1 ps
-in E11b), not more, and a setup margin at SS of +1.1 ps (base) and +2.0 ps
-(ECO). The core clock tree reaches 72.5 to 75.1 ps of spread only through
-the clock trim's threshold swaps (144 tree cells, 87 of them RVT and 57
-SLVT), so the tree's arrivals move with the threshold flavours' spread
-between corners. The run records give the causes.
+Both revisions sign off (R18), and nothing is open in ``signoff/pending``.
+The block keeps +2.0 ps (base) and +1.7 ps (ECO) of hold margin at FF for
+the chip, not more, and
+a setup margin at SS of +1.7 ps (base) and +1.5 ps (ECO). The core clock
+tree reaches 69.7 ps of spread at SS only through the clock trim's
+threshold swaps (153 tree cells), so the tree's arrivals move with the
+threshold flavours' spread between corners. The run records give the
+causes.
 
 
 Estimates and known limits
@@ -308,8 +306,7 @@ Estimates and known limits
 - The ``fakeram_256x64`` has a typical Liberty view only (0.7 V, 25 C). SS
   and FF timing of paths through the SRAMs uses that view with a 10% derate,
   so every slack on such a path and every model arc that rests on one is an
-  estimate. In R11b the worst setup path at SS starts at an SRAM read port
-  (+1.1 ps). The port budget sheet marks a port figure whose worst path
+  estimate. The port budget sheet marks a port figure whose worst path
   passes an SRAM, and neither revision has one.
 - Sign-off takes each SRAM at 8.2 mW for power and drop, 3.2 mW from its
   typical view on the workload activity and the specified 5 mW on top, so

@@ -602,12 +602,18 @@ script holds for a newer base.
   dont_touch, and gate cloning, pin swaps and buffer removal are off. Any
   change to a clock cell stops the script.
 - After routing, on the script's extraction, an endpoint belongs to the ECO
-  when it misses and either met in the base or misses by more than 2 ps
-  beyond its base figure. Its goal is zero (setup) or 6 ps (hold), or its
-  base figure where the base missed.
+  when it is under its goal and either met in the base or lies more than
+  2 ps below its base figure. Its goal is 3 ps (setup) or 6 ps (hold), or
+  its base figure where the base missed. The setup goal is above zero
+  because some fixes below are judged on estimates for the nets that they
+  change.
 - For setup, the cells of its worst path take the next faster threshold
   flavour one at a time, while the endpoint gains and the hold slack through
-  the cell stays at 6 ps or where it was.
+  the cell stays at 6 ps or where it was. An endpoint still under its goal
+  then gets its port input buffer and the logic cells of its worst path
+  sized up, judged on the extracted parasitics, and pin swaps and repeaters
+  judged on estimates, in up to three rounds. These cells are legalised and
+  their nets routed again among the kept wires.
 - For hold, the cells of its shortest path take the next slower flavour
   while 10 ps of setup slack stays through the cell. An endpoint still short
   of its goal gets up to three BUFx2 (RVT) in front of its pin, each kept only

@@ -10,91 +10,75 @@ on the fabric clock holds configuration and status, and the receive
 beamformer's 256-bit bus passes through one register stage on its own clock.
 It is one flat ASAP7 block at 1.125 GHz with fourteen `fakeram_256x64` SRAMs.
 
-![Final layout of the base revision, run R15](runs/img/final_r15.png)
+![Final layout of the base revision, run R18](runs/img/final_r18.png)
 
-Base revision, run R15, fill hidden: the search row of four facing SRAM
+Base revision, run R18, fill hidden: the search row of four facing SRAM
 pairs in the middle third with the pass-through register fenced in its
 centre gap, kernel pairs in the south corners, the point table at the south
 centre.
 
 ## Status
 
-The RTL on main gates `tile_tready` and `res_tvalid` with the synchronized
-core reset, so that no beat is taken or handed over on the third
-`core_clk` edge after `core_rst_n` falls (commit 1315134; the testbench's
-`reset_core` run checks it). The flow no longer delays `bus_clk` at its
-port, and `make signoff` runs the own checks on the ECO revision too. No
-layout of this RTL is signed off yet.
-
-Run R17, one clean `make signoff THREADS=8 SIGNOFF_ARGS=--record` of
-1315134 (record `runs/reset_handshake_r17.rst`), built the base in 3 h 27
-min. Its sign-off ended `SIGNOFF FAIL ste: 27 passed; failed: clocks`, on
-clock-pin slew alone: 107.41 ps at TT against 60 ps on 3 of 11,863 pins,
-two registers hung on an upper tree net whose driver the routed repair
-could not grow. Every own check passed on it. The routed repair now splits
-such pins off (b578b34), tried on R17's detailed route alone; no layout
-has been built with it. R17's ECO part, on that base, failed sign-off on
-the same three pins alone (`SIGNOFF FAIL ste_eco: 28 passed; failed:
-clocks`, 102.58 ps), since the ECO freezes the tree; its own checks all
-passed, the new skew, SLVT, layers and scan checks on the ECO revision
-among them. The whole `make signoff` took 5 h 23 min.
-
-The signed-off layouts are of the RTL before 1315134: the base by run R15,
-one clean `make signoff THREADS=8` of commit 4619fd6 (`SIGNOFF PASS ste:
-28 passed`, every own check passing), and the pin ECO by run E11b on
-R11b's routed base (release 1.2, `SIGNOFF PASS ste_eco: 29 passed`).
-Release notes: `doc/release_1.2.rst`, `doc/release_1.1.rst`,
-`doc/release_1.0.rst`. Run records: `runs/index.rst`; trials of other
-clock and hold flows (`CLOCK_FLOW=ordered` and `balanced`, none signed
-off): `runs/recovery.rst`; the README's status and history up to commit
-8192fea: `runs/history_to_8192fea.rst`.
+Both revisions are signed off, and every own check passes on both. Run
+R18 is one `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone
+(record `runs/clean_r18.rst`). The clone was made at commit 4c42927 and
+moved to f38072e, which changes two ECO scripts only, before its ECO
+stages began. It ended `SIGNOFF PASS ste: 28 passed` for the base and
+`SIGNOFF PASS ste_eco: 29 passed` for the pin ECO.
+`runs/signoff.csv` holds the figures that R18 recorded. Release notes:
+`doc/release_1.3.rst` (this layout), `doc/release_1.2.rst`,
+`doc/release_1.1.rst`, `doc/release_1.0.rst`. Run records:
+`runs/index.rst`; trials of other clock and hold flows
+(`CLOCK_FLOW=ordered` and `balanced`, none signed off):
+`runs/recovery.rst`; the README's status and history up to commit 8192fea:
+`runs/history_to_8192fea.rst`.
 
 ## Targets
 
-Figures of run R15 (base, code of commit 4619fd6), E11b (ECO, code of
-commit e3c9d4c) and R17 (base, code of commit 1315134, not signed off).
-`runs/signoff.csv` holds the recorded figures of R11b and E11b; R15 was
-not run with `--record`, and R17's recorded figures stay in its clone.
+Figures of run R18: the base, and the pin ECO on it (code of commit
+f38072e).
 
-| Target (specification) | Base, R15 (clean run of 4619fd6) | ECO, E11b (on R11b) | Base, R17 (clean run of 1315134, not signed off) |
-|---|---|---|---|
-| core_clk 888 ps at SS, 5% OCV, 30 ps uncertainty | +2.0 ps at SS (an SRAM read port to `u_search.row_low[122]`), +154.2 ps at TT, +207.8 ps at FF | +2.0 ps at SS (`tile_tdata[0]` to `tile_tready_reg`, 50% tile budget), +98.7 ps at TT, +146.4 ps at FF | +3.4 ps at SS, +147.3 ps at TT, +220.7 ps at FF |
-| hold, 8 ps uncertainty, every corner and mode | +5.1 ps at FF, +9.1 ps at TT, +17.0 ps at SS | +7.1 ps at FF, +15.8 ps at TT, +11.8 ps at SS | +5.9 ps at FF, +15.0 ps at TT, +22.5 ps at SS |
-| at least 280 frames/s | 217.71 cycles per point, 315 frames/s (LANES 16, bench) | same netlist (equiv) | 217.71 cycles per point, 315 frames/s |
-| about 50,000 placed cells | 67,926 standard cells placed, 48,887 synthesized, LANES 16 | 67,117 placed | 64,181 placed, 48,891 synthesized |
-| utilization 53%, outline 2:1 | 52.99% at the floorplan, 59.97% final; die 271.08 x 135.54 um | outline frozen | 53.00% at the floorplan, 59.12% final |
-| SLVT at most 25% | 6.05% (own check) | 5.86% | 5.57% |
-| signals on M1 to M7 | no signal or clock wire above M7 (own check) | same (sign-off routing) | none above M7 (own check) |
-| skew within 80 ps per domain, SRAM pins included (own check) | core 77.7 ps at SS, 76.6 ps at FF after the clock trim; bus 15.8, fab 4.2 ps | core 75.1 / 73.2 ps; bus 44.1, fab 4.2 ps | core 69.9 ps at SS and at FF after the clock trim (114.5 and 91.9 ps before); bus 13.6, fab 3.9 ps |
-| clock-pin slew at most 60 ps at TT | 47.7 ps | 44.5 ps | **107.41 ps, 3 pins over: fails** |
-| port registers within 5% of the period of the mean | core 28.2 ps, bus 15.0 ps, fab 2.8 ps | core 33.5, bus 42.7, fab 2.9 ps | 35.7 ps at worst, passes |
-| slew at most 320 ps, a buffer at every port | 0 pins over (worst 289.8 ps) | 0 pins over (worst 301.2 ps) | passes |
-| static IR drop within 2.5% a rail | 1.73% VDD, 1.74% VSS; 152.0 mW on the workload at TT | 1.76%, 1.75%; 152.0 mW | 1.45%; 150.45 mW |
-| routing clean, DRC, LVS | 0 violations, deck clean on the 79 windows sign-off draws, LVS pass | same | passes |
-| scan: 16 balanced chains and the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259; every chain shifts through the routed netlist (own check) | same chains, shift passes | same chain lengths, shift passes |
-| bench coverage 90%; mutants 85% of 30, 70% of 20 | 100% lines, 99.57% branches; 28 of 30, 17 of 20 | same RTL | 100% lines, 99.57% branches; 28 of 30, 17 of 20 |
-| ECO disturbance at most 3% | n/a | 0.76% own check (removed cells counted), 0.55% sign-off | ECO on R17: 0.54% own check, sign-off fails clock-pin slew only |
+| Target (specification) | Base, R18 | ECO, R18 |
+|---|---|---|
+| core_clk 888 ps at SS, 5% OCV, 30 ps uncertainty | +1.7 ps at SS (lane 4, `kernel[56]` to `negative[7]`), +148.7 ps at TT, +225.1 ps at FF | +1.5 ps at SS (`tile_tdata[4]` to `u_loader.tile_tready_q`, 50% tile budget), +104.5 ps at TT, +156.6 ps at FF |
+| hold, 8 ps uncertainty, every corner and mode | +2.0 ps at FF (`kernel_row[30]`), +12.0 ps at TT, +23.2 ps at SS | +1.7 ps at FF (`kernel_row[30]`), +10.9 ps at TT, +14.3 ps at SS |
+| at least 280 frames/s | 217.71 cycles per point, 315 frames/s (LANES 16, bench) | same netlist (equiv) |
+| about 50,000 placed cells | 64,179 standard cells placed, 48,891 synthesized, LANES 16 | 64,430 placed |
+| utilization 53%, outline 2:1 | 53.00% at the floorplan, 59.12% final; die 271.08 x 135.54 um | outline frozen, 59.20% final |
+| SLVT at most 25% | 5.40% (own check) | 5.42% (own check) |
+| signals on M1 to M7 | no signal or clock wire above M7 (own check) | same (own check) |
+| skew within 80 ps per domain, SRAM pins included (own check) | core 69.7 ps at SS, 66.3 ps at FF after the clock trim (117.4 and 86.5 ps before); bus 11.6 / 17.3, fab 3.9 / 4.3 ps | core 71.6 ps at SS, 67.2 ps at FF; bus 11.8 / 17.7, fab 3.2 / 3.6 ps |
+| clock-pin slew at most 60 ps at TT | 49.88 ps | 49.84 ps |
+| port registers within 5% of the period of the mean | core 36.2 ps, bus 12.6 ps, fab 2.2 ps | core 35.3 ps, bus 12.8 ps, fab 2.0 ps |
+| slew at most 320 ps, a buffer at every port | 0 pins over (worst 311.9 ps) | 0 pins over (worst 297.3 ps) |
+| static IR drop within 2.5% a rail | 1.42% VDD, 1.38% VSS; 150.45 mW on the workload at TT | 1.43% VDD, 1.38% VSS; 150.87 mW on the workload at TT |
+| routing clean, DRC, LVS | 0 violations, deck clean on the windows sign-off draws, LVS pass | same |
+| scan: 16 balanced chains and the pass-through chain | chains 0 to 15 of 725 or 726 flops, chain 16 of 259; every chain shifts through the routed netlist (own check) | same chains, shift passes |
+| bench coverage 90%; mutants 85% of 30, 70% of 20 | 100% lines, 99.57% branches; 28 of 30, 17 of 20 | same RTL |
+| ECO disturbance at most 3% | n/a | 0.52% sign-off; own check 336 of 64,179 cells (0.52%), no clock cell changed |
 
 ## Open
 
-- No layout of the current RTL is signed off: R17's base fails clock-pin
-  slew (3 pins) and so does its ECO (hold there +2.6 ps at FF). A new clean `make
-  signoff` with the routed repair of b578b34 is the next step.
-- The own skew check is met only by the last stage, the clock trim
-  (threshold swaps of 189 tree cells in R15, which mix RVT and SLVT cells in
-  one tree): before it the core spread is 131.5 ps at SS. Margins are thin:
-  skew 77.7 ps against 80, hold +5.1 ps at FF against the 4 to 6 ps that
-  flat chip timing may take, setup +2.0 ps on the typical-only SRAM view.
-  R17's trim made 174 swaps from 114.5 to 69.9 ps at SS.
-- Hold buffers: about 7,500 in the final netlist (R9f: 7,486), most from
-  the global-route stage; they cost area, leakage and run time.
+- Hold margin left for the chip is thin: +2.0 ps (base) and +1.7 ps (ECO)
+  at FF, on `kernel_row` bits fed from the kernel buffer. The patch stage could not
+  buffer 9 such endpoints without losing their setup at SS, and the clock
+  trim lifted them from -4.2 ps. Flat chip timing may read block-internal
+  hold a few ps worse than the block alone.
+- Setup margins are thin too: +1.7 ps at SS in the base, +1.5 ps in the ECO.
+  The ECO's routed repair read that path at +10.4 ps, because it adds a
+  round's gain on the worst path under estimates, which had moved to
+  another tile port, to the extracted figure of the first.
+- The own skew check is met only by the last stage, the clock trim (153
+  threshold swaps of core_clk tree cells in R18, which mix RVT and SLVT
+  cells in one tree): before it the core spread is 117.4 ps at SS.
+- Hold buffers: about 7,500 in the final netlist, most from the
+  global-route stage; they cost area, leakage and run time.
 - Repeatability: the tree stage's `optimize_mirroring` breaks ties
-  differently from run to run, so clean builds of one commit end in one of
-  at least two routed layouts.
-- Run time: R15 took 5 h 22 min to the base sign-off, R17 3 h 41 min
-  (global route 4,538 s against 8,718 s); no clean
-  `make signoff` of both revisions has ended inside one working session
-  since R10.
+  differently from run to run. R18 repeated R17's figures stage by stage,
+  but clean builds of one commit have ended in different routed layouts
+  before (R10 and R12).
+- Run time: R18's `make signoff` took 6 h 11 min, the base sign-off
+  ending at 4 h 3 min.
 - Five mutants of sign-off's draw survive the bench (28 of 30 and 17 of 20
   caught); no port sequence within the specified clocks and resets can tell
   them from the design:
@@ -123,8 +107,15 @@ not run with `--record`, and R17's recorded figures stay in its clone.
 Stages run when the content of their inputs changes, on `THREADS` threads
 (8 pinned). `BUILD=build/NAME` builds elsewhere; `signoff run
 signoff/ste.toml -D build=build/NAME` judges it. `CLOCK_FLOW=ordered` or
-`balanced` selects a trial flow from the tree stage on. Keep `build/` as a link to a
-folder outside the checkout.
+`balanced` selects a trial flow from the tree stage on (last run at commit
+2679527, none signed off). Keep `build/` as a link to a folder outside the
+checkout.
+
+Two scripts run by hand, outside `make` and CI: `flow/port_budgets.tcl`
+writes the port budget sheet `doc/port_budgets.rst` from each revision's
+final database and sign-off's SS parasitics (last run at f38072e on R18),
+and `flow/estimate_error.py` sets one stage's hold and clock estimates
+against a later extraction (last run at 2679527, for the trial flows).
 
 | Own check | Target | Reads |
 |---|---|---|
